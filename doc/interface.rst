@@ -5,8 +5,8 @@ Forsterite-CRE takes trimmed-packet notifications from the receive pipeline,
 marks each lost sequence in its flow's retransmit bitmap, sends selective
 retransmit requests and cuts the flow's window at most once per round trip.
 This page gives everything that is seen at the ports and in the registers,
-with enough detail to verify the block from it. The plan (doc/plan.rst) gives
-the pipeline, memories, floorplan and clocking behind it.
+with enough detail to verify the block from it. The plan gives the pipeline,
+memories, floorplan and clocking behind it.
 
 All times are in cycles of ``clk_core`` unless a unit is given. Sequences are
 24-bit serial numbers. Bit fields are written ``[high:low]``; reserved bits are
@@ -258,9 +258,9 @@ seen nor owed set is unanchored, and then every seen flag is cleared. Quiet
 means no activity, and only two things are activity: a trim notification that
 is not stale, and a flow write. Flow reads, counter reads and stale
 notifications are not. At the default bit 19 a flow is unanchored 1.68 to
-3.36 ms after its last activity, and a flow at the full line rate of 24
-million packets a second moves at most 8.1 million sequences in that time,
-below 2^23, so serial order stays sound. The stored window survives
+3.36 ms after its last activity. Even at the full line rate in minimum frames
+(about 1.19 billion packets a second at 800 Gb/s) a flow moves at most 4.0
+million sequences in that time, below 2^23, so serial order stays sound. The stored window survives
 re-anchoring: a flow cut to a small window and then quiet starts again from
 that window, not from ``init_window``.
 

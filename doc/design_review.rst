@@ -1,0 +1,189 @@
+Forsterite-CRE design review
+============================
+
+The plan was reviewed against the Forsterite-CRE partition hand-off sheet
+before design work began. Each finding below was shown with a concrete case
+worked through the plan, and the plan was then fixed. R1 to R17 come from the
+first review. R18 to R23 come from a second review of the fixed plan, and their
+fixes are in the specification. The last row stands for the findings of the
+protocol and pipeline models.
+
+Runs named in the last column are testbench runs unless they are named as a
+check, flow run or sign-off step.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 33 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - With rtx credits withheld and the spill queue full, 50 flows are each
+       trimmed once and marked but not extracted. When credits return and no
+       trim follows, their 50 requests are never sent.
+     - Serious
+     - An owed flag per flow and drain operations that extract up to four.
+       Trims keep issuing, so cuts do not wait on the request port.
+     - rtx_backpressure
+   * - R2
+     - After a core reset the cleared entry has base 0, so a live flow's trim
+       at 0xA00010 reads as stale. A flow quiet for 2^23 sequences gets
+       neither a request nor a cut on its next trim.
+     - Serious
+     - Anchored and seen flags per flow and an age sweep on a selectable
+       time-base bit. The first trim of an unanchored flow writes a fresh
+       entry with base ``s - TRACK_WINDOW + 1`` and last-cut ``s``.
+     - core_reset, ageing
+   * - R3
+     - Slices 0 and 1 offer a request in one cycle, the merge grants slice 1,
+       and slice 0's next word overwrites the waiting one. A four-word
+       extraction also overruns the slice's single output flop.
+     - Serious
+     - A flop FIFO per slice output bus in the strip and a FIFO after the
+       slice's formatter. Credits count only FIFO space.
+     - cases (directed collision stream), rtx_backpressure
+   * - R4
+     - With one update credit left, two cutting trims on flows 2 and 6 issue a
+       cycle apart and both send a window update. A flow read without a credit
+       overruns the strip or is never answered.
+     - Serious
+     - Each operation that can send an update word takes a credit at S0, and a
+       trim returns it at S2 when it does not cut.
+     - wnd_backpressure
+   * - R5
+     - An asynchronous core reset clears ``rtx_data`` before an edge and
+       ``rtx_valid`` after it, so a valid corrupt word leaves. A time-base
+       reset that reaches only some Gray bits on one edge gives a mixed value
+       that outlasts the filter.
+     - Serious
+     - A two-flop synchronizer per reset pin, a timed synchronous reset inside,
+       and the port valids and ready forced low a cycle ahead.
+     - core_reset, ts_reset
+   * - R6
+     - With straps of 16 and a receiver holding 16 words, a core reset reloads
+       16 credits, 16 more pulses arrive, and 32 words go to a 16-entry
+       receiver.
+     - Serious
+     - Integration rule: the rtx and wnd receivers are reset with
+       ``rst_core_n`` and drop their words.
+     - core_reset (receiver models check outstanding words against the strap)
+   * - R7
+     - The locked limits hold one OCV derate for all corners, so a layout with
+       30 ps of unaged slack at SS passes sign-off and misses the aged
+       requirement.
+     - Serious
+     - The SDC sets 1.05 x 1.07 late on cells at the slow corner, and our check
+       reads sign-off's constraint readback at SS and fails without it.
+     - The aging derate check, seen to fail on an SDC without the derate
+   * - R8
+     - With one feed point per bump at 50 um, the top's drop came to 2.7% at
+       1.6 W/mm2 against a 2.2% share, while a slice draws about 1.9 W/mm2.
+     - Serious
+     - Shares of 0.6% in a slice and 2.4% at the top, and each bump modelled as
+       a 16 um pad with source points on the M9 straps under it.
+     - The early top-level IR run
+   * - R9
+     - The duplicate rule held only while a request was owed, so a repeat of a
+       sequence whose request had left was undefined.
+     - Minor
+     - Such a sequence is marked again and requested again.
+     - single_flow, cases (a repeat three cycles behind, and one still owed)
+   * - R10
+     - A ``TRACK_WINDOW`` other than 256 or 512 aliases the bit index across
+       the 2^24 wrap.
+     - Minor
+     - Restricted to 256 and 512 and checked at elaboration.
+     - limits (sequences across the wrap)
+   * - R11
+     - The latency count assumed the queue bypass without stating it.
+     - Minor
+     - The bypass is stated, giving 16 cycles.
+     - latency
+   * - R12
+     - A select copy driving 24 loads slews about 150 ps at SS.
+     - Minor
+     - Copies sized for 75 ps, about ten loads each or buffered.
+     - Sign-off timing, flow runs
+   * - R13
+     - Sign-off judges the 45 ps clock transition only at TT.
+     - Minor
+     - The SDC sets it on the clock path, so every corner checks it.
+     - Sign-off timing
+   * - R14
+     - The SRAM read figure comes from a typical-only view.
+     - Minor
+     - Marked as an estimate. S0 and S1 keep about 70 ps in hand.
+     - Sign-off timing, flow runs
+   * - R15
+     - An ``ICGx1`` drives only about seven flops within 45 ps.
+     - Minor
+     - Larger gates for wide groups, and each gated net goes to the tree
+       builder.
+     - Flow runs, sign-off timing
+   * - R16
+     - Slice utilization was read as including the macros.
+     - Not adopted
+     - Standard-cell utilization (cells and taps over the core less the
+       macros) is the usual meaning for a block with macros and the denser
+       reading. Counting macros would leave the cells at about 45% and the
+       die about a quarter larger. The slice estimate now includes the memory
+       inputs' hold buffers.
+     - Flow runs (utilization script)
+   * - R17
+     - The lock's cell count was asked for at the estimate itself.
+     - Not adopted
+     - It stays at twice each level's estimate as a ceiling, because synthesis
+       settings alone move the count by half. ``TRACK_WINDOW`` is set from the
+       first synthesis count.
+     - Flow runs (first synthesis)
+   * - R18
+     - A flow cut to a window of 8 and then quiet was re-anchored with
+       ``init_window``, so its next cut raised the window from 8 to 128.
+     - Serious
+     - A window-set flag per flow. The stored window is kept across
+       re-anchoring, and ``init_window`` is used only when no window was set
+       since the core reset.
+     - ageing
+   * - R19
+     - In a busy slice owed requests starved while the request port was idle,
+       because drains needed an idle issue slot and reserved request slots
+       came back late.
+     - Serious
+     - The bounded-wait rule: a drain goes in place of a ready operation after
+       eight operations have issued while a flow was owed and request slots
+       were free. A 16-entry request FIFO in the slice.
+     - drain
+   * - R20
+     - Polling a flow with reads kept it anchored until its new losses looked
+       stale.
+     - Serious
+     - Only trims that are not stale and flow writes count as activity.
+     - ageing
+   * - R21
+     - The 8-bit pending count refused marks inside the 512-sequence window.
+     - Serious
+     - A 10-bit pending count, with bits 9:8 in the cut-state word, and no
+       refusal rule.
+     - limits
+   * - R22
+     - A time-base reset just after a toggle of the sweep bit counted as a
+       second toggle, unanchored flows early and allowed a second cut within
+       one round trip.
+     - Serious
+     - A move of the accepted time base other than 0 or +1 is not a toggle and
+       sets all seen flags.
+     - ts_reset
+   * - R23
+     - ``ntf_ready`` could rise one cycle before the input logic left reset.
+     - Serious
+     - The ports stay closed until the top and every slice have left reset.
+     - core_reset
+   * - Models
+     - Cases found by the protocol and pipeline models. See the models page.
+     -
+     - The decisions they forced are in the specification. See the models
+       page.
+     - cases (each counterexample is a directed case)

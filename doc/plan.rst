@@ -1,0 +1,807 @@
+Forsterite-CRE plan
+===================
+
+Forsterite-CRE is the congestion reaction engine of our 800G NIC. Switches
+trim congested packets to their headers, and the receive pipeline hands us one
+notification for each trimmed packet, often out of order. For each one we mark
+the lost sequence in the flow's retransmit bitmap, send selective retransmit
+requests for the sequences that are owed, and cut the flow's window at most
+once per round trip. The engine tracks 1,024 flows and runs at 1.05 GHz
+(0.952 ns) on ASAP7. It is closed at SS, 0.63 V and 100 C with a 7% late
+aging derate on top of OCV.
+
+Behaviour at the ports, the word formats and the registers are specified in
+Forsterite-CRE interface, and this page does not repeat them. The targets come
+from the Forsterite-CRE partition hand-off sheet.
+
+Two levels
+----------
+
+The design has two levels. ``cre_slice`` holds 256 flows. It is hardened once
+and placed four times (``u_slice0`` to ``u_slice3``) in one row along the north
+of the die, all in R0 with their pins on the south edge. ``cre_top`` holds the
+notification input, the configuration registers, dispatch, the output merges,
+the spill queues and the time base, in a strip along the south edge below the
+slices.
+
+A flow lives in slice ``flow[1:0]`` at local index ``flow[9:2]``, so
+consecutive flows spread over the slices. Every slice input is captured in a
+flop inside the slice and every output leaves from one, so no combinational
+path crosses the slice boundary. All transfers between the levels run on
+credits.
+
+Slice
+-----
+
+Pipeline
+~~~~~~~~
+
+An operation (trim, flow write, flow read, counter read, or a drain that the
+slice makes itself) passes these stages:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Stage
+     - Work
+   * - I
+     - The operation word is captured from the strip register.
+   * - Q
+     - The word is written into the 64-entry queue, or goes straight to S0
+       when the queue is empty. An operation credit returns to dispatch when
+       the operation issues.
+   * - S0
+     - Issue checks (below). On issue, all six memories and the four flow
+       flags are read at the local flow, and the flow is compared with the
+       operation in S3 to register the forwarding select.
+   * - S1
+     - Memory data arrives. The forwarding mux takes the row and state
+       written by S4 when the select says so, and a fresh entry replaces them
+       for an unanchored flow. The last-cut compare (24-bit serial order) and
+       the offset ``s - base`` are formed. The rotate amount for S2 is
+       registered here.
+   * - S2
+     - The offset is classed as stale, inside or past the window. A base
+       advance forms the new base and the mask of bits that leave. Bit
+       ``s mod TRACK_WINDOW`` is marked. The row is rotated by the new base
+       so that the oldest tracked sequence sits at bit 0. The cut arithmetic
+       runs, and a trim that does not cut returns its update credit.
+   * - S3
+     - Up to four set bits are found from bit 0, no more than the request
+       slots reserved at S0, and cleared in the stored row. The new base,
+       pending count, window and owed flag are formed, and the stale and
+       dropped counts are updated.
+   * - S4
+     - All six memories and the owed flag are written, and unused request
+       slots return. The written row and state are the forwarding source for
+       the operation now in S1. The request formatter writes up to four
+       request words into the request FIFO and any update or read response
+       into the update FIFO.
+   * - O
+     - Request and update words leave from output flops, one of each per
+       cycle, against credits for the strip FIFOs below the slice.
+
+The 512-bit forwarding select and the rotate amount are registered a cycle
+before use and replicated, with each copy sized for the 75 ps transition limit
+(about ten loads, or a buffer after the copy).
+
+Memories
+~~~~~~~~
+
+Each 256-word memory is single-ported and is read in S0 and written in S4 at
+the local flow index. Each sits behind a wrapper (``cre_sram_*``,
+``cre_rf_*``) with our own simulation model, because the kit's regfile models
+have the wrong ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Contents
+     - Macro
+     - Word
+   * - Bitmap, four macros
+     - ``fakeram_256x128``
+     - Macro ``k`` holds row bits ``[128k+127:128k]``, so the 512-bit row is
+       read and written at one address.
+   * - Cut state
+     - ``fakeram_256x64``
+     - ``[63:48]`` window, ``[47:24]`` last-cut sequence, ``[23:4]`` cut
+       time, ``[3:2]`` pending count bits 9:8, ``[1:0]`` written as zero
+   * - Base
+     - ``fakeram7_256x32``
+     - ``[31:8]`` base sequence, ``[7:0]`` pending count bits 7:0
+   * - Operation queue
+     - ``fakeregfile_64x64``
+     - One operation word per entry
+   * - Spill queues (top, three)
+     - ``fakeregfile_128x64``
+     - One output word per entry
+
+The pending count is 10 bits, because a 512-entry window can hold 512 owed
+sequences. The base memory is full with the base and eight bits, so bits 9:8
+take two of the spare bits of the cut-state word. At ``TRACK_WINDOW = 256``
+the bitmap macros become four ``fakeram_256x64`` holding 64 bits each.
+
+The memories need no clear after reset. A flow's words are ignored until its
+anchored flag is set, and the first operation that anchors it writes a fresh
+entry.
+
+Same-flow interlock and forwarding
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An operation reads in S0 and, if it changes the flow (a trim, flow write or
+drain), writes in S4. An operation on the same flow as a writing operation in
+S1 or S2 is held in S0. One that issues exactly three cycles behind reads
+stale memory, but in its S1 the earlier operation is in S4, and the
+forwarding mux gives it the new row and state. Anything later reads the
+written memory. The select is the S0 flow compare against S3, registered.
+
+Write slots
+~~~~~~~~~~~
+
+Because the port is shared, a writing operation that issues in cycle ``c``
+owns cycle ``c + 4`` for its write, and S0 issues nothing in a cycle in which
+S4 writes. Reads write nothing and take no write slot. With four trims on
+different flows ready, the slice issues four and then writes four:
+
+.. list-table::
+   :header-rows: 1
+   :stub-columns: 1
+
+   * - Cycle
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - Issue
+     - A
+     - B
+     - C
+     - D
+     -
+     -
+     -
+     -
+     - E
+   * - Memory
+     - read A
+     - read B
+     - read C
+     - read D
+     - write A
+     - write B
+     - write C
+     - write D
+     - read E
+
+A single flow issues every third cycle. Its reads fall on cycles 0, 3, 6 and
+its writes on 4, 7, 10, so they do not meet:
+
+.. list-table::
+   :header-rows: 1
+   :stub-columns: 1
+
+   * - Cycle
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - Issue
+     - F1
+     - held
+     - held
+     - F2
+     -
+     - held
+     - F3
+     -
+   * - Memory
+     - read F1
+     -
+     -
+     - read F2
+     - write F1, forward to F2
+     -
+     - read F3
+     - write F2, forward to F3
+
+Request slots and update credits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each operation reserves its output space at S0, before it knows what it will
+produce. A trim or drain takes up to four free entries of the slice's 16-entry
+request FIFO, and S4 returns the ones it did not use. A trim issues with
+whatever is free, even nothing, so back-pressure on the request port does not
+hold up a trim or its cut. Owed bits that it could not extract stay in the
+bitmap and set the flow's owed flag.
+
+A trim, flow read or counter read also takes one credit for the 8-entry update
+FIFO. A trim returns it at S2 when the compare shows no cut. An operation that
+cannot get its update credit waits in S0. Flow writes and drains send nothing
+on the update path and take no update credit.
+
+Drains
+~~~~~~
+
+A drain is an operation that the slice makes itself. It takes the next owed
+flow in round-robin order and runs the extraction step on it (the
+"Drains" section of Forsterite-CRE interface). The round-robin search over
+the 256 owed flags runs a cycle ahead and leaves its pick in a register, so S0
+only chooses between the queue head and that register. A drain needs a free
+write slot and at least one free request slot.
+
+A drain issues in a slot where no other operation is ready. That alone starved
+owed flows in a busy slice, so the slice also counts operations issued in a
+row while some flow is owed and request slots are free. When the count reaches
+eight, the next issue slot goes to a drain in place of the ready operation, and
+the count restarts. For example, with rtx credits withheld while 50 flows are
+each trimmed once, the 50 bits stay owed. If the credits return while trims
+keep the slice issuing in every free slot, every ninth issue is a drain, and
+the owed requests still leave.
+
+Flow flags and the age sweep
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each slice keeps four 256-bit flop vectors, one bit per flow, all cleared by a
+core reset:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Flag
+     - Set and cleared
+   * - anchored
+     - Set in S1 by a trim or flow write. Cleared by the sweep.
+   * - seen
+     - Set in S2 by activity, which is a trim that is not stale or a flow
+       write. Cleared at each sweep, and all set on a time-base jump.
+   * - owed
+     - Written in S4, set while bits are left in the row.
+   * - window set
+     - Set with anchored. Kept across re-anchoring, so a fresh entry takes
+       the stored window and uses ``init_window`` only when none was set since
+       the core reset.
+
+Each slice watches ``now_time``. When the accepted value moves by +1 (modulo
+2^20, so the wrap is an ordinary step) and bit ``sweep_bit`` changes, each
+anchored flow with neither seen nor owed set is unanchored, and then all seen
+flags are cleared. When the accepted value moves by anything other than 0 or
++1, the move is not a toggle and all seen flags are set instead, so a
+time-base reset cannot unanchor a flow early.
+
+A sweep does not unanchor a flow that has an operation in S1 to S4, and S0
+issues nothing in the sweep cycle, so no operation reads a flow that the sweep
+is about to drop.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Work
+   * - Input flop and classifier
+     - Captures the notification word, decodes its kind, drops and counts
+       unknown kinds.
+   * - Configuration decoder
+     - Holds the global registers, answers global reads onto the window-update
+       merge, and holds the stream behind a global write until every slice is
+       empty.
+   * - Dispatch
+     - Forms the operation word and sends it to slice ``flow[1:0]`` against a
+       64-credit counter per slice. Words go out in arrival order, so one
+       slice without credit stops the stream.
+   * - Strip registers
+     - One register stage on each slice bus, directly below its slice.
+   * - Strip FIFOs
+     - Two 8-deep flop FIFOs per slice, for requests and updates. Their free
+       entries are the slice's request and update credits.
+   * - Request merges
+     - Slices 0 and 1 into spill queue 0, slices 2 and 3 into spill queue 1.
+   * - Final arbiter
+     - Round robin between the two request spill queues into the ``rtx``
+       output flop.
+   * - Window-update merge
+     - The four slices' update FIFOs and the top's read responses into spill
+       queue 2, then the ``wnd`` output flop.
+   * - Spill queues
+     - Three ``fakeregfile_128x64``. Each is bypassed while it is empty and its
+       port has credit.
+   * - Port credit counters
+     - Eight bits each, loaded from the straps when the core reset ends.
+   * - Time base
+     - The ``clk_ts`` counter and its crossing (below). The accepted count goes
+       to the slices as ``now_time`` and to register ``time_now``.
+   * - Reset synchronizers
+     - One per reset pin in its own domain, with the port gate.
+
+The merges are work-conserving round robin and move one word a cycle from a
+FIFO head into a spill queue. A merge only moves a word where a free entry
+waits for it, so no word is overwritten. A flow keeps its order because it
+lives in one slice and each path is first in, first out. Back-pressure runs
+from the port credits through the spill queues, the strip FIFOs and the slice
+credits to ``ntf_ready``.
+
+Credits
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 54
+
+   * - Loop
+     - Credits
+     - Sized by
+   * - Dispatch to slice queue
+     - 64
+     - The queue depth. The round trip is about five cycles (estimate), so
+       only a full queue stops dispatch.
+   * - Slice to strip FIFO, requests
+     - 8
+     - A word leaves O, is written into the FIFO and merged, and its credit
+       comes back through the slice's input flop in about five cycles
+       (estimate), so 8 keep one word a cycle moving.
+   * - Slice to strip FIFO, updates
+     - 8
+     - As for requests.
+   * - Slice request FIFO, reserved at S0
+     - 16
+     - Four trims issuing back to back reserve 4 x 4 = 16 slots before the
+       first returns unused ones at S4.
+   * - Slice update FIFO, reserved at S0
+     - 8
+     - A trim holds its credit from S0 to S2 unless it cuts. A cutting trim
+       holds it until its word leaves the FIFO, about five cycles (estimate),
+       so a burst of cuts fits.
+   * - Ports ``rtx`` and ``wnd``
+     - 0 to 255
+     - The straps, set to the receiver's depth.
+
+Time base and crossing
+~~~~~~~~~~~~~~~~~~~~~~
+
+``clk_ts`` (3.2 ns) runs a 20-bit counter whose value is registered as a Gray
+code in its own domain. Each bit crosses through a ``cre_sync`` two-flop
+synchronizer, and the core accepts a value only after it has been stable for
+two core cycles. A count is held for 3.2 / 0.952 = 3.36 core cycles, so the
+filter accepts each count and the accepted value moves by 0 or +1 in normal
+running. Anything else is a time-base reset.
+
+The paths from ``clk_ts`` to ``clk_core`` carry a maximum delay of 476 ps
+(half a core period) with clock latency ignored, and no hold check. Gray
+order only holds while each bit of one count lands before the next count
+starts, and the bound keeps every bit well inside the 3.2 ns between counts,
+so a mixed count cannot pass the filter. The Gray register is the only
+``clk_ts`` signal that ``clk_core`` reads.
+
+Resets
+~~~~~~
+
+Each reset pin is sampled by a two-flop synchronizer of ordinary scan flops in
+its own domain. Inside, the flops have synchronous resets, because ASAP7's
+scan flops have none, so reset reaches all flops on one edge as a timed path.
+Reset takes effect two to three cycles after the pin falls.
+
+The ports close first and open last. On entry, the synchronizer's last stage
+forces ``ntf_ready``, ``rtx_valid`` and ``wnd_valid`` low one cycle before the
+datapath enters reset. The slices take their reset through registers in the
+strip, so on release the top's own reset is held a little longer, until every
+slice is out, and the ports open only after the top has left reset. The first
+cycle with the ports open accepts a word. The straps are loaded into the port
+credit counters in the cycle in which the core reset ends. What a reset of one
+domain alone does is in the "Resets" section of Forsterite-CRE interface.
+
+Scan and clock gates
+~~~~~~~~~~~~~~~~~~~~
+
+All flops are scan flops. Chains are stitched by location after global
+placement, one clock domain to a chain, and no chain ends on a synchronizer's
+first stage. A slice has four chains. The top adds three ``clk_core`` chains
+and one ``clk_ts`` chain, which makes 20 at the top ports. In ``shift`` both
+clocks run at 100 MHz and ``scan_en`` is held at 1 by case analysis. ASAP7's
+scan flop has only an inverted output, so a chain can invert its pattern.
+
+Clock gates are ``ICGx1`` cells behind ``cre_clock_gate``, with the test enable
+on ``scan_en`` so that shift clocks all flops. They gate the wide registers
+that load only with a valid operation or word (the 512-bit stage registers and
+the FIFO entries). An ``ICGx1`` meets the 45 ps clock transition only up to
+about seven flops, so wide groups use ``ICGx4`` or ``ICGx8DC``, and each gated
+net is handed to the clock tree builder.
+
+Physical design
+---------------
+
+In each slice the four bitmap macros stand in a row along the north edge in
+two pairs, MY beside R0. The macros have their pins on the west edge, so the
+pins of a pair face each other across one channel. The two state macros sit
+stacked at the end of the row. The 512-bit datapath fills the band between the
+macros and the south pins, and the queue regfile sits near the operation pins.
+The slice pins run west to east in the order operations, requests, window
+updates.
+
+The top's pins run along the south edge in the receive pipeline's order:
+notifications in the west third, retransmit requests in the middle and window
+updates in the east, each bus ascending west to east. The clock pins sit at the
+middle of the south edge. The classifier and decoder lie behind the
+notification pins, dispatch west of centre, the request spill queues under
+the slice pairs, the final arbiter over the request pins and the window-update
+queue over its pins in the east. Each slice's strip registers and FIFOs sit
+directly below it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Plan
+   * - Signal routing
+     - M1 to M6 in slices, M1 to M7 at the top
+   * - Power
+     - Top grid on M8 and M9, reaching the slices' supply pins on M7
+   * - Clock trunks
+     - M5 and M6 in slices, M6 and M7 at the top, from the root to the last
+       buffer above the leaves
+   * - Transition and fanout
+     - 75 ps on data, 45 ps on clock nets, fanout 24
+   * - Threshold voltage
+     - LVT and RVT freely. SLVT on at most 28% of instances, counted by our
+       script.
+
+Sizes and margins
+-----------------
+
+The figures in this section are plan estimates unless they are marked as
+read from the kit. The first synthesis and placement replace them (see
+Measured).
+
+Instance count
+~~~~~~~~~~~~~~
+
+About 62,000 instances per slice and 26,000 at the top (estimates) give
+4 x 62,000 + 26,000 = 274,000 for the engine, and the macros number
+4 x 7 + 3 = 31. Both levels are well under the roughly 110,000 synthesized
+cells that sign-off can take in one level on this machine.
+
+Slice outline
+~~~~~~~~~~~~~
+
+Utilization here is standard cells and taps over the core less the macros'
+footprints, which is what our script measures. The fakeram pins need 50 ps of
+hold in the kit's view, which takes about five ``HB1xp67`` each at the fast
+corner (estimate).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 36
+
+   * - Item
+     - Area (um2)
+   * - Standard cells, 62,000 instances (estimate)
+     - 6,500
+   * - Tap and end cells at 25 um spacing (estimate)
+     - 100
+   * - Hold buffers, 810 memory inputs x 5 x 0.058 (estimate)
+     - 250
+   * - Cells in all
+     - 6,850
+   * - Standard-cell area at 62%: 6,850 / 0.62
+     - 11,050
+   * - Macros from the LEF:
+       4 x (16.72 x 84) + 16.72 x 42 + 8.36 x 42 + 8.36 x 28
+     - 6,905
+   * - Slice core
+     - 17,955
+   * - Outline 128 x 140.4 um (520 rows of 0.27 um)
+     - 17,971
+
+The 810 inputs are 4 x 138 on the bitmap macros, 74 on the cut-state macro,
+42 on the base macro and 142 on the queue regfile, clocks not counted. The
+macro row is five 16.72 um columns, 83.6 um of the 128 um width, and leaves
+44 um for the pin channels. The band below the 84 um macros is 56 um tall.
+
+Die and south strip
+~~~~~~~~~~~~~~~~~~~
+
+Four slices and three 8 um channels take 4 x 128 + 3 x 8 = 536 um, and a 7 um
+margin each side makes the die 550 um wide. With a 45 um south strip it is
+140.4 + 45 = 185.4 um tall, a ratio of 2.97. The channels are within the
+10 um limit.
+
+The strip's height is set by wiring, not by area. Its busiest cut is at the
+middle of the die:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Wires crossing the middle
+     - Count
+   * - Operation buses to slices 2 and 3 (data, valid, credit)
+     - 2 x 66 = 132
+   * - Update buses from slices 0 and 1 to the window-update merge
+     - 2 x 66 = 132
+   * - Request spill queue 0 to the final arbiter
+     - 66
+   * - Global read responses to the window-update merge
+     - 65
+   * - Settings and ``now_time`` to slices 2 and 3
+     - 60
+   * - Credits, straps, resets, scan
+     - about 30
+   * - Total
+     - about 485
+
+M4 (0.048 um pitch) and M6 (0.064 um) give 20.8 + 15.6 = 36.4 horizontal
+tracks per um. At half use that is 18.2 per um, so the bundle needs about
+485 / 18.2 = 27 um, leaving M2 to the cells. The spill regfiles stand 33.6 um
+tall and block only M1 to M4, so M6 passes over them. The top's cells, even
+at 4,000 um2 (estimate), need 6,450 um2 at 62%, and with the 843 um2 of spill
+regfiles they take under a third of the 550 x 45 = 24,750 um2 strip.
+
+Latency
+~~~~~~~
+
+Without contention, with the slice queue, the slice's output FIFOs and the
+spill queue passed straight through, a notification's first request leaves 16
+cycles after it is taken:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Cycle
+     - Stage
+   * - 1
+     - Input flop
+   * - 2
+     - Classifier
+   * - 3
+     - Dispatch
+   * - 4
+     - Strip register
+   * - 5
+     - Slice I
+   * - 6
+     - S0
+   * - 7 to 10
+     - S1 to S4
+   * - 11
+     - Slice O
+   * - 12
+     - Strip FIFO
+   * - 13
+     - Merge
+   * - 14
+     - Spill queue bypass
+   * - 15
+     - Final arbiter
+   * - 16
+     - Output flop
+
+That leaves two of the 18 cycles allowed. Any register added later for a long
+wire comes out of those two.
+
+Throughput
+~~~~~~~~~~
+
+A slice issues at most four writing operations in any eight cycles (the
+write-slot pattern above), which is one every two cycles on average. Four
+slices carry up to two operations a cycle, twice the one notification a cycle
+of the spread workload. One flow issues every third cycle (interlock and
+forwarding), so a single flow runs at 1/3, and the locked figure of 333
+permille is that rate rounded down with no slack. A drain can take a slot that
+the held flow would need, but drains only run while a flow is owed, which does
+not happen with credits returned promptly.
+
+Slow-corner budget of S0 and S1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The macros' Liberty views are typical only (0.7 V, 25 C), with a flat 218 ps
+read and 50 ps setup and hold at all slews and loads. The SDC gives the
+macros 10% each way for the missing corners and the 7% aging on top at the
+slow corner, so the read counts as 218 x 1.10 x 1.07 = 257 ps. That figure is
+an estimate that rests on a typical-only model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 15 15
+
+   * - Item
+     - S1 (ps)
+     - S0 (ps)
+   * - Period
+     - 952
+     - 952
+   * - Setup uncertainty
+     - -30
+     - -30
+   * - Macro read, 218 x 1.10 x 1.07 (estimate)
+     - -257
+     -
+   * - Macro setup on address and enables, typical view (estimate)
+     -
+     - -50
+   * - Left for logic, wire and capture
+     - 665
+     - 872
+   * - Kept in hand
+     - 70
+     - 70
+   * - Logic and wire, aged
+     - 595
+     - 802
+   * - The same before the 1.1235 derate
+     - 530
+     - 714
+
+S1 holds the forwarding mux, the fresh-entry select, the 24-bit last-cut
+compare and the offset, so at typical, where the kit's cells are about a third
+faster than at SS, it has about 530 / 1.33 = 400 ps. S0 holds the issue
+checks and the address select, and the hold buffers on the memory inputs sit
+in this path too. If the macros slowed by a third like the kit's cells, the
+read would be 218 x 1.33 x 1.07 = 311 ps and S1 would keep only 16 ps in
+hand.
+
+Derate
+~~~~~~
+
+At SS the late derate on cell delays, data and clock, is the 5% OCV times the
+7% aging, 1.05 x 1.07 = 1.1235. Nets keep 1.05 and the early derate is 0.95.
+Hold at FF is checked unaged. The locked limits cannot express a late-only
+derate at one corner, so the SDC sets it and our aging derate check reads it
+back from sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 36
+
+   * - Case
+     - Figure
+   * - Cell delay at SS, 100 ps unaged, late
+     - 105 ps
+   * - The same with aging
+     - 112.35 ps
+   * - Largest SS cell delay in a full period, (952 - 30) / 1.1235
+     - 820 ps
+   * - Cost of 100 ps of clock path not shared by launch and capture,
+       100 x (1.1235 - 0.95)
+     - 17 ps
+
+The last row is why the clock trunks keep the common path long and the
+branches to each register group short.
+
+Ageing interval
+~~~~~~~~~~~~~~~
+
+At the default ``sweep_bit`` of 19 the bit toggles every
+2^19 x 3.2 ns = 1.68 ms, so a quiet flow is unanchored 1.68 to 3.36 ms after
+its last activity. At 800 Gb/s with minimum frames (84 bytes on the wire) one
+flow sends at most 1.19 billion packets a second, or 4.0 million in 3.36 ms.
+That is below 2^23 = 8.39 million, so serial order holds for any flow that
+is still anchored.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The 3% limit per rail is shared as 0.6% in a slice and 2.4% at the top. The
+drops add because a slice cell is fed in series. The current runs from the
+bump through the top's M9 and M8 grid down to the slice's M7 pins, and then
+through the slice's grid to the cell. Sign-off analyses each level alone, the
+slice with ideal sources on its M7 pins and the top with the slices as loads
+on them, so the two shares must sum to 3%. The slice takes the small share
+because its path from M7 is short and local, while the top carries the whole
+current sideways from bumps 50 um apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 36
+
+   * - Item
+     - Figure
+   * - Share at 0.63 V: slice, top, in all
+     - 3.8, 15.1, 18.9 mV
+   * - SRAM power per slice, 4 x 4 + 2.5 + 1.8 + 1.5
+     - 21.8 mW
+   * - SRAM power, four slices and three spill regfiles, 4 x 21.8 + 3 x 2
+     - 93.2 mW
+   * - Bumps per rail on the 550 x 185 um die at 50 um pitch (estimate)
+     - 11 x 4 = 44
+
+Each bump is modelled as a 16 um pad with source points on the M9 straps that
+lie under it, not as one point and not over all straps. One point per bump
+concentrated the current and overstated the drop. The early top-level IR run
+with the SRAM powers above checks the grid before it is fixed.
+
+Clocking
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - Clock
+     - Period
+     - Notes
+   * - ``clk_core``
+     - 0.952 ns
+     - Setup uncertainty 30 ps, hold 8 ps. Root at the middle of the south
+       edge.
+   * - ``clk_ts``
+     - 3.2 ns
+     - From the MAC time base, asynchronous to ``clk_core``. Takes the
+       uncertainties of ``clk_core``. Crosses only as the Gray count.
+   * - ``vclk_core``
+     - 0.952 ns
+     - Virtual clock for the port delays. Its source latency follows the mean
+       arrival of ``clk_core`` at the registers once the tree is built.
+   * - ``shift``
+     - 10 ns
+     - Both clocks at 100 MHz, ``scan_en`` at 1, same uncertainties.
+
+Sizing parameter
+~~~~~~~~~~~~~~~~
+
+``TRACK_WINDOW`` is planned at 512 and accepted at 256. It is checked at
+elaboration to be one of those two, so the bit index cannot alias across the
+2^24 wrap. At 256 the bitmaps become four ``fakeram_256x64``, which halves the
+bitmap macro area from 5,618 to 2,809 um2 and halves the row datapath, so a
+slice loses about a third. We set it from the first synthesis count, and the
+slice stays at 512 unless its count approaches what sign-off can take in one
+level.
+
+Measured
+--------
+
+To be filled from the first synthesis, placement and runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Plan estimate
+     - Measured
+   * - Slice instances after synthesis
+     - 62,000
+     -
+   * - Top instances after synthesis
+     - 26,000
+     -
+   * - Slice cell, tap and hold-buffer area
+     - 6,850 um2
+     -
+   * - Slice utilization at the chosen outline
+     - 62%
+     -
+   * - Die
+     - 550 x 185 um
+     -
+   * - S1 slack, SS aged
+     - 70 ps
+     -
+   * - SLVT share
+     - 28% at most
+     -
+   * - Static IR drop, slice and top
+     - 0.6%, 2.4% at most
+     -
+   * - Scan chain lengths and inversion
+     -
+     -
+   * - Idle latency
+     - 16 cycles
+     -
