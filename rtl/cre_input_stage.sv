@@ -1,0 +1,64 @@
+// Notification input stage: four-entry skid FIFO written straight from the pins
+//
+// ntf_ready is a flop, so a word can still arrive in the cycle after the
+// classifier stops taking them. Ready is computed from the fill level after
+// this cycle's write, without this cycle's read, which keeps the classifier's
+// accept decision off the path to the port flop. With four entries the stream
+// still runs at one word a cycle. The free entry under the write pointer is
+// written whenever ready is high, so ntf_valid reaches only the pointers.
+
+module cre_input_stage (
+  input  logic         clk,
+  input  logic         reset,
+  input  logic         released,
+  input  logic         ports_open,
+  input  logic         ntf_valid,
+  input  logic [127:0] ntf_data,
+  output logic         ntf_ready,
+  output logic         head_valid,
+  output logic [127:0] head_data,
+  input  logic         head_pop
+);
+
+  localparam int DEPTH = 4;
+
+  logic [127:0] entries [DEPTH];
+  logic [1:0]   write_pointer;
+  logic [1:0]   read_pointer;
+  logic [2:0]   count;
+  logic [2:0]   count_after_write;
+  logic         push;
+
+  assign push = ntf_valid && ntf_ready;
+  assign count_after_write = count + {2'b00, push};
+
+  // Entries
+  always_ff @(posedge clk) begin
+    if (ntf_ready) begin
+      entries[write_pointer] <= ntf_data;
+    end
+  end
+
+  // Pointers and fill level
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      count <= '0;
+      head_valid <= 1'b0;
+    end else begin
+      write_pointer <= write_pointer + {1'b0, push};
+      read_pointer <= read_pointer + {1'b0, head_pop};
+      count <= count_after_write - {2'b00, head_pop};
+      head_valid <= (count_after_write - {2'b00, head_pop}) != 3'd0;
+    end
+  end
+
+  // Ready flop, closed from the reset synchronizer
+  always_ff @(posedge clk) begin
+    ntf_ready <= released && ports_open && (count_after_write < 3'(DEPTH));
+  end
+
+  assign head_data = entries[read_pointer];
+
+endmodule

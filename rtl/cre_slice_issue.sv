@@ -1,0 +1,346 @@
+// Issue control of a slice (stage S0).
+// Each cycle we either issue the S0 operation, issue a drain of the next owed
+// flow, or issue nothing. An operation may not issue in a cycle that an earlier
+// one holds for its S4 write, nor while an operation on its flow is in S1 or
+// S2; one in S3 is forwarded in S1 instead. Request and update space is taken
+// here, and the per-flow anchored, seen, owed and window-set flags live here.
+module cre_slice_issue
+  import cre_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst,
+
+  // S0 operation
+  input  logic        s0_valid,
+  input  logic [63:0] s0_word,
+  input  logic [7:0]  s0_next_flow,
+  output logic        s0_issue,
+
+  // Later stages
+  input  logic        s2_valid,
+  input  logic [7:0]  s2_flow,
+  input  logic        s2_active,
+  input  logic        s2_update_return,
+  input  logic        s3_store,
+  input  logic [7:0]  s3_flow,
+  input  logic        s4_valid,
+  input  logic        s4_writes,
+  input  logic        s4_store,
+  input  logic [7:0]  s4_flow,
+  input  logic        s4_owed,
+  input  logic [2:0]  s4_request_return,
+  input  logic        s3_valid,
+
+  // Words leaving the slice
+  input  logic        request_sent,
+  input  logic        update_sent,
+
+  // Time base
+  input  logic [19:0] now_time,
+  input  logic [4:0]  sweep_bit,
+
+  // Memory port
+  output logic        memory_enable,
+  output logic        memory_write,
+  output logic [7:0]  memory_address,
+
+  // Forwarding and fresh-entry selects, registered by each datapath
+  output logic        issue_forward,
+  output logic        issue_anchored,
+
+  // S1 operation
+  output logic        s1_valid,
+  output logic        s1_drain,
+  output logic [1:0]  s1_code,
+  output logic        s1_writes,
+  output logic [7:0]  s1_flow,
+  output logic [23:0] s1_seq,
+  output logic [15:0] s1_window,
+  output logic [7:0]  s1_tag,
+  output logic        s1_select,
+  output logic [2:0]  s1_slots,
+  output logic        s1_anchored,
+  output logic        s1_window_set
+);
+
+  localparam int FLOWS = SLICE_FLOWS;
+
+  // Per-flow flags
+  logic [FLOWS - 1:0] anchored;
+  logic [FLOWS - 1:0] window_set;
+  logic [FLOWS - 1:0] seen;
+  logic [FLOWS - 1:0] owed;
+
+  // Space and drain state
+  logic [4:0] request_space;
+  logic [3:0] update_space;
+  logic [3:0] wait_count;
+  logic [7:0] drain_pointer;
+  logic       drain_valid;
+  logic [7:0] drain_flow;
+  logic       sweep_now;
+  logic       jump_now;
+
+  // S0 operation fields
+  logic [1:0] op_code;
+  logic [7:0] op_flow;
+  logic       op_writes;
+  logic       op_uses_flow;
+  logic       op_needs_update;
+  logic       op_trim;
+
+  assign op_code = s0_word[OP_CODE_HI:OP_CODE_LO];
+  assign op_flow = s0_word[OP_FLOW_HI:OP_FLOW_LO];
+  assign op_trim = (op_code == OP_TRIM);
+  assign op_writes = op_trim || (op_code == OP_FLOW_WRITE);
+  assign op_uses_flow = (op_code != OP_COUNTER_READ);
+  assign op_needs_update = (op_code != OP_FLOW_WRITE);
+
+  // Same-flow interlock against S1 and S2. Both are worked out a cycle ahead,
+  // against the operation issuing now and the one in S1, so that the memory
+  // address and enable come from a few gates after flops.
+  logic op_hazard;
+  logic drain_hazard;
+
+  // Issue choice
+  logic write_slot;
+  logic slot_open;
+  logic op_ready;
+  logic drain_ready;
+  logic drain_due;
+  logic issue_drain;
+  logic issue_op;
+  logic issue_any;
+  logic [2:0] slots_free;
+  logic [2:0] issue_slots;
+
+  assign write_slot = s4_valid && s4_writes;
+  assign slot_open = !write_slot && !sweep_now;
+  assign op_ready = s0_valid
+                 && slot_open
+                 && !(op_uses_flow && op_hazard)
+                 && (!op_needs_update || (update_space != 4'd0));
+  assign drain_ready = drain_valid
+                    && slot_open
+                    && !drain_hazard
+                    && (request_space != 5'd0);
+  assign drain_due = (wait_count == 4'd8);
+  assign issue_drain = drain_ready && (!op_ready || drain_due);
+  assign issue_op = op_ready && !issue_drain;
+  assign issue_any = issue_op || issue_drain;
+  assign s0_issue = issue_op;
+
+  logic       issue_writes;
+  logic [7:0] issue_flow;
+  logic [7:0] drain_flow_next;
+
+  assign issue_writes = issue_drain || op_writes;
+  assign issue_flow = issue_drain ? drain_flow : op_flow;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      op_hazard <= 1'b0;
+      drain_hazard <= 1'b0;
+    end else begin
+      op_hazard <= (issue_any && issue_writes && (issue_flow == s0_next_flow))
+                || (s1_valid && s1_writes && (s1_flow == s0_next_flow));
+      drain_hazard <= (issue_any && issue_writes && (issue_flow == drain_flow_next))
+                   || (s1_valid && s1_writes && (s1_flow == drain_flow_next));
+    end
+  end
+
+  assign slots_free = (request_space >= 5'd4) ? 3'd4 : request_space[2:0];
+  assign issue_slots = (issue_drain || (issue_op && op_trim)) ? slots_free : 3'd0;
+
+  // Memory port: the S4 write owns its cycle
+  assign memory_write = s4_store;
+  assign memory_enable = s4_store || issue_any;
+  assign memory_address = write_slot ? s4_flow : issue_flow;
+
+  // Flags of the issued flow
+  logic op_anchored;
+  logic drain_anchored;
+
+  assign op_anchored = anchored[op_flow];
+  assign drain_anchored = anchored[drain_flow];
+  assign issue_anchored = issue_drain ? drain_anchored : op_anchored;
+  assign issue_forward = issue_drain ? (s3_store && (s3_flow == drain_flow))
+                                     : (s3_store && (s3_flow == op_flow));
+
+  // S1 registers
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s1_valid <= 1'b0;
+    end else begin
+      s1_valid <= issue_any;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s1_drain <= issue_drain;
+    s1_code <= issue_drain ? OP_TRIM : op_code;
+    s1_writes <= issue_writes;
+    s1_flow <= issue_flow;
+    s1_seq <= s0_word[OP_SEQ_HI:OP_SEQ_LO];
+    s1_window <= s0_word[OP_WINDOW_HI:OP_WINDOW_LO];
+    s1_tag <= s0_word[OP_TAG_HI:OP_TAG_LO];
+    s1_select <= s0_word[OP_SELECT];
+    s1_slots <= issue_slots;
+    s1_anchored <= issue_anchored;
+    s1_window_set <= window_set[op_flow];
+  end
+
+  // Request and update space
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      request_space <= 5'(SLICE_REQ_FIFO_DEPTH);
+      update_space <= 4'(SLICE_UPD_FIFO_DEPTH);
+    end else begin
+      request_space <= request_space
+                     - {2'b00, issue_slots}
+                     + {2'b00, s4_request_return}
+                     + {4'd0, request_sent};
+      update_space <= update_space
+                    - {3'd0, issue_op && op_needs_update}
+                    + {3'd0, s2_update_return}
+                    + {3'd0, update_sent};
+    end
+  end
+
+  // Bounded wait for drains
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wait_count <= 4'd0;
+    end else if (issue_drain) begin
+      wait_count <= 4'd0;
+    end else if (issue_op) begin
+      if (drain_valid && (request_space != 5'd0)) begin
+        wait_count <= drain_due ? wait_count : wait_count + 4'd1;
+      end else begin
+        wait_count <= 4'd0;
+      end
+    end
+  end
+
+  // Round-robin drain candidate, one cycle behind the owed flags
+  logic [FLOWS - 1:0] owed_after;
+  logic               after_found;
+  logic [7:0]         after_index;
+  logic               any_found;
+  logic [7:0]         any_index;
+
+  assign owed_after = owed & ({FLOWS{1'b1}} << drain_pointer);
+
+  assign drain_flow_next = after_found ? after_index : any_index;
+
+  cre_slice_first_set #(
+    .INDEX_BITS (8)
+  ) u_after (
+    .bits  (owed_after),
+    .found (after_found),
+    .index (after_index)
+  );
+
+  cre_slice_first_set #(
+    .INDEX_BITS (8)
+  ) u_any (
+    .bits  (owed),
+    .found (any_found),
+    .index (any_index)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drain_pointer <= 8'd0;
+      drain_valid <= 1'b0;
+      drain_flow <= 8'd0;
+    end else begin
+      if (issue_drain) begin
+        drain_pointer <= drain_flow + 8'd1;
+      end
+      drain_valid <= any_found;
+      drain_flow <= drain_flow_next;
+    end
+  end
+
+  // Age sweep on toggles of the selected time bit
+  logic [19:0] previous_time;
+  logic [19:0] time_step;
+  logic [31:0] now_padded;
+  logic [31:0] previous_padded;
+  logic        time_toggle;
+  logic        time_jump;
+
+  assign time_step = now_time - previous_time;
+  assign now_padded = {12'd0, now_time};
+  assign previous_padded = {12'd0, previous_time};
+  assign time_toggle = (time_step == 20'd1) && (now_padded[sweep_bit] != previous_padded[sweep_bit]);
+  assign time_jump = (time_step != 20'd0) && (time_step != 20'd1);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      previous_time <= 20'd0;
+      sweep_now <= 1'b0;
+      jump_now <= 1'b0;
+    end else begin
+      previous_time <= now_time;
+      sweep_now <= time_toggle;
+      jump_now <= time_jump;
+    end
+  end
+
+  // Flag updates
+  logic s1_anchors;
+  logic [FLOWS - 1:0] anchor_set;
+  logic [FLOWS - 1:0] seen_set;
+  logic [FLOWS - 1:0] owed_write;
+  logic [FLOWS - 1:0] in_flight;
+
+  assign s1_anchors = s1_valid && !s1_drain && ((s1_code == OP_TRIM) || (s1_code == OP_FLOW_WRITE));
+
+  always_comb begin
+    for (int f = 0; f < FLOWS; f++) begin
+      anchor_set[f] = s1_anchors && (s1_flow == 8'(f));
+      seen_set[f] = s2_active && (s2_flow == 8'(f));
+      owed_write[f] = s4_store && (s4_flow == 8'(f));
+      in_flight[f] = (s1_valid && (s1_flow == 8'(f)))
+                  || (s2_valid && (s2_flow == 8'(f)))
+                  || (s3_valid && (s3_flow == 8'(f)))
+                  || (s4_valid && (s4_flow == 8'(f)));
+    end
+  end
+
+  // A sweep unanchors only flows that are quiet, owe nothing and are not in
+  // S1 to S4; S0 issues nothing in the sweep cycle.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      anchored <= '0;
+      window_set <= '0;
+      seen <= '0;
+      owed <= '0;
+    end else begin
+      for (int f = 0; f < FLOWS; f++) begin
+        if (anchor_set[f]) begin
+          anchored[f] <= 1'b1;
+        end else if (sweep_now && !seen[f] && !owed[f] && !in_flight[f]) begin
+          anchored[f] <= 1'b0;
+        end
+
+        if (anchor_set[f]) begin
+          window_set[f] <= 1'b1;
+        end
+
+        if (seen_set[f] || jump_now) begin
+          seen[f] <= 1'b1;
+        end else if (sweep_now) begin
+          seen[f] <= 1'b0;
+        end
+
+        if (owed_write[f]) begin
+          owed[f] <= s4_owed;
+        end
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,20 @@
+// 256-word single-port SRAM, 128 bits, read data one cycle after the address
+module cre_sram_256x128 (
+  input  logic          clk,
+  input  logic          enable,
+  input  logic          write,
+  input  logic [7:0]    address,
+  input  logic [128-1:0] write_data,
+  output logic [128-1:0] read_data
+);
+
+  fakeram_256x128 u_macro (
+    .clk     (clk),
+    .ce_in   (enable),
+    .we_in   (write),
+    .addr_in (address),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule
