@@ -36,6 +36,9 @@ module cre_slice
   localparam int TW = TRACK_WINDOW;
   localparam int TWB = (TW == 512) ? 9 : 8;
   localparam int ROW_WORD = TW / 4;
+  localparam int MEMORY_GROUPS = 6;
+  localparam int STATE_GROUP = 4;
+  localparam int BASE_GROUP = 5;
 
   if ((TW != 256) && (TW != 512)) begin : g_window_check
     $error("TRACK_WINDOW must be 256 or 512");
@@ -71,17 +74,21 @@ module cre_slice
   logic        s0_valid;
   logic [63:0] s0_word;
   logic [7:0]  s0_next_flow;
+  logic [7:0]  s0_flow_copy [MEMORY_GROUPS];
   logic        s0_issue;
 
-  cre_slice_ingress u_ingress (
-    .clk       (clk_core),
-    .rst       (rst),
-    .op_valid  (op_valid),
-    .op_data   (op_data),
-    .op_credit (op_credit),
-    .s0_valid  (s0_valid),
+  cre_slice_ingress #(
+    .FLOW_COPIES (MEMORY_GROUPS)
+  ) u_ingress (
+    .clk          (clk_core),
+    .rst          (rst),
+    .op_valid     (op_valid),
+    .op_data      (op_data),
+    .op_credit    (op_credit),
+    .s0_valid     (s0_valid),
     .s0_word      (s0_word),
     .s0_next_flow (s0_next_flow),
+    .s0_flow_copy (s0_flow_copy),
     .s0_issue     (s0_issue)
   );
 
@@ -103,9 +110,9 @@ module cre_slice
   logic [9:0]  s4_dropped;
   logic        request_sent;
   logic        update_sent;
-  logic        memory_enable;
-  logic        memory_write;
-  logic [7:0]  memory_address;
+  logic        memory_enable [MEMORY_GROUPS];
+  logic        memory_write [MEMORY_GROUPS];
+  logic [7:0]  memory_address [MEMORY_GROUPS];
   logic        issue_forward;
   logic        issue_anchored;
   logic        s1_valid;
@@ -121,12 +128,15 @@ module cre_slice
   logic        s1_anchored;
   logic        s1_window_set;
 
-  cre_slice_issue u_issue (
+  cre_slice_issue #(
+    .MEMORY_GROUPS     (MEMORY_GROUPS)
+  ) u_issue (
     .clk               (clk_core),
     .rst               (rst),
     .s0_valid          (s0_valid),
     .s0_word           (s0_word),
     .s0_next_flow      (s0_next_flow),
+    .s0_flow_copy      (s0_flow_copy),
     .s0_issue          (s0_issue),
     .s2_valid          (s2_valid),
     .s2_flow           (s2_flow),
@@ -176,18 +186,18 @@ module cre_slice
     if (TW == 512) begin : g_wide
       cre_sram_256x128 u_sram (
         .clk        (clk_core),
-        .enable     (memory_enable),
-        .write      (memory_write),
-        .address    (memory_address),
+        .enable     (memory_enable[m]),
+        .write      (memory_write[m]),
+        .address    (memory_address[m]),
         .write_data (write_row[ROW_WORD * m +: ROW_WORD]),
         .read_data  (memory_row[ROW_WORD * m +: ROW_WORD])
       );
     end else begin : g_narrow
       cre_sram_256x64 u_sram (
         .clk        (clk_core),
-        .enable     (memory_enable),
-        .write      (memory_write),
-        .address    (memory_address),
+        .enable     (memory_enable[m]),
+        .write      (memory_write[m]),
+        .address    (memory_address[m]),
         .write_data (write_row[ROW_WORD * m +: ROW_WORD]),
         .read_data  (memory_row[ROW_WORD * m +: ROW_WORD])
       );
@@ -196,18 +206,18 @@ module cre_slice
 
   cre_sram_256x64 u_state (
     .clk        (clk_core),
-    .enable     (memory_enable),
-    .write      (memory_write),
-    .address    (memory_address),
+    .enable     (memory_enable[STATE_GROUP]),
+    .write      (memory_write[STATE_GROUP]),
+    .address    (memory_address[STATE_GROUP]),
     .write_data (write_state),
     .read_data  (memory_state)
   );
 
   cre_sram_256x32 u_base (
     .clk        (clk_core),
-    .enable     (memory_enable),
-    .write      (memory_write),
-    .address    (memory_address),
+    .enable     (memory_enable[BASE_GROUP]),
+    .write      (memory_write[BASE_GROUP]),
+    .address    (memory_address[BASE_GROUP]),
     .write_data (write_base),
     .read_data  (memory_base)
   );
@@ -222,7 +232,7 @@ module cre_slice
   logic [TWB - 1:0] s1_mark_position;
   logic [TWB - 1:0] s1_mark_offset;
   logic [TWB - 1:0] s1_rotate;
-  logic [9:0]       s3_dropped;
+  logic [4:0]       s3_drop_part [TW / 16];
   logic             s3_mark_new;
   logic [TWB - 1:0] s4_position [4];
   logic [3:0]       s4_found;
@@ -269,7 +279,7 @@ module cre_slice
     .s1_mark_position  (s1_mark_position),
     .s1_mark_offset    (s1_mark_offset),
     .s1_rotate         (s1_rotate),
-    .s3_dropped        (s3_dropped),
+    .s3_drop_part      (s3_drop_part),
     .s3_mark_new       (s3_mark_new),
     .s4_position       (s4_position),
     .s4_found          (s4_found),
@@ -316,7 +326,7 @@ module cre_slice
     .s1_mark_offset   (s1_mark_offset),
     .s1_rotate        (s1_rotate),
     .s1_slots         (s1_slots),
-    .s3_dropped       (s3_dropped),
+    .s3_drop_part     (s3_drop_part),
     .s3_mark_new      (s3_mark_new),
     .s4_row           (write_row),
     .s4_position      (s4_position),

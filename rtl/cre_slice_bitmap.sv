@@ -30,7 +30,7 @@ module cre_slice_bitmap
   input  logic [2:0]       s1_slots,
 
   // S3 results
-  output logic [9:0]       s3_dropped,
+  output logic [4:0]       s3_drop_part [TW / 16],
   output logic             s3_mark_new,
 
   // S4 results
@@ -43,7 +43,8 @@ module cre_slice_bitmap
   localparam int LOADS = 12;
   localparam int COPIES = (TW + LOADS - 1) / LOADS;
   localparam int GROUPS = TW / 8;
-  localparam int DROP_WIDTH = 32;
+  localparam int DROP_WIDTH = 16;
+  localparam int DROP_BITS = 5;
   localparam int DROP_GROUPS = TW / DROP_WIDTH;
 
   // S1 select copies
@@ -119,13 +120,15 @@ module cre_slice_bitmap
   assign s2_marked = s2_kept | mark_mask;
   assign s2_mark_new = s2_mark && !(|(s2_kept & mark_mask));
 
-  // S2 dropped bits, counted in groups of 32
-  logic [5:0] drop_part [DROP_GROUPS];
+  // S2 dropped bits, counted in groups of 16
+  // The groups are kept small because the leave mask arrives late in S2,
+  // and S3 adds up the parts.
+  logic [DROP_BITS - 1:0] drop_part [DROP_GROUPS];
 
   for (genvar g = 0; g < DROP_GROUPS; g++) begin : g_drop
     cre_slice_popcount #(
       .WIDTH      (DROP_WIDTH),
-      .COUNT_BITS (6)
+      .COUNT_BITS (DROP_BITS)
     ) u_count (
       .bits  (s2_leaving[DROP_WIDTH * g +: DROP_WIDTH]),
       .count (drop_part[g])
@@ -176,7 +179,6 @@ module cre_slice_bitmap
   logic [TW - 1:0]  s3_marked;
   logic [TW - 1:0]  s3_ordered;
   logic [3:0]       s3_group_count [GROUPS];
-  logic [5:0]       s3_drop_part [DROP_GROUPS];
   logic [TWB - 1:0] s3_rotate;
   logic [2:0]       s3_slots;
 
@@ -188,14 +190,6 @@ module cre_slice_bitmap
     s3_mark_new <= s2_mark_new;
     s3_rotate <= s2_rotate;
     s3_slots <= s2_slots;
-  end
-
-  // S3 dropped count
-  always_comb begin
-    s3_dropped = 10'd0;
-    for (int g = 0; g < DROP_GROUPS; g++) begin
-      s3_dropped = s3_dropped + 10'(s3_drop_part[g]);
-    end
   end
 
   // S3 first four owed bits, oldest first

@@ -28,6 +28,14 @@ module cre_slice_find #(
     return sum;
   endfunction
 
+  // A thermometer count that holds exactly n
+  function automatic logic exactly(input logic [3:0] count, input int n);
+    if (n == 0) begin
+      return !count[0];
+    end
+    return count[n - 1] && !count[n];
+  endfunction
+
   // Inclusive prefix over the groups, Kogge-Stone to keep the fan-out low
   logic [3:0] prefix [GROUP_BITS + 1][GROUPS];
 
@@ -58,15 +66,40 @@ module cre_slice_find #(
 
   assign total = prefix[GROUP_BITS][GROUPS - 1];
 
-  // Place of the m-th set bit inside each group, worked out beside the prefix
+  // Place of the m-th set bit inside each group, worked out beside the prefix.
+  // The count below each place is a thermometer from a small prefix network
+  // of its own, because an adder chain here was slower than the group prefix.
+  logic [3:0] place_prefix [GROUPS][4][8];
+  logic [3:0] place_below [GROUPS][8];
   logic [2:0] local_place [GROUPS][4];
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int i = 0; i < 8; i++) begin
+        place_prefix[g][0][i] = {3'b000, bits[8 * g + i]};
+      end
+      for (int l = 0; l < 3; l++) begin
+        for (int i = 0; i < 8; i++) begin
+          if (i >= (1 << l)) begin
+            place_prefix[g][l + 1][i] = combine(place_prefix[g][l][i - (1 << l)], place_prefix[g][l][i]);
+          end else begin
+            place_prefix[g][l + 1][i] = place_prefix[g][l][i];
+          end
+        end
+      end
+      place_below[g][0] = 4'd0;
+      for (int i = 1; i < 8; i++) begin
+        place_below[g][i] = place_prefix[g][3][i - 1];
+      end
+    end
+  end
 
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
       for (int m = 0; m < 4; m++) begin
         local_place[g][m] = 3'd0;
         for (int i = 0; i < 8; i++) begin
-          if (bits[8 * g + i] && (count_below(bits[8 * g +: 8], i) == 3'(m))) begin
+          if (bits[8 * g + i] && exactly(place_below[g][i], m)) begin
             local_place[g][m] = local_place[g][m] | 3'(i);
           end
         end
@@ -74,37 +107,19 @@ module cre_slice_find #(
     end
   end
 
-  // Set bits below place i of an 8-bit group
-  function automatic logic [2:0] count_below(input logic [7:0] group_bits, input int place);
-    logic [2:0] sum;
-    sum = 3'd0;
-    for (int i = 0; i < 8; i++) begin
-      if (i < place) begin
-        sum = sum + {2'b00, group_bits[i]};
-      end
-    end
-    return sum;
-  endfunction
-
-  // The group holding the k-th set bit gives the position; inside it the
-  // k-th bit is the one of rank k less the count below the group
-  logic [1:0]              rank [GROUPS][4];
+  // The group holding the k-th set bit gives the position. Inside it, the
+  // k-th bit is the one of rank m when exactly k - m set bits lie below the
+  // group.
   logic [INDEX_BITS - 1:0] chosen [4];
-
-  always_comb begin
-    for (int g = 0; g < GROUPS; g++) begin
-      for (int k = 0; k < 4; k++) begin
-        rank[g][k] = 2'(k) - 2'(below[g][0]) - 2'(below[g][1]) - 2'(below[g][2]);
-      end
-    end
-  end
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       chosen[k] = '0;
       for (int g = 0; g < GROUPS; g++) begin
-        if (!below[g][k] && prefix[GROUP_BITS][g][k]) begin
-          chosen[k] = chosen[k] | {GROUP_BITS'(g), local_place[g][rank[g][k]]};
+        for (int m = 0; m <= k; m++) begin
+          if (!below[g][k] && prefix[GROUP_BITS][g][k] && exactly(below[g], k - m)) begin
+            chosen[k] = chosen[k] | {GROUP_BITS'(g), local_place[g][m]};
+          end
         end
       end
     end

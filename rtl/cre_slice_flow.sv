@@ -55,7 +55,7 @@ module cre_slice_flow
   output logic [TWB - 1:0] s1_rotate,
 
   // Bitmap results
-  input  logic [9:0]       s3_dropped,
+  input  logic [4:0]       s3_drop_part [TW / 16],
   input  logic             s3_mark_new,
   input  logic [TWB - 1:0] s4_position [4],
   input  logic [3:0]       s4_found,
@@ -294,6 +294,24 @@ module cre_slice_flow
     s3_cut_time <= s2_cut ? now_time : s2_cut_time;
   end
 
+  // S3 dropped count, and the pending count before extraction
+  // The settled count adds the complement of every group count and one for
+  // each group, rather than subtracting their total, so that synthesis builds
+  // it as one adder tree.
+  localparam int DROP_GROUPS = TW / 16;
+
+  logic [9:0] s3_dropped;
+  logic [9:0] s3_settled;
+
+  always_comb begin
+    s3_dropped = 10'd0;
+    s3_settled = s3_pending + {9'd0, s3_mark_new} + 10'(DROP_GROUPS);
+    for (int g = 0; g < DROP_GROUPS; g++) begin
+      s3_dropped = s3_dropped + 10'(s3_drop_part[g]);
+      s3_settled = s3_settled + ~10'(s3_drop_part[g]);
+    end
+  end
+
   // S4 registers
   logic        s4_drain;
   logic [1:0]  s4_code;
@@ -334,7 +352,7 @@ module cre_slice_flow
     s4_window <= s3_window;
     s4_last_cut <= s3_last_cut;
     s4_cut_time <= s3_cut_time;
-    s4_settled <= s3_pending + {9'd0, s3_mark_new} - s3_dropped;
+    s4_settled <= s3_settled;
   end
 
   // S4 pending count after extraction

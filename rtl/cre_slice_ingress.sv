@@ -5,7 +5,9 @@
 // operation, so a queue read started from flop state alone always finds room.
 module cre_slice_ingress
   import cre_pkg::*;
-(
+#(
+  parameter int FLOW_COPIES = 6
+) (
   input  logic        clk,
   input  logic        rst,
 
@@ -17,6 +19,7 @@ module cre_slice_ingress
   output logic        s0_valid,
   output logic [63:0] s0_word,
   output logic [7:0]  s0_next_flow,
+  output logic [7:0]  s0_flow_copy [FLOW_COPIES],
   input  logic        s0_issue
 );
 
@@ -116,6 +119,19 @@ module cre_slice_ingress
 
   assign s0_valid = (slot_count != 2'd0);
   assign s0_word = slot_word[0];
+
+  // Copies of the S0 flow for the memory address groups. Each loads exactly
+  // as slot 0 does, so the address pins never share a driver with the
+  // interlock and flag logic.
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < FLOW_COPIES; c++) begin
+      if (arrive && (slot_remaining == 2'd0)) begin
+        s0_flow_copy[c] <= arrive_word[OP_FLOW_HI:OP_FLOW_LO];
+      end else if (s0_issue) begin
+        s0_flow_copy[c] <= slot_word[1][OP_FLOW_HI:OP_FLOW_LO];
+      end
+    end
+  end
 
   // Flow of the next S0 operation, for the interlock a cycle ahead
   always_comb begin

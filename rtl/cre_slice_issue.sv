@@ -6,7 +6,9 @@
 // here, and the per-flow anchored, seen, owed and window-set flags live here.
 module cre_slice_issue
   import cre_pkg::*;
-(
+#(
+  parameter int MEMORY_GROUPS = 6
+) (
   input  logic        clk,
   input  logic        rst,
 
@@ -14,6 +16,7 @@ module cre_slice_issue
   input  logic        s0_valid,
   input  logic [63:0] s0_word,
   input  logic [7:0]  s0_next_flow,
+  input  logic [7:0]  s0_flow_copy [MEMORY_GROUPS],
   output logic        s0_issue,
 
   // Later stages
@@ -39,10 +42,10 @@ module cre_slice_issue
   input  logic [19:0] now_time,
   input  logic [4:0]  sweep_bit,
 
-  // Memory port
-  output logic        memory_enable,
-  output logic        memory_write,
-  output logic [7:0]  memory_address,
+  // Memory port, one copy for each memory group
+  output logic        memory_enable [MEMORY_GROUPS],
+  output logic        memory_write [MEMORY_GROUPS],
+  output logic [7:0]  memory_address [MEMORY_GROUPS],
 
   // Forwarding and fresh-entry selects, registered by each datapath
   output logic        issue_forward,
@@ -105,6 +108,9 @@ module cre_slice_issue
   // Issue choice
   logic write_slot;
   logic slot_open;
+  logic op_waiting;
+  logic drain_waiting;
+  logic drain_first;
   logic op_ready;
   logic drain_ready;
   logic drain_due;
@@ -116,18 +122,19 @@ module cre_slice_issue
 
   assign write_slot = s4_valid && s4_writes;
   assign slot_open = !write_slot && !sweep_now;
-  assign op_ready = s0_valid
-                 && slot_open
-                 && !(op_uses_flow && op_hazard)
-                 && (!op_needs_update || (update_space != 4'd0));
-  assign drain_ready = drain_valid
-                    && slot_open
-                    && !drain_hazard
-                    && (request_space != 5'd0);
+  assign op_waiting = s0_valid
+                   && !(op_uses_flow && op_hazard)
+                   && (!op_needs_update || (update_space != 4'd0));
+  assign drain_waiting = drain_valid
+                      && !drain_hazard
+                      && (request_space != 5'd0);
   assign drain_due = (wait_count == 4'd8);
-  assign issue_drain = drain_ready && (!op_ready || drain_due);
-  assign issue_op = op_ready && !issue_drain;
-  assign issue_any = issue_op || issue_drain;
+  assign drain_first = drain_waiting && (!op_waiting || drain_due);
+  assign op_ready = slot_open && op_waiting;
+  assign drain_ready = slot_open && drain_waiting;
+  assign issue_drain = slot_open && drain_first;
+  assign issue_op = op_ready && !drain_first;
+  assign issue_any = slot_open && (op_waiting || drain_waiting);
   assign s0_issue = issue_op;
 
   logic       issue_writes;
@@ -152,10 +159,42 @@ module cre_slice_issue
   assign slots_free = (request_space >= 5'd4) ? 3'd4 : request_space[2:0];
   assign issue_slots = (issue_drain || (issue_op && op_trim)) ? slots_free : 3'd0;
 
-  // Memory port: the S4 write owns its cycle
-  assign memory_write = s4_store;
-  assign memory_enable = s4_store || issue_any;
-  assign memory_address = write_slot ? s4_flow : issue_flow;
+  // Memory port
+  // Every memory group has its own copies of the write flag, the write flow
+  // and the drain flow, and its own address mux, because one driver for all
+  // six macros' address pins missed the S0 budget by far. The issue choice
+  // between the queue and the drain is made without slot_open, since the
+  // address only matters in a cycle that enables the memory.
+  logic       write_copy [MEMORY_GROUPS];
+  logic [7:0] write_flow_copy [MEMORY_GROUPS];
+  logic [7:0] drain_flow_copy [MEMORY_GROUPS];
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < MEMORY_GROUPS; g++) begin
+      if (rst) begin
+        write_copy[g] <= 1'b0;
+        drain_flow_copy[g] <= 8'd0;
+      end else begin
+        write_copy[g] <= s3_store;
+        drain_flow_copy[g] <= drain_flow_next;
+      end
+      write_flow_copy[g] <= s3_flow;
+    end
+  end
+
+  always_comb begin
+    for (int g = 0; g < MEMORY_GROUPS; g++) begin
+      memory_write[g] = write_copy[g];
+      memory_enable[g] = write_copy[g] || issue_any;
+      if (write_copy[g]) begin
+        memory_address[g] = write_flow_copy[g];
+      end else if (drain_first) begin
+        memory_address[g] = drain_flow_copy[g];
+      end else begin
+        memory_address[g] = s0_flow_copy[g];
+      end
+    end
+  end
 
   // Flags of the issued flow
   logic op_anchored;
