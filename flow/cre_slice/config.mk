@@ -1,0 +1,52 @@
+# cre_slice, the hardened slice placed four times at the top
+
+export DESIGN_NAME = cre_slice
+export DESIGN_NICKNAME = cre_slice
+export PLATFORM = asap7
+
+FLOW_SCRIPTS = $(CRE_ROOT)/flow/scripts
+
+# Netlist and constraints
+export SYNTH_NETLIST_FILES = $(CRE_NETLIST)
+export SDC_FILE = $(CRE_SDC)
+
+# Libraries
+# LVT comes first, so taps, fill and clock buffers are LVT.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+SLICE_MACROS = fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeregfile_64x64
+export ADDITIONAL_LEFS = $(foreach m,$(SLICE_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(SLICE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# Floorplan
+# Core of 2520 sites by 545 rows inside a margin of 1.08 um, sized for 62%
+# as placed (run record: Slice die size).
+export DIE_AREA = 0 0 138.24 149.31
+export CORE_AREA = 1.08 1.08 137.16 148.23
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pins_slice.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macro_place_slice.tcl
+export MACRO_PLACE_HALO = 1.0 1.0
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn_slice.tcl
+
+# Routing layers
+# Signals stay on M1-M6. M7 carries only the supply pins that the top's grid
+# lands on.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export MIN_CLK_ROUTING_LAYER = M4
+
+# Placement
+export PLACE_DENSITY = 0.66
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAINS = clk_core {0 1 2 3}
+
+# Repair
+export HOLD_SLACK_MARGIN = 20
+export SETUP_SLACK_MARGIN = 0

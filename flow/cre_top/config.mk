@@ -1,0 +1,63 @@
+# cre_top, the top level with four slices
+
+export DESIGN_NAME = cre_top
+export DESIGN_NICKNAME = cre_top
+export PLATFORM = asap7
+
+FLOW_SCRIPTS = $(CRE_ROOT)/flow/scripts
+
+# Netlist and constraints
+export SYNTH_NETLIST_FILES = $(CRE_NETLIST)
+export SDC_FILE = $(CRE_SDC)
+
+# Libraries
+# The slice comes as the LEF abstract and per-corner views of the placed
+# slice.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+TOP_MACROS = fakeregfile_128x64
+export ADDITIONAL_LEFS = $(foreach m,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(m).lef) $(CRE_SLICE_VIEWS)/cre_slice.lef
+export ADDITIONAL_LIBS = $(foreach m,$(TOP_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(CRE_SLICE_VIEWS)/cre_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(CRE_SLICE_VIEWS)/cre_slice_fast.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# Floorplan
+# Four slices with 8 um channels and 6 um side gaps over a 45 um strip, in a
+# core of whole sites and rows inside a 1.08 um margin. The outline follows
+# the slice's abstract.
+export SLICE_CHANNEL = 8.0
+SLICE_SIZE := $(shell awk '/^ *SIZE/ {print $$2, $$4; exit}' $(CRE_SLICE_VIEWS)/cre_slice.lef)
+TOP_OUTLINE := $(shell echo $(SLICE_SIZE) | awk '{ \
+    site = 0.054; row = 0.27; margin = 1.08; side = 6.0; strip = 45.0; \
+    sites = int((4 * $$1 + 3 * $(SLICE_CHANNEL) + 2 * side) / site + 0.999); \
+    rows = int(($$2 + strip) / row + 0.999); \
+    printf "%.3f %.3f %.3f %.3f", sites * site + 2 * margin, rows * row + 2 * margin, \
+        sites * site + margin, rows * row + margin }')
+export DIE_AREA = 0 0 $(word 1,$(TOP_OUTLINE)) $(word 2,$(TOP_OUTLINE))
+export CORE_AREA = 1.08 1.08 $(word 3,$(TOP_OUTLINE)) $(word 4,$(TOP_OUTLINE))
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pins_top.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macro_place_top.tcl
+export MACRO_PLACE_HALO = 1.0 1.0
+# Rows are cut 6 um either side of a macro, which clears the side gaps and
+# channels beside the slices, so all logic stays in the south strip.
+export MACRO_ROWS_HALO_X = 6.0
+export MACRO_ROWS_HALO_Y = 1.0
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn_top.tcl
+
+# Routing layers
+# Signals use M1-M7, and M8-M9 carry only the supply.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# Placement
+export PLACE_DENSITY = 0.45
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAINS = clk_core {16 17 18} clk_ts {19}
+
+# Repair
+export HOLD_SLACK_MARGIN = 20
+export SETUP_SLACK_MARGIN = 0
