@@ -1,0 +1,86 @@
+# cre_top, with the four slices as hardened blocks
+include = "signoff/cre_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/cre_top/synth.v"
+def = "build/flow/cre_top/cre_top_final.def"
+gds = "build/flow/cre_top/results/asap7/cre_top/base/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/cre_top_func.sdc"]
+vars = { SCAN_EN = "0" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cre_top_shift.sdc"]
+
+# Port budgets beyond the specification's
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.190]
+output_ns = [0.0, 0.190]
+
+[[timing.port]]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+# Slice and memories
+[[macro]]
+name = "cre_slice"
+lef = "build/flow/cre_slice/views/cre_slice.lef"
+gds = "build/flow/cre_slice/results/asap7/cre_slice/base/6_final.gds"
+lib = { slow = "build/flow/cre_slice/views/cre_slice_slow.lib", typical = "build/flow/cre_slice/views/cre_slice_typical.lib", fast = "build/flow/cre_slice/views/cre_slice_fast.lib" }
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/macros/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.v"]
+
+# Crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_time_base.gray_ts"]
+reason = "Gray-coded time count from clk_ts, two flops a bit, taken only after two equal samples"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_ts_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each sampled by a two-flop synchronizer of its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_ts_n"]
+modes = ["shift"]
+reason = "while shifting, the synchronizers' first stages take their scan input, and the reset pins are held inactive by the tester"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after placement; the RTL has the ports, with outputs of the top's own chains tied low"
