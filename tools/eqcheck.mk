@@ -1,0 +1,57 @@
+# Equivalence of each level's synthesized netlist with its RTL (gatesyn ref, eqcheck)
+
+EQ_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+EQ_LIBS := $(foreach flavour,LVT RVT SLVT,$(sort $(wildcard $(EQ_LIB_DIR)/asap7sc7p5t_*_$(flavour)_SS_nldm_2*.lib*))) \
+           $(foreach memory,fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeregfile_64x64 fakeregfile_128x64,$(EQ_LIB_DIR)/$(memory).lib)
+EQ_COMMA := ,
+EQ_EMPTY :=
+EQ_SPACE := $(EQ_EMPTY) $(EQ_EMPTY)
+eq_yaml_list = [$(subst $(EQ_SPACE),$(EQ_COMMA)$(EQ_SPACE),$(strip $(foreach item,$1,'$(item)')))]
+
+EQ_DIR := $(BUILD)/synth
+
+eq_clocks = $(if $(filter cre_top,$1),clk_core clk_ts,clk_core)
+eq_blackbox = $(if $(filter cre_top,$1),--blackbox cre_slice)
+eq_rtl = $(filter %.sv,$(call design_sources,$1))
+
+.PHONY: eqcheck eqcheck-slice eqcheck-top
+eqcheck: eqcheck-slice eqcheck-top
+eqcheck-slice: $(EQ_DIR)/cre_slice/eqcheck/passed
+eqcheck-top: $(EQ_DIR)/cre_top/eqcheck/passed
+
+# eqcheck refuses a path through the build link and inputs in its own folder,
+# so it runs in the real folder with copies of its inputs one level below.
+# Two clocks need control_rule off, which leaves glitches and crossings to
+# the crossing check. scan_en is held at its functional value.
+define eqcheck_rules
+$(EQ_DIR)/$1/eqcheck/passed: $(EQ_DIR)/$1/synth.v
+	@echo "eqcheck $1"
+	@rm -rf $(EQ_DIR)/$1/eqcheck && mkdir -p $(EQ_DIR)/$1/eqcheck/in
+	@cd $(ROOT) && gatesyn ref --top $1 $(foreach lib,$(EQ_LIBS),--lib $(lib)) $(call eq_blackbox,$1) \
+	  --findings $(EQ_DIR)/$1/eqcheck/in/findings.txt -o $(EQ_DIR)/$1/eqcheck/in/ref.v $$(call eq_rtl,$1) \
+	  > $(EQ_DIR)/$1/eqcheck/ref.log 2>&1
+	@cp $(EQ_DIR)/$1/synth.v $(EQ_DIR)/$1/eqcheck/in/synth.v
+	@cp -r $(EQ_DIR)/$1/stages $(EQ_DIR)/$1/eqcheck/in/stages
+	@{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/synth.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$1'"; \
+	  echo "verilog_design2_top: '$1'"; \
+	  echo "liberty_files: $(call eq_yaml_list,$(EQ_LIBS))"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: $(call eq_yaml_list,$(call eq_clocks,$1))"; \
+	  echo "constants: {scan_en: 0}"; \
+	  $(if $(filter cre_top,$1),echo "control_rule: off";) \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: 2"; \
+	  echo "budget_wall_s: 3600"; \
+	  echo "report_json: 'report.json'"; \
+	} > $(EQ_DIR)/$1/eqcheck/job.yaml
+	@cd $$$$(realpath $(EQ_DIR)/$1/eqcheck) && eqcheck --config job.yaml > eqcheck.log 2>&1 \
+	  || { tail -20 eqcheck.log; exit 1; }
+	@grep -h "Verdict" $(EQ_DIR)/$1/eqcheck/eqcheck.log
+	@touch $$@
+endef
+$(foreach level,cre_slice cre_top,$(eval $(call eqcheck_rules,$(level))))
