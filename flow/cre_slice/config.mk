@@ -20,6 +20,7 @@ export ADDITIONAL_LEFS = $(foreach m,$(SLICE_MACROS),$(PLATFORM_DIR)/lef/$(m).le
 export ADDITIONAL_LIBS = $(foreach m,$(SLICE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 
 # Floorplan
@@ -50,3 +51,25 @@ export SCAN_CHAINS = clk_core {0 1 2 3}
 # Repair
 export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
+
+# Clock tree
+# Our own trunk runs from the pin on M5-M6 to a tap at the centre of each
+# quarter of the registers, and the tree builder makes the leaves under the
+# taps. Port budgets are set again once the tree stands, and repair follows.
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_trunk.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/clock_tree_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CLOCK_TRUNK_PORT = clk_core
+export CLOCK_TRUNK_LAYERS = M5-M6
+export CLOCK_TRUNK_TAPS = 2 2
+export CLOCK_TRUNK_CELL = BUFx16f_ASAP7_75t_L
+export CLOCK_TRUNK_MEMORIES = fakeram* fakeregfile*
+export CLOCK_TREE_ARGS = -max_skew 40
+export CLOCK_TRUNK_SKEW = 15
+export CLOCK_MEMORY_CELL = BUFx12f_ASAP7_75t_L
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/trunk_routing.tcl
+
+# Final
+export IR_MACRO_MW = fakeram_256x128 4.0 fakeram_256x64 2.5 fakeram7_256x32 1.8 fakeregfile_64x64 1.5

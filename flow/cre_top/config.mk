@@ -21,6 +21,7 @@ export ADDITIONAL_LEFS = $(foreach m,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
 export ADDITIONAL_LIBS = $(foreach m,$(TOP_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(CRE_SLICE_VIEWS)/cre_slice_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(CRE_SLICE_VIEWS)/cre_slice_fast.lib
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(CRE_SLICE_VIEWS)/cre_slice_typical.lib
 export GDS_ALLOW_EMPTY = fake.*
 
 # Floorplan
@@ -61,3 +62,31 @@ export SCAN_CHAINS = clk_core {16 17 18} clk_ts {19}
 # Repair
 export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
+
+# Clock tree
+# Our own trunk runs from the pin on M6-M7 along the strip to eight taps, and
+# the tree builder makes the leaves under them. The slices hang on the taps
+# as sinks whose insertion delay their views give, so that the strip
+# registers are balanced against the slices' own. The clk_ts tree is left to
+# the tree builder.
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_trunk.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/clock_tree_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CLOCK_TRUNK_PORT = clk_core
+export CLOCK_TRUNK_LAYERS = M6-M7
+export CLOCK_TRUNK_TAPS = 8 1
+export CLOCK_TRUNK_CELL = BUFx16f_ASAP7_75t_L
+export CLOCK_TRUNK_MEMORIES = fakeregfile*
+export CLOCK_TREE_ARGS = -max_skew 40
+export CLOCK_TRUNK_SKEW = 15
+export CLOCK_MEMORY_CELL = BUFx12f_ASAP7_75t_L
+export CLOCK_TREE_NETS = clk_ts
+export CLOCK_BLOCK_MASTER = cre_slice
+export CLOCK_BLOCK_INSERTION = $(CRE_SLICE_VIEWS)/cre_slice_slow.insertion
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/trunk_routing.tcl
+
+# Final
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_layers.tcl
+export IR_MACRO_MW = fakeregfile_128x64 2.0

@@ -54,3 +54,16 @@ place_macro -macro_name [$queue getName] \
 foreach inst [concat $bitmaps $state $base $queue] {
     $inst setPlacementStatus FIRM
 }
+
+# Pin channels
+# Each channel carries the pins of the two memories that face into it. Left
+# to the placer it fills with logic, and global routing overflows there, so
+# the channels get soft blockages: legalization and repair may still use them.
+set channel_bottom [expr {round($row_bottom * $unit)}]
+set channel_top [expr {round($core_top * $unit)}]
+foreach {west east} [list [lindex $bitmaps 0] [lindex $bitmaps 1] [lindex $bitmaps 2] [lindex $bitmaps 3] \
+        [lindex $bitmaps 3] $state] {
+    set blockage [odb::dbBlockage_create $block [[$west getBBox] xMax] $channel_bottom \
+        [[$east getBBox] xMin] $channel_top]
+    $blockage setSoft
+}

@@ -1,11 +1,25 @@
-# Abstract and one corner's timing view of the placed slice
+# Abstract and one corner's timing view of a routed level
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place_views.sdc
-estimate_parasitics -placement
+load_design 6_final.odb 6_final_views.sdc
+foreach clock [all_clocks] {
+    if {[llength [get_property $clock sources]]} {
+        set_propagated_clock $clock
+    }
+}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
 
+set design $::env(DESIGN_NAME)
 set corner $::env(CORNERS)
-write_timing_model -library_name cre_slice_$corner $::env(VIEW_DIR)/cre_slice_$corner.lib
+write_timing_model -library_name ${design}_$corner $::env(VIEW_DIR)/${design}_$corner.lib
+
+# Mean clock insertion delay of the registers, in ps, for the level above
+set ::clock_tree_built 1
+set channel [open $::env(VIEW_DIR)/${design}_$corner.insertion w]
+puts $channel [format %.1f [mean_clock_arrival $::env(CLOCK_TRUNK_PORT)]]
+close $channel
+
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/cre_slice.lef
+    write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$design.lef
 }
