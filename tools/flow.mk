@@ -1,10 +1,14 @@
 # Layout of both levels on laypnr, through the OpenROAD flow scripts
 #
-#   make cre_slice-floorplan   cre_slice-place   cre_slice-views
-#   make cre_top-floorplan     cre_top-place
-#   make floorplan place       both levels
-#   make check-floorplan       the floorplan and scan check on each placed level
-#   make pictures              floorplan and placement pictures into runs/
+#   make cre_slice-STAGE        cre_top-STAGE       one level up to a stage:
+#                               floorplan place cts grt route final
+#   make cre_slice-views        abstract and per-corner timing views of the routed slice
+#   make slice   top            a level to GDS (the top after the slice's views)
+#   make layout                 both levels to GDS
+#   make handoff                GDS, LEF, Liberty, netlist, SPEF and SDC under build/handoff
+#   make check-floorplan        the floorplan and scan check on each placed level
+#   make check-trunk            the trunk layer report on each routed level
+#   make pictures               layout pictures into runs/
 #
 # Each stage keeps a stamp holding the hash of all that it reads. A stage runs
 # again only when that hash changes, and every later stage follows it.
@@ -13,7 +17,7 @@ ROOT ?= $(abspath .)
 BUILD ?= $(ROOT)/build
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD := $(BUILD)/flow
-FLOW_CORES := 4
+FLOW_CORES ?= 4
 PNR_EXE := /usr/local/bin/laypnr
 OPENROAD_GUI_EXE := openroad
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -23,26 +27,39 @@ SCRIPT_DIR := $(ROOT)/flow/scripts
 # another one, as in make cre_slice-place NETLIST_cre_slice=FILE.
 NETLIST_cre_slice ?= $(BUILD)/synth/cre_slice/synth.v
 NETLIST_cre_top ?= $(BUILD)/synth/cre_top/synth.v
-SDC_cre_slice ?= $(ROOT)/constraints/cre_slice_func.sdc
-SDC_cre_top ?= $(ROOT)/constraints/cre_top_func.sdc
+SDC_cre_slice ?= $(ROOT)/constraints/cre_slice_flow.sdc
+SDC_cre_top ?= $(ROOT)/constraints/cre_top_flow.sdc
 
 # The platform sets DONT_USE_CELLS with '=', so the flow's list goes on the
 # command line. DFFHQx4 and DFFLQx4 have no scan twin.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*
 
 # Stage inputs
-# Config lines of a later stage are left out of the earlier stages' hashes.
-PLACE_KEYS := PLACE_DENSITY POST_GLOBAL_PLACE_TCL SCAN_CHAINS GPL_[A-Z_]* CELL_PAD_[A-Z_]* \
-    HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN SKIP_[A-Z_]* TNS_END_PERCENT
+# Each config line belongs to the stage whose keys it matches, and all others
+# to the floorplan, so that a later stage's settings leave the earlier stages
+# standing.
+STAGES := floorplan place cts grt route final
+KEYS_place := PLACE_DENSITY POST_GLOBAL_PLACE_TCL SCAN_CHAINS GPL_[A-Z_]* CELL_PAD_[A-Z_]* \
+    HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN SKIP_PIN_SWAP SKIP_LAST_GASP TNS_END_PERCENT
+KEYS_cts := PRE_CTS_TCL POST_CTS_TCL SKIP_CTS_REPAIR_TIMING CTS_[A-Z_]* CLOCK_[A-Z_]*
+KEYS_grt := PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL GLOBAL_ROUTE_ARGS ROUTING_LAYER_ADJUSTMENT \
+    SKIP_INCREMENTAL_REPAIR MAX_REPAIR_ANTENNAS_ITER_GRT
+KEYS_route := DETAILED_ROUTE_[A-Z_]* PRE_DETAIL_ROUTE_TCL POST_DETAIL_ROUTE_TCL MAX_REPAIR_ANTENNAS_ITER_DRT
+KEYS_final := PRE_FINAL_REPORT_TCL GDS_[A-Z_]* IR_[A-Z_]*
 FLOORPLAN_SCRIPTS_cre_slice := util.tcl pins_slice.tcl floorplan.tcl scan_swap.tcl macro_place_slice.tcl pdn_slice.tcl
 FLOORPLAN_SCRIPTS_cre_top := util.tcl pins_top.tcl floorplan.tcl scan_swap.tcl macro_place_top.tcl pdn_top.tcl
-PLACE_SCRIPTS := scan_stitch.tcl
+SCRIPTS_place := scan_stitch.tcl
+SCRIPTS_cts := clock_trunk.tcl clock_tree_post.tcl
+SCRIPTS_grt := trunk_routing.tcl
+SCRIPTS_route :=
+SCRIPTS_final := write_def.tcl ir_report.tcl final_layers.tcl
 VIEW_SCRIPTS := views.tcl
 SLICE_VIEWS := $(FLOW_BUILD)/cre_slice/views
 
 FLOW_EMPTY :=
 FLOW_SPACE := $(FLOW_EMPTY) $(FLOW_EMPTY)
-FLOW_KEY_PATTERN := ^export ($(subst $(FLOW_SPACE),|,$(strip $(PLACE_KEYS))))[ =]
+key_pattern = ^export ($(subst $(FLOW_SPACE),|,$(strip $(1))))[ =]
+ALL_KEYS := $(foreach stage,$(STAGES),$(KEYS_$(stage)))
 
 flow_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
 flow_stamps = $(FLOW_BUILD)/$(1)/stamps
@@ -73,7 +90,7 @@ $(call flow_stamps,$(1))/floorplan.hash: $(NETLIST_$(1)) FORCE
 	$$(call hash_stamp,$$@,test -f $(NETLIST_$(1)) && test -f $(SDC_$(1)) && \
 	    sha256sum $(NETLIST_$(1)) $(ROOT)/constraints/*.sdc \
 	        $(addprefix $(SCRIPT_DIR)/,$(FLOORPLAN_SCRIPTS_$(1))) | sed 's| .*/| |' && \
-	    grep -vE '$(FLOW_KEY_PATTERN)' $(ROOT)/flow/$(1)/config.mk | sha256sum && \
+	    grep -vE '$(call key_pattern,$(ALL_KEYS))' $(ROOT)/flow/$(1)/config.mk | sha256sum && \
 	    $(if $(filter cre_top,$(1)),cat $(call flow_stamps,cre_slice)/views.hash,true))
 
 $(call flow_stamps,$(1))/floorplan.done: $(call flow_stamps,$(1))/floorplan.hash
@@ -85,42 +102,87 @@ $(call flow_stamps,$(1))/floorplan.done: $(call flow_stamps,$(1))/floorplan.hash
 	    $(PNR_EXE) -exit -no_splash $(SCRIPT_DIR)/write_def.tcl
 	touch $$@
 
-$(call flow_stamps,$(1))/place.hash: $(call flow_stamps,$(1))/floorplan.done FORCE
-	$$(call hash_stamp,$$@,cat $(call flow_stamps,$(1))/floorplan.hash && \
-	    sha256sum $(addprefix $(SCRIPT_DIR)/,$(PLACE_SCRIPTS)) | sed 's| .*/| |' && \
-	    grep -E '$(FLOW_KEY_PATTERN)' $(ROOT)/flow/$(1)/config.mk)
-
 # The flow's placement ends with a setup repair on the legal placement,
 # whose result then stands as 3_place.odb for the later stages.
 $(call flow_stamps,$(1))/place.done: $(call flow_stamps,$(1))/place.hash
 	$(call orfs_make,$(1),do-place do-3_6_place_repair_timing)
 	cp $(call flow_results,$(1))/3_6_place_repair_timing.odb $(call flow_results,$(1))/3_place.odb
-	$(call orfs_make,$(1),run RUN_SCRIPT=$(SCRIPT_DIR)/report_stage.tcl REPORT_STAGE=3_place \
-	    RUN_LOG_NAME_STEM=report_place) > /dev/null
-	DEF_DATABASE=$(call flow_results,$(1))/3_place.odb DEF_FILE=$(FLOW_BUILD)/$(1)/$(1)_place.def \
-	    $(PNR_EXE) -exit -no_splash $(SCRIPT_DIR)/write_def.tcl
+	$(call stage_report,$(1),3_place)
+	$(call stage_def,$(1),3_place,place)
 	touch $$@
 
-.PHONY: $(1)-floorplan $(1)-place
+$(call flow_stamps,$(1))/cts.done: $(call flow_stamps,$(1))/cts.hash
+	$(call orfs_make,$(1),do-cts)
+	$(call stage_report,$(1),4_cts)
+	touch $$@
+
+$(call flow_stamps,$(1))/grt.done: $(call flow_stamps,$(1))/grt.hash
+	$(call orfs_make,$(1),do-5_1_grt)
+	$(call stage_report,$(1),5_1_grt)
+	touch $$@
+
+$(call flow_stamps,$(1))/route.done: $(call flow_stamps,$(1))/route.hash
+	$(call orfs_make,$(1),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call stage_report,$(1),5_route)
+	touch $$@
+
+# Final report, GDS, the DEF for sign-off and the static IR estimate
+$(call flow_stamps,$(1))/final.done: $(call flow_stamps,$(1))/final.hash
+	$(call orfs_make,$(1),do-finish do-gds)
+	$(call stage_def,$(1),6_final,final)
+	$(call orfs_make,$(1),run RUN_SCRIPT=$(SCRIPT_DIR)/ir_report.tcl REPORT_STAGE=6_final \
+	    RUN_LOG_NAME_STEM=ir_final) > /dev/null
+	touch $$@
+
+.PHONY: $(1)-floorplan
 $(1)-floorplan: $(call flow_stamps,$(1))/floorplan.done
-$(1)-place: $(call flow_stamps,$(1))/place.done
+endef
+
+# A later stage's hash: the stage before it, its hook scripts and its config
+# lines.
+define stage_rules
+$(call flow_stamps,$(1))/$(2).hash: $(call flow_stamps,$(1))/$(3).done FORCE
+	$$(call hash_stamp,$$@,cat $(call flow_stamps,$(1))/$(3).hash && \
+	    sha256sum $(addprefix $(SCRIPT_DIR)/,$(SCRIPTS_$(2))) /dev/null | sed 's| .*/| |' && \
+	    { grep -E '$(call key_pattern,$(KEYS_$(2)))' $(ROOT)/flow/$(1)/config.mk || true; })
+
+.PHONY: $(1)-$(2)
+$(1)-$(2): $(call flow_stamps,$(1))/$(2).done
+endef
+
+# Timing and size of a saved stage, and its DEF
+define stage_report
+	$(call orfs_make,$(1),run RUN_SCRIPT=$(SCRIPT_DIR)/report_stage.tcl REPORT_STAGE=$(2) \
+	    RUN_LOG_NAME_STEM=report_$(2)) > /dev/null
+endef
+
+define stage_def
+	DEF_DATABASE=$(call flow_results,$(1))/$(2).odb DEF_FILE=$(FLOW_BUILD)/$(1)/$(1)_$(3).def \
+	    $(PNR_EXE) -exit -no_splash $(SCRIPT_DIR)/write_def.tcl
 endef
 
 $(eval $(call level_rules,cre_slice))
 $(eval $(call level_rules,cre_top))
+STAGE_PAIRS := place:floorplan cts:place grt:cts route:grt final:route
+$(foreach level,cre_slice cre_top,$(foreach pair,$(STAGE_PAIRS),\
+    $(eval $(call stage_rules,$(level),$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair)))))))
 
 # Slice views for the top
-# The LEF and one Liberty view per corner come from the placed slice, each
+# The LEF and one Liberty view per corner come from the routed slice, each
 # corner in a session of its own. With several corners loaded the fast view
-# would get the slow clock-to-output.
-$(call flow_stamps,cre_slice)/views.hash: $(call flow_stamps,cre_slice)/place.done FORCE
-	$(call hash_stamp,$@,cat $(call flow_stamps,cre_slice)/place.hash && \
-	    sha256sum $(addprefix $(SCRIPT_DIR)/,$(VIEW_SCRIPTS)) | sed 's| .*/| |')
+# would get the slow clock-to-output. The views read the functional
+# constraints alone, since a driving cell on the clock port would be counted
+# into every arc. Each session also publishes the slice's mean clock insertion
+# delay, which the top's tree is balanced against.
+$(call flow_stamps,cre_slice)/views.hash: $(call flow_stamps,cre_slice)/final.done FORCE
+	$(call hash_stamp,$@,cat $(call flow_stamps,cre_slice)/final.hash && \
+	    sha256sum $(addprefix $(SCRIPT_DIR)/,$(VIEW_SCRIPTS)) $(ROOT)/flow/cre_slice/views.sdc $(ROOT)/constraints/*.sdc | sed 's| .*/| |')
 
 $(call flow_stamps,cre_slice)/views.done: $(call flow_stamps,cre_slice)/views.hash
 	mkdir -p $(SLICE_VIEWS)
-	grep -v set_driving_cell $(call flow_results,cre_slice)/3_place.sdc > $(call flow_results,cre_slice)/3_place_views.sdc
+	echo "source $(ROOT)/flow/cre_slice/views.sdc" > $(call flow_results,cre_slice)/6_final_views.sdc
 	$(call orfs_make,cre_slice,run RUN_SCRIPT=$(SCRIPT_DIR)/views.tcl RUN_LOG_NAME_STEM=views_slow CORNERS=slow VIEW_DIR=$(SLICE_VIEWS))
+	$(call orfs_make,cre_slice,run RUN_SCRIPT=$(SCRIPT_DIR)/views.tcl RUN_LOG_NAME_STEM=views_typical CORNERS=typical VIEW_DIR=$(SLICE_VIEWS))
 	$(call orfs_make,cre_slice,run RUN_SCRIPT=$(SCRIPT_DIR)/views.tcl RUN_LOG_NAME_STEM=views_fast CORNERS=fast VIEW_DIR=$(SLICE_VIEWS))
 	touch $@
 
@@ -128,9 +190,42 @@ $(call flow_stamps,cre_slice)/views.done: $(call flow_stamps,cre_slice)/views.ha
 cre_slice-views: $(call flow_stamps,cre_slice)/views.done
 $(call flow_stamps,cre_top)/floorplan.hash: $(call flow_stamps,cre_slice)/views.done
 
+# Levels to GDS
+.PHONY: slice top layout
+slice: cre_slice-final cre_slice-views
+top: cre_top-final
+layout: slice top
+
+# Hand-off views of both levels
+HANDOFF := $(BUILD)/handoff
+.PHONY: handoff
+handoff: layout
+	mkdir -p $(HANDOFF)
+	for level in cre_slice cre_top; do \
+	    results=$(FLOW_BUILD)/$$level/results/asap7/$$level/base; \
+	    cp $$results/6_final.gds $(HANDOFF)/$$level.gds; \
+	    cp $$results/6_final.v $(HANDOFF)/$$level.v; \
+	    cp $$results/6_final.spef $(HANDOFF)/$$level.spef; \
+	    cp $$results/6_final.sdc $(HANDOFF)/$$level.sdc; \
+	done
+	cp $(SLICE_VIEWS)/cre_slice.lef $(SLICE_VIEWS)/cre_slice_*.lib $(HANDOFF)/
+	echo "source $(ROOT)/flow/cre_top/views.sdc" > $(call flow_results,cre_top)/6_final_views.sdc
+	$(call orfs_make,cre_top,run RUN_SCRIPT=$(SCRIPT_DIR)/views.tcl RUN_LOG_NAME_STEM=views_slow CORNERS=slow VIEW_DIR=$(HANDOFF))
+	$(call orfs_make,cre_top,run RUN_SCRIPT=$(SCRIPT_DIR)/views.tcl RUN_LOG_NAME_STEM=views_typical CORNERS=typical VIEW_DIR=$(HANDOFF))
+	$(call orfs_make,cre_top,run RUN_SCRIPT=$(SCRIPT_DIR)/views.tcl RUN_LOG_NAME_STEM=views_fast CORNERS=fast VIEW_DIR=$(HANDOFF))
+
 .PHONY: floorplan place
 floorplan: cre_slice-floorplan cre_top-floorplan
 place: cre_slice-place cre_top-place
+
+# Trunk layer report on each routed level
+.PHONY: check-trunk
+check-trunk: cre_slice-final cre_top-final
+	for level in cre_slice cre_top; do \
+	    TRUNK_DATABASE=$(FLOW_BUILD)/$$level/results/asap7/$$level/base/6_final.odb \
+	    TRUNK_CONFIG=$(ROOT)/flow/$$level/config.mk \
+	    $(PNR_EXE) -exit -no_splash $(ROOT)/scripts/check_trunk_layers.tcl || exit 1; \
+	done
 
 # Floorplan and scan check on the placed design
 .PHONY: check-floorplan
@@ -158,8 +253,8 @@ define picture
 endef
 
 .PHONY: pictures
-pictures: cre_slice-place cre_top-place
-	$(foreach level,cre_slice cre_top,$(foreach stage,floorplan place,$(call picture,$(level),$(stage))))
+pictures: cre_slice-final cre_top-final
+	$(foreach level,cre_slice cre_top,$(call picture,$(level),final))
 
 # Supply feed points of the top for the sign-off [power] table
 .PHONY: bumps
