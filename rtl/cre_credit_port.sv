@@ -3,9 +3,9 @@
 // The counter is loaded from the strap in every cycle of core reset, so it
 // holds the strap when reset ends. A word leaves only while the counter is
 // above zero, and the credit flag stays low through reset so the port opens
-// with the other ports. The valid flop is forced low straight from the reset
-// synchronizer, one cycle ahead of the datapath reset. A word taken in that
-// cycle is lost with the rest of the datapath.
+// with the other ports. The valid output is gated straight by the reset
+// synchronizer's last stage, one cycle ahead of the datapath reset. A word
+// held in that cycle is lost with the rest of the datapath.
 
 module cre_credit_port #(
   parameter int WIDTH = 64
@@ -26,6 +26,7 @@ module cre_credit_port #(
   logic [7:0] credits_next;
   logic       credit_available;
   logic       credit_returned;
+  logic       valid_flop;
 
   assign in_pop = in_valid && credit_available;
   assign credits_next = credits - 8'(in_pop) + 8'(credit_returned);
@@ -45,8 +46,10 @@ module cre_credit_port #(
 
   // Output flops
   always_ff @(posedge clk) begin
-    port_valid <= in_pop && released;
+    valid_flop <= in_pop && released;
   end
+
+  assign port_valid = valid_flop && released;
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -1,7 +1,7 @@
 // Notification input stage: four-entry skid FIFO written straight from the pins
 //
-// ntf_ready is a flop, so a word can still arrive in the cycle after the
-// classifier stops taking them. Ready is computed from the fill level after
+// ntf_ready comes from a flop, so a word can still arrive in the cycle after
+// the classifier stops taking them. Ready is computed from the fill level after
 // this cycle's write, without this cycle's read, which keeps the classifier's
 // accept decision off the path to the port flop. With four entries the stream
 // still runs at one word a cycle. The free entry under the write pointer is
@@ -28,13 +28,14 @@ module cre_input_stage (
   logic [2:0]   count;
   logic [2:0]   count_after_write;
   logic         push;
+  logic         ready_flop;
 
   assign push = ntf_valid && ntf_ready;
   assign count_after_write = count + {2'b00, push};
 
   // Entries
   always_ff @(posedge clk) begin
-    if (ntf_ready) begin
+    if (ready_flop) begin
       entries[write_pointer] <= ntf_data;
     end
   end
@@ -54,10 +55,15 @@ module cre_input_stage (
     end
   end
 
-  // Ready flop, closed from the reset synchronizer
+  // Ready flop
   always_ff @(posedge clk) begin
-    ntf_ready <= released && ports_open && (count_after_write < 3'(DEPTH));
+    ready_flop <= released && ports_open && (count_after_write < 3'(DEPTH));
   end
+
+  // The synchronizer's last stage closes the port in the same cycle, one
+  // cycle before the datapath reset, so no word is taken at the edge where the
+  // logic behind the port enters reset.
+  assign ntf_ready = ready_flop && released;
 
   assign head_data = entries[read_pointer];
 

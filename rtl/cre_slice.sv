@@ -97,7 +97,7 @@ module cre_slice
   logic [7:0]  s2_flow;
   logic        s2_active;
   logic        s2_update_return;
-  logic        s2_stale_event;
+  logic        s4_stale_event;
   logic        s3_valid;
   logic        s3_store;
   logic [7:0]  s3_flow;
@@ -288,7 +288,7 @@ module cre_slice
     .s2_flow           (s2_flow),
     .s2_active         (s2_active),
     .s2_update_return  (s2_update_return),
-    .s2_stale_event    (s2_stale_event),
+    .s4_stale_event    (s4_stale_event),
     .s3_valid          (s3_valid),
     .s3_store          (s3_store),
     .s3_flow           (s3_flow),
@@ -338,7 +338,9 @@ module cre_slice
   cre_slice_counters u_counters (
     .clk           (clk_core),
     .rst           (rst),
-    .stale_event   (s2_stale_event),
+    // Both counters move as an operation leaves S4, where a counter read takes
+    // them, so a read counts exactly the operations that arrived before it.
+    .stale_event   (s4_stale_event),
     .dropped       (s4_dropped),
     .stale_count   (stale_count),
     .dropped_count (dropped_count)

@@ -66,7 +66,7 @@ module cre_slice_flow
   output logic [7:0]       s2_flow,
   output logic             s2_active,
   output logic             s2_update_return,
-  output logic             s2_stale_event,
+  output logic             s4_stale_event,
   output logic             s3_valid,
   output logic             s3_store,
   output logic [7:0]       s3_flow,
@@ -239,7 +239,6 @@ module cre_slice_flow
   assign s2_trim = !s2_drain && (s2_code == OP_TRIM);
   assign s2_active = s2_valid && ((s2_trim && !s2_stale) || (!s2_drain && (s2_code == OP_FLOW_WRITE)));
   assign s2_update_return = s2_valid && s2_trim && !s2_cut;
-  assign s2_stale_event = s2_valid && s2_stale;
 
   // S2 window cut
   logic [15:0] window_cut;
@@ -264,14 +263,17 @@ module cre_slice_flow
   logic [15:0] s3_window;
   logic [23:0] s3_last_cut;
   logic [19:0] s3_cut_time;
+  logic        s3_stale_event;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       s3_valid <= 1'b0;
       s3_store <= 1'b0;
+      s3_stale_event <= 1'b0;
     end else begin
       s3_valid <= s2_valid;
       s3_store <= s2_store;
+      s3_stale_event <= s2_valid && s2_stale;
     end
   end
 
@@ -329,10 +331,12 @@ module cre_slice_flow
       s4_valid <= 1'b0;
       s4_store <= 1'b0;
       s4_dropped <= 10'd0;
+      s4_stale_event <= 1'b0;
     end else begin
       s4_valid <= s3_valid;
       s4_store <= s3_store;
       s4_dropped <= s3_valid ? s3_dropped : 10'd0;
+      s4_stale_event <= s3_stale_event;
     end
   end
 
