@@ -66,7 +66,9 @@
       "tb/cre_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "plusargs": [
       "+test=workload",
       "+test=single_flow",
@@ -76,14 +78,14 @@
       "+test=wnd_backpressure",
       "+test=limits",
       "+test=ageing",
-      "+test=core_reset",
-      "+test=ts_reset",
+      "+test=core_reset +seed=3",
+      "+test=ts_reset +seed=5",
       "+test=drain",
       "+test=cases"
     ]
   },
   "spec": "doc/interface.rst",
-  "model": null,
+  "model": "model/cre_model.py",
   "macros": [
     "cre_slice",
     "fakeram_256x128",

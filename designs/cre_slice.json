@@ -54,7 +54,9 @@
       "tb/cre_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "plusargs": [
       "+test=workload",
       "+test=single_flow",
@@ -64,14 +66,14 @@
       "+test=wnd_backpressure",
       "+test=limits",
       "+test=ageing",
-      "+test=core_reset",
-      "+test=ts_reset",
+      "+test=core_reset +seed=3",
+      "+test=ts_reset +seed=5",
       "+test=drain",
       "+test=cases"
     ]
   },
   "spec": "doc/interface.rst",
-  "model": null,
+  "model": "model/cre_model.py",
   "macros": [
     "fakeram_256x128",
     "fakeram_256x64",

@@ -1,0 +1,36 @@
+# Testbench on the RTL in Verilator, and the directed cases against the reference model
+
+BENCH_DIR := $(BUILD)/bench
+BENCH_BIN := $(BENCH_DIR)/obj/cre_tb
+BENCH_PERIOD_NS := 0.952
+BENCH_SOURCES := $(shell cat tb/files.f)
+
+# One line per run, as the design's bench lists them
+bench_runs = python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
+
+# A run passes when its last line, before the simulator's own closing lines,
+# is BENCH PASS and it printed no BENCH FAIL.
+bench_verdict = ! grep -q 'BENCH FAIL' $1 && grep -v '^- \|^FIGURE ' $1 | tail -n 1 | grep -qx 'BENCH PASS'
+
+$(BENCH_BIN): tb/files.f $(BENCH_SOURCES)
+	@mkdir -p $(BENCH_DIR)
+	@echo "verilator cre_tb"
+	@verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module cre_tb \
+	  -f tb/files.f -Mdir $(BENCH_DIR)/obj -o cre_tb -j 2 > $(BENCH_DIR)/build.log 2>&1 \
+	  || { tail -n 30 $(BENCH_DIR)/build.log; exit 1; }
+
+.PHONY: bench cases
+bench: $(BENCH_BIN)
+	@failed=0; \
+	while read -r args; do \
+	  log=$(BENCH_DIR)/$$(echo "$$args" | tr -d '+' | tr ' =' '_-').log; \
+	  $(BENCH_BIN) $$args +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  if $(call bench_verdict,$$log); then echo "PASS $$args"; \
+	  else echo "FAIL $$args ($$log)"; grep -m 5 'ERROR' $$log; failed=$$((failed + 1)); fi; \
+	  grep -h '^FIGURE ' $$log || true; \
+	done < <($(bench_runs)); \
+	test $$failed -eq 0
+
+cases: $(BENCH_BIN)
+	@$(BENCH_BIN) +test=cases +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/cases.log 2>&1 || true
+	@python3 tests/check_cases.py $(BENCH_DIR)/cases.log

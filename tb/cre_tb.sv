@@ -1,0 +1,1036 @@
+`timescale 1ns/1ps
+// Top-level testbench of cre_top
+module cre_tb;
+  import cre_pkg::*;
+
+  logic         clk_core = 1'b0;
+  logic         clk_ts = 1'b0;
+  logic         rst_core_n = 1'b0;
+  logic         rst_ts_n = 1'b0;
+  logic         ntf_valid = 1'b0;
+  logic [127:0] ntf_data = '0;
+  logic         ntf_ready;
+  logic         rtx_valid;
+  logic [63:0]  rtx_data;
+  logic         rtx_credit;
+  logic         wnd_valid;
+  logic [63:0]  wnd_data;
+  logic         wnd_credit;
+  logic [7:0]   strap_rtx_credits = 8'd16;
+  logic [7:0]   strap_wnd_credits = 8'd16;
+  logic         scan_en = 1'b0;
+  logic [19:0]  scan_in = '0;
+  logic [19:0]  scan_out;
+  logic [19:0]  ts_count = '0;
+
+  cre_top dut (
+    .clk_core          (clk_core),
+    .clk_ts            (clk_ts),
+    .rst_core_n        (rst_core_n),
+    .rst_ts_n          (rst_ts_n),
+    .ntf_valid         (ntf_valid),
+    .ntf_data          (ntf_data),
+    .ntf_ready         (ntf_ready),
+    .rtx_valid         (rtx_valid),
+    .rtx_data          (rtx_data),
+    .rtx_credit        (rtx_credit),
+    .wnd_valid         (wnd_valid),
+    .wnd_data          (wnd_data),
+    .wnd_credit        (wnd_credit),
+    .strap_rtx_credits (strap_rtx_credits),
+    .strap_wnd_credits (strap_wnd_credits),
+    .scan_en           (scan_en),
+    .scan_in           (scan_in),
+    .scan_out          (scan_out)
+  );
+
+  cre_receiver #(.NAME("rtx")) rx_rtx (
+    .clk_core   (clk_core),
+    .rst_core_n (rst_core_n),
+    .valid      (rtx_valid === 1'b1),
+    .strap      (strap_rtx_credits),
+    .credit     (rtx_credit)
+  );
+
+  cre_receiver #(.NAME("wnd")) rx_wnd (
+    .clk_core   (clk_core),
+    .rst_core_n (rst_core_n),
+    .valid      (wnd_valid === 1'b1),
+    .strap      (strap_wnd_credits),
+    .credit     (wnd_credit)
+  );
+
+  cre_scoreboard sb (
+    .clk_core   (clk_core),
+    .rst_core_n (rst_core_n),
+    .ntf_valid  (ntf_valid),
+    .ntf_ready  (ntf_ready),
+    .ntf_data   (ntf_data),
+    .rtx_valid  (rtx_valid),
+    .rtx_data   (rtx_data),
+    .wnd_valid  (wnd_valid),
+    .wnd_data   (wnd_data),
+    .ts_count   (ts_count)
+  );
+
+  // Run settings
+  real     period_ns = 0.952;
+  int      seed = 1;
+  string   test_name = "workload";
+  int      errors = 0;
+  int      stall_limit = 4000;
+  bit      printing = 1'b0;
+  bit      keep_offering = 1'b0;
+  bit      driving = 1'b0;
+  logic [7:0] tag_next = 8'h01;
+  logic [23:0] last_seq [1024];
+  bit      used [1024];
+
+  // The bench's own view of the time base: it leads the engine's accepted
+  // count by a few ticks, which every use below allows for.
+  always @(posedge clk_ts)
+    ts_count <= rst_ts_n ? ts_count + 20'd1 : 20'd0;
+
+  always @(posedge clk_core)
+    if (printing) begin
+      if (rtx_valid === 1'b1) $display("OUT rtx %h", rtx_data);
+      if (wnd_valid === 1'b1) $display("OUT wnd %h", wnd_data);
+    end
+
+  function automatic void fail(string message);
+    errors++;
+    $display("ERROR cycle %0d: %s", sb.cycle, message);
+  endfunction
+
+  // Notification words
+
+  function automatic logic [127:0] w_trim(int flow, logic [23:0] seq);
+    logic [127:0] w;
+    w = '0;
+    w[NTF_KIND_HI:NTF_KIND_LO] = KIND_TRIM;
+    w[NTF_FLOW_HI:NTF_FLOW_LO] = 10'(flow);
+    w[NTF_SEQ_HI:NTF_SEQ_LO] = seq;
+    return w;
+  endfunction
+
+  function automatic logic [127:0] w_flow_write(int flow, logic [23:0] seq, logic [15:0] window);
+    logic [127:0] w;
+    w = '0;
+    w[NTF_KIND_HI:NTF_KIND_LO] = KIND_FLOW_WRITE;
+    w[NTF_FLOW_HI:NTF_FLOW_LO] = 10'(flow);
+    w[NTF_SEQ_HI:NTF_SEQ_LO] = seq;
+    w[NTF_WINDOW_HI:NTF_WINDOW_LO] = window;
+    return w;
+  endfunction
+
+  function automatic logic [127:0] w_flow_read(logic [7:0] tag, int flow, bit select);
+    logic [127:0] w;
+    w = '0;
+    w[NTF_KIND_HI:NTF_KIND_LO] = KIND_FLOW_READ;
+    w[NTF_TAG_HI:NTF_TAG_LO] = tag;
+    w[NTF_FLOW_HI:NTF_FLOW_LO] = 10'(flow);
+    w[NTF_SELECT] = select;
+    return w;
+  endfunction
+
+  function automatic logic [127:0] w_counter_read(logic [7:0] tag, int slice);
+    logic [127:0] w;
+    w = '0;
+    w[NTF_KIND_HI:NTF_KIND_LO] = KIND_COUNTER_READ;
+    w[NTF_TAG_HI:NTF_TAG_LO] = tag;
+    w[NTF_FLOW_HI:NTF_FLOW_LO] = 10'(slice);
+    return w;
+  endfunction
+
+  function automatic logic [127:0] w_global_write(logic [7:0] addr, logic [31:0] value);
+    logic [127:0] w;
+    w = '0;
+    w[NTF_KIND_HI:NTF_KIND_LO] = KIND_GLOBAL_WRITE;
+    w[NTF_ADDR_HI:NTF_ADDR_LO] = addr;
+    w[NTF_VALUE_HI:NTF_VALUE_LO] = value;
+    return w;
+  endfunction
+
+  function automatic logic [127:0] w_global_read(logic [7:0] tag, logic [7:0] addr);
+    logic [127:0] w;
+    w = '0;
+    w[NTF_KIND_HI:NTF_KIND_LO] = KIND_GLOBAL_READ;
+    w[NTF_TAG_HI:NTF_TAG_LO] = tag;
+    w[NTF_ADDR_HI:NTF_ADDR_LO] = addr;
+    return w;
+  endfunction
+
+  // Text read by $fscanf into a vector, without its leading zero bytes
+  function automatic string text(logic [8*64-1:0] packed_text);
+    string result;
+    result = "";
+    for (int i = 63; i >= 0; i--)
+      if (packed_text[8 * i +: 8] != 8'd0)
+        result = {result, string'(packed_text[8 * i +: 8])};
+    return result;
+  endfunction
+
+  function automatic logic [7:0] new_tag();
+    logic [7:0] tag;
+    tag = tag_next;
+    tag_next = tag_next + 8'd1;
+    return tag;
+  endfunction
+
+  // Driver
+
+  // Words are driven and ntf_ready is judged at the falling edge. Verilator
+  // lets a coroutine's assignment after a rising edge reach processes of
+  // that same edge, so driving at the rising edge would race the engine.
+  always @(negedge clk_core)
+    if (!driving) ntf_valid = 1'b0;
+
+  task automatic send(logic [127:0] w);
+    int waited;
+    waited = 0;
+    @(negedge clk_core);
+    driving = 1'b1;
+    ntf_data = w;
+    ntf_valid = 1'b1;
+    while (ntf_ready !== 1'b1) begin
+      @(negedge clk_core);
+      waited++;
+      if (waited == stall_limit) begin
+        fail($sformatf("ntf_ready low for %0d cycles", stall_limit));
+        $display("BENCH FAIL");
+        $finish;
+      end
+    end
+    @(posedge clk_core);
+    driving = 1'b0;
+  endtask
+
+  task automatic idle(int cycles);
+    repeat (cycles) @(posedge clk_core);
+  endtask
+
+  task automatic send_trim(int flow, logic [23:0] seq);
+    used[flow] = 1'b1;
+    last_seq[flow] = seq;
+    send(w_trim(flow, seq));
+  endtask
+
+  // Resets
+
+  task automatic wait_ready(int limit);
+    int waited;
+    waited = 0;
+    while (ntf_ready !== 1'b1) begin
+      @(negedge clk_core);
+      waited++;
+      if (waited > limit) begin
+        fail("ntf_ready never rose after reset");
+        break;
+      end
+    end
+  endtask
+
+  task automatic core_reset(int cycles_low);
+    #(($urandom % 1000) * period_ns / 1000.0);
+    rst_core_n = 1'b0;
+    repeat (cycles_low) @(posedge clk_core);
+    #(($urandom % 1000) * period_ns / 1000.0);
+    rst_core_n = 1'b1;
+  endtask
+
+  task automatic start(int rtx_credits, int wnd_credits, int delay);
+    strap_rtx_credits = 8'(rtx_credits);
+    strap_wnd_credits = 8'(wnd_credits);
+    rx_rtx.delay = delay;
+    rx_wnd.delay = delay;
+    rx_rtx.jitter = 0;
+    rx_wnd.jitter = 0;
+    rx_rtx.hold = 1'b0;
+    rx_wnd.hold = 1'b0;
+    idle(1);
+    core_reset(8 + $urandom % 4);
+    wait_ready(200);
+    @(posedge clk_core);
+    for (int f = 0; f < 1024; f++) used[f] = 1'b0;
+  endtask
+
+  // Waiting for the engine to empty
+
+  task automatic quiesce(string where, int limit = 6000);
+    int waited;
+    rx_rtx.hold = 1'b0;
+    rx_wnd.hold = 1'b0;
+    for (int s = 0; s < 4; s++) sb.set_blocked(s, 1'b0);
+    waited = 0;
+    while (!(sb.settled() && sb.cycle - sb.last_output > 80)) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s: outputs still owed after %0d cycles", where, limit));
+        break;
+      end
+    end
+    sb.drain_check(where);
+  endtask
+
+  // A counter read leaves its slice behind every earlier operation there, so
+  // once all answers are in, the scoreboard has caught up with the slices.
+  task automatic settle_ops(logic [3:0] slices);
+    int waited;
+    for (int s = 0; s < 4; s++)
+      if (slices[s]) send(w_counter_read(new_tag(), s));
+    waited = 0;
+    while (sb.exp_wnd[0].size() + sb.exp_wnd[1].size() + sb.exp_wnd[2].size()
+           + sb.exp_wnd[3].size() != 0) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited == 3000) begin
+        fail("counter reads not answered");
+        break;
+      end
+    end
+  endtask
+
+  // Reads back counters and every flow used, then checks the answers
+  task automatic read_back(string where);
+    int count;
+    sb.set_exact(1'b1);
+    for (int s = 0; s < 4; s++) send(w_counter_read(new_tag(), s));
+    count = 0;
+    for (int f = 0; f < 1024 && count < 24; f++)
+      if (used[f]) begin
+        send(w_flow_read(new_tag(), f, 1'b0));
+        send(w_flow_read(new_tag(), f, 1'b1));
+        count++;
+      end
+    quiesce(where);
+  endtask
+
+  task automatic finish_test();
+    int total;
+    quiesce("end of traffic");
+    read_back("final read-back");
+    total = errors + sb.errors + rx_rtx.errors + rx_wnd.errors;
+    $display("RESULT test %s seed %0d: %0d words in, %0d out, %0d resets, %0d sweeps, %0d errors",
+             test_name, seed, sb.accepted, sb.words_out, sb.resets, sb.sweeps, total);
+    if (total == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // Random traffic
+
+  function automatic int pick(int first, int count);
+    return first + int'($urandom % count);
+  endfunction
+
+  function automatic logic [23:0] next_seq(int flow);
+    int r;
+    logic [23:0] s;
+    if (!used[flow]) return 24'($urandom);
+    s = last_seq[flow];
+    r = $urandom % 100;
+    if (r < 78) return s + 24'(1 + $urandom % 4);
+    if (r < 84) return s;
+    if (r < 89) return s - 24'(400 + $urandom % 400);
+    if (r < 94) return s + 24'(500 + $urandom % 3000);
+    if (r < 97) return s - 24'($urandom % 32);
+    return 24'($urandom);
+  endfunction
+
+  // Fills the fields that a word's kind does not use, which must be ignored
+  function automatic logic [127:0] scramble(logic [127:0] w);
+    logic [127:0] used;
+    logic [127:0] noise;
+    used = '0;
+    used[NTF_KIND_HI:NTF_KIND_LO] = '1;
+    case (w[NTF_KIND_HI:NTF_KIND_LO])
+      KIND_TRIM: begin
+        used[NTF_FLOW_HI:NTF_FLOW_LO] = '1;
+        used[NTF_SEQ_HI:NTF_SEQ_LO] = '1;
+      end
+      KIND_GLOBAL_WRITE: begin
+        used[NTF_ADDR_HI:NTF_ADDR_LO] = '1;
+        used[NTF_VALUE_HI:NTF_VALUE_LO] = '1;
+      end
+      KIND_GLOBAL_READ: begin
+        used[NTF_TAG_HI:NTF_TAG_LO] = '1;
+        used[NTF_ADDR_HI:NTF_ADDR_LO] = '1;
+      end
+      KIND_FLOW_WRITE: begin
+        used[NTF_FLOW_HI:NTF_FLOW_LO] = '1;
+        used[NTF_SEQ_HI:NTF_SEQ_LO] = '1;
+        used[NTF_WINDOW_HI:NTF_WINDOW_LO] = '1;
+      end
+      KIND_FLOW_READ: begin
+        used[NTF_TAG_HI:NTF_TAG_LO] = '1;
+        used[NTF_FLOW_HI:NTF_FLOW_LO] = '1;
+        used[NTF_SELECT] = 1'b1;
+      end
+      KIND_COUNTER_READ: begin
+        used[NTF_TAG_HI:NTF_TAG_LO] = '1;
+        used[NTF_FLOW_LO +: 2] = '1;
+      end
+      default: used = '1;
+    endcase
+    noise = {$urandom, $urandom, $urandom, $urandom};
+    return (w & used) | (noise & ~used);
+  endfunction
+
+  function automatic logic [127:0] random_word(int first, int count, bit config_on);
+    int r;
+    int flow;
+    logic [127:0] w;
+    r = $urandom % 100;
+    flow = pick(first, count);
+    if (r < 72) begin
+      logic [23:0] s;
+      s = next_seq(flow);
+      used[flow] = 1'b1;
+      last_seq[flow] = s;
+      return w_trim(flow, s);
+    end
+    if (r < 79) return w_flow_read(new_tag(), flow, 1'($urandom));
+    if (r < 82) return w_counter_read(new_tag(), int'($urandom % 4));
+    if (r < 86) begin
+      logic [23:0] s;
+      s = used[flow] ? last_seq[flow] + 24'($urandom % 64) : 24'($urandom);
+      used[flow] = 1'b1;
+      last_seq[flow] = s;
+      return w_flow_write(flow, s, 16'(1 + $urandom % 600));
+    end
+    if (r < 90) return w_global_read(new_tag(), 8'($urandom % 8));
+    if (r < 94 && config_on) begin
+      case ($urandom % 6)
+        0: return w_global_write(REG_INIT_WINDOW, 32'(1 + $urandom % 900) | 32'($urandom) << 16);
+        1: return w_global_write(REG_MIN_WINDOW, 32'($urandom % 48));
+        2: return w_global_write(REG_MD_SHIFT, 32'($urandom));
+        3: return w_global_write(REG_SWEEP_BIT, 32'(19 + $urandom % 13));
+        4: return w_global_write(8'(4 + $urandom % 4), 32'($urandom));
+        default: return w_global_write(8'($urandom), 32'($urandom));
+      endcase
+    end
+    if (r < 96) begin
+      w = {$urandom, $urandom, $urandom, $urandom};
+      w[127:124] = ($urandom % 2) ? 4'h0 : 4'(7 + $urandom % 9);
+      return w;
+    end
+    flow = int'($urandom % 1024);
+    used[flow] = 1'b1;
+    last_seq[flow] = 24'($urandom);
+    return w_trim(flow, last_seq[flow]);
+  endfunction
+
+  // With rtx credits held, fills the request path behind the chosen slices
+  // until none of them has a free request slot. A pair of slices shares a
+  // spill queue, so the flood needs more words than the queues hold.
+  task automatic flood(logic [3:0] slices, int per_slice);
+    int sent [4];
+    sent = '{0, 0, 0, 0};
+    for (int f = 512; f < 1024; f++)
+      if (slices[f % 4] && sent[f % 4] < per_slice) begin
+        send_trim(f, used[f] ? last_seq[f] + 24'd1 : 24'h100000 + 24'(f));
+        sent[f % 4]++;
+      end
+  endtask
+
+  // Keeps an operation away from a toggle of time-base bit 'bit_index'
+  task automatic away_from_toggle(int bit_index);
+    int phase;
+    forever begin
+      phase = int'(ts_count & ((20'd1 << bit_index) - 1));
+      if (phase >= 3 && phase <= (1 << bit_index) - 9) break;
+      @(posedge clk_core);
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Tests
+  //--------------------------------------------------------------------------
+
+  task automatic test_workload();
+    longint cycle_from;
+    longint taken_from;
+    int rate;
+    start(64, 32, 2);
+    send(w_global_write(REG_INIT_WINDOW, 32'd16));
+    for (int i = 0; i < 3000; i++) begin
+      int flow;
+      int r;
+      logic [23:0] s;
+      flow = (i * 389) & 1023;
+      if (i == 500) begin
+        cycle_from = sb.cycle;
+        taken_from = sb.accepted;
+      end
+      if (i == 2500) begin
+        rate = int'((sb.accepted - taken_from) * 1000 / (sb.cycle - cycle_from));
+        $display("FIGURE spread_rate_permille %0d", rate);
+      end
+      r = $urandom % 64;
+      if (r == 0) begin
+        send(w_flow_read(new_tag(), flow, 1'($urandom)));
+      end else begin
+        if (!used[flow]) s = 24'($urandom);
+        else if (r == 1) s = last_seq[flow] - 24'd700;
+        else if (r == 2) s = last_seq[flow];
+        else s = last_seq[flow] + 24'(1 + $urandom % 3);
+        send_trim(flow, s);
+      end
+    end
+    finish_test();
+  endtask
+
+  task automatic test_single_flow();
+    longint cycle_from;
+    longint taken_from;
+    int rate;
+    start(32, 16, 2);
+    for (int i = 0; i < 900; i++) begin
+      if (i == 150) begin
+        cycle_from = sb.cycle;
+        taken_from = sb.accepted;
+      end
+      if (i == 750) begin
+        rate = int'((sb.accepted - taken_from) * 1000 / (sb.cycle - cycle_from));
+        $display("FIGURE single_flow_rate_permille %0d", rate);
+      end
+      send_trim(7, 24'h00F000 + 24'(i + (i % 97 == 5 ? 0 : 1)));
+    end
+    finish_test();
+  endtask
+
+  task automatic test_latency();
+    start(16, 16, 1);
+    sb.measure_latency = 1'b1;
+    for (int i = 0; i < 24; i++) begin
+      int flow;
+      int seen_before;
+      flow = (i * 77 + i / 6) & 1023;
+      seen_before = sb.latency_count;
+      send_trim(flow, used[flow] ? last_seq[flow] + 24'd3 : 24'h2000 + 24'(i));
+      for (int c = 0; c < 100 && sb.latency_count == seen_before; c++) @(posedge clk_core);
+      if (sb.latency_count == seen_before) fail($sformatf("no request for the trim of flow %0d", flow));
+      idle(16 + $urandom % 8);
+      if (i % 4 == 3) begin
+        send_trim(flow, last_seq[flow] + 24'd1);
+        idle(24);
+      end
+    end
+    sb.measure_latency = 1'b0;
+    $display("FIGURE idle_latency_cycles %0d", sb.latency_max);
+    finish_test();
+  endtask
+
+  task automatic test_config();
+    start(32, 32, 3);
+    rx_rtx.jitter = 2;
+    rx_wnd.jitter = 2;
+    for (int i = 0; i < 1500; i++) begin
+      send(i % 3 == 0 ? scramble(random_word(64, 40, 1'b1)) : random_word(64, 40, 1'b1));
+      if ($urandom % 200 == 0) idle($urandom % 40);
+    end
+    for (int a = 0; a < 8; a++) send(w_global_read(new_tag(), 8'(a)));
+    finish_test();
+  endtask
+
+  // R1 and R3: owed requests under request back-pressure
+  task automatic test_rtx_backpressure();
+    longint took;
+    start(8, 64, 2);
+    sb.set_exact(1'b0);
+
+    // R1: fifty flows trimmed behind a full request path
+    rx_rtx.hold = 1'b1;
+    flood(4'b1111, 128);
+    idle(150);
+    for (int s = 0; s < 4; s++) sb.set_blocked(s, 1'b1);
+    took = sb.cycle;
+    for (int i = 0; i < 50; i++) send_trim(i * 5 + 3, 24'h3000 + 24'(i));
+    if (sb.cycle - took > 80)
+      fail($sformatf("fifty trims took %0d cycles with requests blocked", sb.cycle - took));
+    settle_ops(4'b1111);
+    idle(100);
+    quiesce("stranded requests");
+    for (int i = 0; i < 50; i++)
+      if (sb.requests_of[i * 5 + 3] != 1)
+        fail($sformatf("flow %0d got %0d requests, expected 1", i * 5 + 3, sb.requests_of[i * 5 + 3]));
+
+    // R3: collision stream at the slice 0 and 1 merge
+    rx_rtx.jitter = 3;
+    for (int r = 0; r < 8; r++) begin
+      int stream [12] = '{0, 4, 8, 12, 16, 1, 20, 5, 24, 9, 28, 13};
+      foreach (stream[k]) send_trim(stream[k], 24'h5000 + 24'(r * 2 + k));
+    end
+    quiesce("collision stream");
+
+    // R3: four-way extractions of flows 36 and 37 behind a busy merge
+    rx_rtx.hold = 1'b1;
+    rx_rtx.jitter = 0;
+    flood(4'b0011, 128);
+    idle(150);
+    sb.set_blocked(0, 1'b1);
+    sb.set_blocked(1, 1'b1);
+    for (int k = 0; k < 9; k++) begin
+      send_trim(36, 24'h7000 + 24'(k * 4 % 9));
+      send_trim(37, 24'h7100 + 24'(k * 5 % 9));
+    end
+    sb.log_flow = 36;
+    settle_ops(4'b0011);
+    rx_rtx.hold = 1'b0;
+    sb.set_blocked(0, 1'b0);
+    sb.set_blocked(1, 1'b0);
+    for (int i = 0; i < 200; i++) begin
+      int flow;
+      flow = 640 + (i % 64) / 2 * 4 + i % 2;
+      send_trim(flow, last_seq[flow] + 24'd1);
+    end
+    quiesce("four-way extraction");
+    if (sb.log_seqs.size() != 9)
+      fail($sformatf("flow 36 got %0d requests, expected 9", sb.log_seqs.size()));
+    for (int i = 1; i < sb.log_seqs.size(); i++)
+      if (sb.log_seqs[i] <= sb.log_seqs[i - 1])
+        fail($sformatf("flow 36 requests out of order: %h after %h", sb.log_seqs[i], sb.log_seqs[i - 1]));
+    sb.log_flow = -1;
+    finish_test();
+  endtask
+
+  // R4: window credits starved to one
+  task automatic test_wnd_backpressure();
+    start(32, 1, 4);
+    for (int f = 0; f < 32; f++) begin
+      send_trim(f, 24'h100 + 24'(f));
+      if (f % 8 == 3) send(w_flow_read(new_tag(), f - 2, 1'($urandom)));
+      if (f % 8 == 6) send(w_counter_read(new_tag(), f % 4));
+      if (f % 16 == 9) send(w_global_read(new_tag(), REG_INIT_WINDOW));
+    end
+    quiesce("one window credit");
+
+    // Reads and cuts behind withheld window credits
+    rx_wnd.hold = 1'b1;
+    fork
+      for (int f = 32; f < 48; f++) begin
+        send(w_flow_read(new_tag(), f - 32, 1'b0));
+        send(w_counter_read(new_tag(), f % 4));
+        send_trim(f, 24'h200 + 24'(f));
+        send(w_global_read(new_tag(), 8'(f % 6)));
+      end
+      begin
+        idle(400);
+        rx_wnd.hold = 1'b0;
+      end
+    join
+    for (int f = 0; f < 48; f++) send_trim(f, last_seq[f] + 24'd300);
+    finish_test();
+  endtask
+
+  task automatic check_base_offsets(int flow);
+    logic [23:0] offsets [6] = '{24'd511, 24'd512, 24'h7FFFFF, 24'h800000, 24'h800001, 24'hFFFFFF};
+    send_trim(flow, 24'hFFFF00 + 24'(flow));
+    foreach (offsets[i]) begin
+      idle(8);
+      send_trim(flow, sb.base[flow] + offsets[i]);
+      send(w_flow_read(new_tag(), flow, 1'b1));
+    end
+  endtask
+
+  task automatic test_limits();
+    start(16, 32, 2);
+
+    // Stale and the edges of the window
+    send_trim(40, 24'h001000);
+    send_trim(40, 24'h000E01);
+    send_trim(40, 24'h000E00);
+    send_trim(40, 24'h800E01);
+    send_trim(40, 24'h800E00);
+    send(w_counter_read(new_tag(), 0));
+    for (int f = 44; f < 48; f++) check_base_offsets(f);
+
+    // Serial order near 2^24 and at half the range
+    send(w_flow_write(41, 24'hFFFF00, 16'd64));
+    send_trim(41, 24'hFFFFFF);
+    send_trim(41, 24'h000000);
+    send_trim(41, 24'h00003F);
+    send_trim(41, 24'h000100);
+    send_trim(41, 24'hFFFF80);
+    send(w_flow_read(new_tag(), 41, 1'b0));
+    send(w_flow_read(new_tag(), 41, 1'b1));
+    send(w_flow_write(42, 24'h000000, 16'd64));
+    send_trim(42, 24'h7FFE01);
+    send(w_flow_write(43, 24'h000000, 16'd64));
+    send_trim(43, 24'h7FFE02);
+    send(w_flow_read(new_tag(), 42, 1'b1));
+    send(w_flow_read(new_tag(), 43, 1'b1));
+
+    // R9: repeats three cycles behind and after the request left
+    send_trim(48, 24'h000400);
+    send_trim(48, 24'h000400);
+    send_trim(48, 24'h000401);
+    send_trim(48, 24'h000400);
+    idle(40);
+    send_trim(48, 24'h000400);
+    quiesce("exact limits");
+
+    // The rest runs with the request path of slices 0 and 1 full
+    sb.set_exact(1'b0);
+    rx_rtx.hold = 1'b1;
+    flood(4'b0011, 128);
+    idle(150);
+    sb.set_blocked(0, 1'b1);
+    sb.set_blocked(1, 1'b1);
+
+    // R9: a repeat of a sequence that is still owed
+    send_trim(49, 24'h000800);
+    send_trim(49, 24'h000800);
+    send_trim(49, 24'h000801);
+    send_trim(49, 24'h000800);
+
+    // Base advance and flow write drop owed sequences and count them
+    for (int k = 0; k < 5; k++) send_trim(52, 24'h001000 + 24'(k));
+    send_trim(52, 24'h001000 + 24'd600);
+    send(w_counter_read(new_tag(), 0));
+    for (int k = 0; k < 3; k++) send_trim(56, 24'h002000 + 24'(k * 7));
+    send(w_flow_write(56, 24'h003000, 16'd100));
+    send(w_counter_read(new_tag(), 0));
+
+    // Three hundred losses in one window, sent out of order
+    begin
+      logic [23:0] seqs [$];
+      for (int k = 0; k < 300; k++) seqs.push_back(24'h020000 + 24'(k * 511 / 300));
+      seqs.shuffle();
+      send_trim(53, 24'h020000 + 24'd510);
+      foreach (seqs[k]) send_trim(53, seqs[k]);
+    end
+    send(w_flow_read(new_tag(), 53, 1'b0));
+    sb.log_flow = 53;
+    settle_ops(4'b0011);
+    quiesce("owed under back-pressure");
+    if (sb.log_seqs.size() != 301)
+      fail($sformatf("flow 53 got %0d requests, expected 301", sb.log_seqs.size()));
+    for (int i = 1; i < sb.log_seqs.size(); i++)
+      if (sb.log_seqs[i] <= sb.log_seqs[i - 1])
+        fail($sformatf("flow 53 requests out of order: %h after %h", sb.log_seqs[i], sb.log_seqs[i - 1]));
+    sb.log_flow = -1;
+    finish_test();
+  endtask
+
+  // Ageing with sweep_bit 5: a flow is unanchored 32 to 64 ticks after it
+  // goes quiet, about 110 to 220 cycles.
+  task automatic test_ageing();
+    int flows [12] = '{60, 61, 62, 63, 64, 65, 66, 67, 129, 258, 387, 516};
+    start(16, 16, 2);
+    send(w_global_write(REG_SWEEP_BIT, 32'd5));
+    idle(300);
+
+    // Quiet flow keeps its window
+    away_from_toggle(5);
+    send(w_flow_write(70, 24'h000200, 16'd20));
+    send_trim(70, 24'h000200);
+    send(w_flow_read(new_tag(), 70, 1'b0));
+    idle(320);
+    away_from_toggle(5);
+    send(w_flow_read(new_tag(), 70, 1'b0));
+    send(w_flow_read(new_tag(), 70, 1'b1));
+    send_trim(70, 24'h000201);
+    idle(20);
+    if (sb.window[70] != 16'd8)
+      fail($sformatf("flow 70 window %0d after re-anchoring, expected 8", sb.window[70]));
+
+    // R2: a flow quiet across two sweeps, trimmed half the range ahead
+    away_from_toggle(5);
+    send_trim(71, 24'h000100);
+    idle(320);
+    away_from_toggle(5);
+    send_trim(71, 24'h800105);
+    send(w_flow_read(new_tag(), 71, 1'b0));
+
+    // Random activity and reads at every distance from the sweeps
+    for (int i = 0; i < 70; i++) begin
+      int flow;
+      flow = flows[$urandom % 12];
+      away_from_toggle(5);
+      case ($urandom % 6)
+        0: send(w_flow_read(new_tag(), flow, 1'($urandom)));
+        1: send(w_flow_write(flow, 24'($urandom), 16'(1 + $urandom % 300)));
+        2: send_trim(flow, used[flow] ? last_seq[flow] - 24'd900 : 24'd5);
+        3: send_trim(flow, used[flow] ? last_seq[flow] + 24'h800002 : 24'd5);
+        default: send_trim(flow, used[flow] ? last_seq[flow] + 24'(1 + $urandom % 40) : 24'($urandom));
+      endcase
+      idle($urandom % 60);
+    end
+    if (sb.sweeps < 12)
+      fail($sformatf("only %0d sweeps seen", sb.sweeps));
+    send(w_global_write(REG_SWEEP_BIT, 32'd19));
+    finish_test();
+  endtask
+
+  // Random traffic, with a reset from 'reset_kind' at random points
+  task automatic traffic_with_resets(bit core, int resets);
+    bit done;
+    done = 1'b0;
+    fork
+      begin
+        for (int i = 0; i < 400 * (resets + 1); i++) begin
+          send(random_word(0, 48, 1'b1));
+          if ($urandom % 50 == 0 && !keep_offering) idle($urandom % 20);
+        end
+        done = 1'b1;
+      end
+      begin
+        for (int k = 0; k < resets; k++) begin
+          repeat (200 + $urandom % 400) @(posedge clk_core);
+          if (core) begin
+            longint first_open;
+            keep_offering = 1'b1;
+            repeat (25) @(posedge clk_core);
+            strap_rtx_credits = 8'(1 + $urandom % 40);
+            strap_wnd_credits = 8'(1 + $urandom % 40);
+            core_reset(3 + $urandom % 20);
+            wait_ready(200);
+            if (ntf_valid !== 1'b1)
+              fail("no word offered in the first cycle after the core reset");
+            first_open = sb.accepted;
+            @(posedge clk_core);
+            #0.001;
+            if (sb.accepted != first_open + 1)
+              fail("the word offered in the first open cycle was not taken");
+            keep_offering = 1'b0;
+          end else begin
+            // The core keeps working, so words are offered across the reset
+            keep_offering = 1'b1;
+            #(($urandom % 3200) / 1000.0);
+            rst_ts_n = 1'b0;
+            repeat (2 + $urandom % 8) @(posedge clk_ts);
+            #(($urandom % 3200) / 1000.0);
+            rst_ts_n = 1'b1;
+            repeat (20) @(posedge clk_core);
+            keep_offering = 1'b0;
+          end
+        end
+      end
+    join
+  endtask
+
+  task automatic test_core_reset();
+    start(24, 24, 2);
+    sb.set_exact(1'b0);
+    rx_rtx.jitter = 12;
+    rx_wnd.jitter = 12;
+    stall_limit = 20000;
+    traffic_with_resets(1'b1, 3);
+    if (sb.resets < 4) fail($sformatf("only %0d core resets seen", sb.resets));
+    finish_test();
+  endtask
+
+  task automatic test_ts_reset();
+    int phase;
+    start(32, 32, 2);
+    rx_rtx.jitter = 2;
+    traffic_with_resets(1'b0, 2);
+    quiesce("traffic across time-base resets");
+
+    // time_now restarts from zero
+    rst_ts_n = 1'b0;
+    repeat (4) @(posedge clk_ts);
+    rst_ts_n = 1'b1;
+    repeat (20) @(posedge clk_core);
+    send(w_global_read(new_tag(), REG_TIME_NOW));
+
+    // A clean jump: a flow cut just before the jump is not cut again
+    send(w_global_write(REG_SWEEP_BIT, 32'd5));
+    idle(400);
+    while (ts_count % 64 != 32 - 8) @(posedge clk_core);
+    send_trim(90, 24'h001000);
+    phase = 32 + 2 + int'($urandom % 10);
+    while (ts_count % 64 != phase) @(posedge clk_core);
+    rst_ts_n = 1'b0;
+    repeat (3) @(posedge clk_ts);
+    rst_ts_n = 1'b1;
+    while (ts_count < 44) @(posedge clk_core);
+    send_trim(90, 24'h001001);
+    send(w_flow_read(new_tag(), 90, 1'b0));
+    if (sb.jumps < 3) fail($sformatf("only %0d time jumps seen", sb.jumps));
+    idle(40);
+    send(w_global_write(REG_SWEEP_BIT, 32'd19));
+    finish_test();
+  endtask
+
+  // Four flows of slice 0 in turn with a slow request port. The credit
+  // loop is swept so that at some point it lines up with the turn of flows.
+  task automatic test_drain();
+    int flows [4] = '{0, 4, 8, 12};
+    longint total;
+    start(2, 16, 6);
+    sb.set_exact(1'b0);
+    for (int i = 0; i < 640; i++) begin
+      if (i % 80 == 0) rx_rtx.delay = 6 + i / 80;
+      send_trim(flows[i % 4], 24'h000400 + 24'(i / 4));
+    end
+    total = 0;
+    foreach (flows[k]) total += sb.requests_of[flows[k]];
+    $display("drain: requests while busy %0d %0d %0d %0d", sb.requests_of[0],
+             sb.requests_of[4], sb.requests_of[8], sb.requests_of[12]);
+    foreach (flows[k])
+      if (sb.requests_of[flows[k]] * 16 < total)
+        fail($sformatf("flow %0d got %0d of %0d requests while the slice was busy",
+                       flows[k], sb.requests_of[flows[k]], total));
+    rx_rtx.delay = 0;
+    finish_test();
+  endtask
+
+  // Directed cases from tests/cases
+  task automatic run_case(string name);
+    int fd;
+    int n;
+    reg [8*16-1:0] token;
+    reg [8*16-1:0] port;
+    reg [8*200-1:0] line;
+    logic [127:0] a;
+    logic [127:0] b;
+    logic [127:0] c;
+    int count;
+    fd = $fopen({"tests/cases/", name, ".txt"}, "r");
+    if (fd == 0) begin
+      fail({"cannot open case ", name});
+      return;
+    end
+    start(16, 16, 2);
+    printing = 1'b1;
+    $display("CASE %s", name);
+    forever begin
+      n = $fscanf(fd, "%s", token);
+      if (n != 1) break;
+      if (text(token).substr(0, 0) == "#") begin
+        n = $fgets(line, fd);
+      end else if (token == "wait") begin
+        n = $fscanf(fd, "%d", count);
+        idle(count);
+      end else if (token == "reset") begin
+        quiesce({name, " seen_before reset"});
+        printing = 1'b0;
+        core_reset(6);
+        wait_ready(200);
+        printing = 1'b1;
+      end else if (token == "hold" || token == "release") begin
+        n = $fscanf(fd, "%s", port);
+        if (text(port) == "rtx") rx_rtx.hold = token == "hold";
+        else rx_wnd.hold = token == "hold";
+      end else if (token == "trim") begin
+        n = $fscanf(fd, "%h %h", a, b);
+        send(w_trim(int'(a), b[23:0]));
+      end else if (token == "fwrite") begin
+        n = $fscanf(fd, "%h %h %h", a, b, c);
+        send(w_flow_write(int'(a), b[23:0], c[15:0]));
+      end else if (token == "fread") begin
+        n = $fscanf(fd, "%h %h %h", a, b, c);
+        send(w_flow_read(a[7:0], int'(b), c[0]));
+      end else if (token == "cread") begin
+        n = $fscanf(fd, "%h %h", a, b);
+        send(w_counter_read(a[7:0], int'(b)));
+      end else if (token == "gwrite") begin
+        n = $fscanf(fd, "%h %h", a, b);
+        send(w_global_write(a[7:0], b[31:0]));
+      end else if (token == "gread") begin
+        n = $fscanf(fd, "%h %h", a, b);
+        send(w_global_read(a[7:0], b[7:0]));
+      end else if (token == "word") begin
+        n = $fscanf(fd, "%h", a);
+        send(a);
+      end else begin
+        fail($sformatf("case %s: unknown directive %0s", name, token));
+        break;
+      end
+    end
+    $fclose(fd);
+    quiesce(name);
+    printing = 1'b0;
+    $display("END %s", name);
+  endtask
+
+  task automatic test_cases();
+    int fd;
+    int n;
+    int count;
+    reg [8*64-1:0] name;
+    string names [$];
+    string only;
+    fd = $fopen("tests/cases/cases.lst", "r");
+    if (fd == 0) begin
+      fail("cannot open tests/cases/cases.lst");
+      finish_test();
+    end
+    forever begin
+      n = $fscanf(fd, "%s", name);
+      if (n != 1) break;
+      names.push_back(text(name));
+    end
+    $fclose(fd);
+    if ($value$plusargs("case=%s", only))
+      names = names.find(item) with (item == only);
+    foreach (names[i]) run_case(names[i]);
+    if (names.size() == 0) fail("no cases listed");
+    finish_test();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Main
+  //--------------------------------------------------------------------------
+
+  initial begin
+    realtime watchdog_ns;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.952;
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if ($test$plusargs("trace")) sb.trace = 1'b1;
+    void'($urandom(seed));
+    for (int f = 0; f < 1024; f++) begin
+      last_seq[f] = '0;
+      used[f] = 1'b0;
+    end
+
+    fork
+      forever #(period_ns / 2.0) clk_core = ~clk_core;
+      begin
+        #(($urandom % 3200) / 1000.0);
+        forever #1.6 clk_ts = ~clk_ts;
+      end
+    join_none
+
+    // Time base starts first, at its own phase
+    repeat (3) @(posedge clk_ts);
+    #(($urandom % 3200) / 1000.0);
+    rst_ts_n = 1'b1;
+
+    watchdog_ns = 60000.0 * period_ns;
+    fork
+      begin
+        #(watchdog_ns);
+        $display("ERROR watchdog: test %s still running after %0d cycles", test_name, sb.cycle);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    join_none
+
+    case (test_name)
+      "workload": test_workload();
+      "single_flow": test_single_flow();
+      "latency": test_latency();
+      "config": test_config();
+      "rtx_backpressure": test_rtx_backpressure();
+      "wnd_backpressure": test_wnd_backpressure();
+      "limits": test_limits();
+      "ageing": test_ageing();
+      "core_reset": test_core_reset();
+      "ts_reset": test_ts_reset();
+      "drain": test_drain();
+      "cases": test_cases();
+      default: begin
+        fail({"unknown test ", test_name});
+        finish_test();
+      end
+    endcase
+  end
+
+endmodule
