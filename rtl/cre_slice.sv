@@ -93,12 +93,10 @@ module cre_slice
   );
 
   // Issue control
-  logic        s2_valid;
   logic [7:0]  s2_flow;
   logic        s2_active;
   logic        s2_update_return;
   logic        s4_stale_event;
-  logic        s3_valid;
   logic        s3_store;
   logic [7:0]  s3_flow;
   logic        s4_valid;
@@ -138,7 +136,6 @@ module cre_slice
     .s0_next_flow      (s0_next_flow),
     .s0_flow_copy      (s0_flow_copy),
     .s0_issue          (s0_issue),
-    .s2_valid          (s2_valid),
     .s2_flow           (s2_flow),
     .s2_active         (s2_active),
     .s2_update_return  (s2_update_return),
@@ -150,7 +147,6 @@ module cre_slice
     .s4_flow           (s4_flow),
     .s4_owed           (s4_owed),
     .s4_request_return (s4_request_return),
-    .s3_valid          (s3_valid),
     .request_sent      (request_sent),
     .update_sent       (update_sent),
     .now_time          (time_now),
@@ -284,12 +280,10 @@ module cre_slice
     .s4_position       (s4_position),
     .s4_found          (s4_found),
     .s4_count          (s4_count),
-    .s2_valid          (s2_valid),
     .s2_flow           (s2_flow),
     .s2_active         (s2_active),
     .s2_update_return  (s2_update_return),
     .s4_stale_event    (s4_stale_event),
-    .s3_valid          (s3_valid),
     .s3_store          (s3_store),
     .s3_flow           (s3_flow),
     .s4_valid          (s4_valid),

@@ -62,12 +62,10 @@ module cre_slice_flow
   input  logic [2:0]       s4_count,
 
   // Stage status for issue control
-  output logic             s2_valid,
   output logic [7:0]       s2_flow,
   output logic             s2_active,
   output logic             s2_update_return,
   output logic             s4_stale_event,
-  output logic             s3_valid,
   output logic             s3_store,
   output logic [7:0]       s3_flow,
   output logic             s4_valid,
@@ -185,6 +183,7 @@ module cre_slice_flow
   assign s1_rotate = s1_leave ? seq_next : entry_base[TWB - 1:0];
 
   // S2 registers
+  logic        s2_valid;
   logic        s2_drain;
   logic [1:0]  s2_code;
   logic        s2_writes;
@@ -248,6 +247,7 @@ module cre_slice_flow
   assign window_next = (window_cut < min_window) ? min_window : window_cut;
 
   // S3 registers
+  logic        s3_valid;
   logic        s3_drain;
   logic [1:0]  s3_code;
   logic        s3_writes;

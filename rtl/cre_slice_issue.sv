@@ -20,7 +20,6 @@ module cre_slice_issue
   output logic        s0_issue,
 
   // Later stages
-  input  logic        s2_valid,
   input  logic [7:0]  s2_flow,
   input  logic        s2_active,
   input  logic        s2_update_return,
@@ -32,7 +31,6 @@ module cre_slice_issue
   input  logic [7:0]  s4_flow,
   input  logic        s4_owed,
   input  logic [2:0]  s4_request_return,
-  input  logic        s3_valid,
 
   // Words leaving the slice
   input  logic        request_sent,
@@ -112,7 +110,6 @@ module cre_slice_issue
   logic drain_waiting;
   logic drain_first;
   logic op_ready;
-  logic drain_ready;
   logic drain_due;
   logic issue_drain;
   logic issue_op;
@@ -131,7 +128,6 @@ module cre_slice_issue
   assign drain_due = (wait_count == 4'd8);
   assign drain_first = drain_waiting && (!op_waiting || drain_due);
   assign op_ready = slot_open && op_waiting;
-  assign drain_ready = slot_open && drain_waiting;
   assign issue_drain = slot_open && drain_first;
   assign issue_op = op_ready && !drain_first;
   assign issue_any = slot_open && (op_waiting || drain_waiting);
@@ -342,15 +338,16 @@ module cre_slice_issue
       anchor_set[f] = s1_anchors && (s1_flow == 8'(f));
       seen_set[f] = s2_active && (s2_flow == 8'(f));
       owed_write[f] = s4_store && (s4_flow == 8'(f));
-      in_flight[f] = (s1_valid && (s1_flow == 8'(f)))
-                  || (s2_valid && (s2_flow == 8'(f)))
-                  || (s3_valid && (s3_flow == 8'(f)))
-                  || (s4_valid && (s4_flow == 8'(f)));
+      in_flight[f] = (s1_valid && s1_writes && (s1_flow == 8'(f)))
+                  || (s2_active && (s2_flow == 8'(f)));
     end
   end
 
-  // A sweep unanchors only flows that are quiet, owe nothing and are not in
-  // S1 to S4; S0 issues nothing in the sweep cycle.
+  // A sweep unanchors only flows that are quiet and owe nothing. A write in S1
+  // or activity in S2 also holds it, because that operation sets seen only
+  // after the sweep and would write back an entry the next trim replaces.
+  // Reads pass, so a polled flow still ages. S0 issues nothing in the sweep
+  // cycle, and from S3 on an active operation has already set seen.
   always_ff @(posedge clk) begin
     if (rst) begin
       anchored <= '0;

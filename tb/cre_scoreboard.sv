@@ -48,6 +48,9 @@ module cre_scoreboard
   bit trace = 1'b0;
   int log_flow = -1;
   logic [23:0] log_seqs [$];
+  // Reads of this flow are judged on the window fields alone, because they
+  // land around the sweep that unanchors it. The test judges the rest itself.
+  int loose_flow = -1;
 
   // Results
   int errors = 0;
@@ -284,6 +287,20 @@ module cre_scoreboard
     exact = on;
   endfunction
 
+  // Once a test has reported a flow's missing outputs, the model drops what
+  // it still expects of that flow, so that the rest of the run is judged.
+  function automatic void forget(int f);
+    expect_t kept [$];
+    for (int i = 0; i < exp_wnd[f & 3].size(); i++)
+      if (exp_wnd[f & 3][i].word[63:60] != TYPE_WINDOW_UPDATE || exp_wnd[f & 3][i].word[57:48] != 10'(f))
+        kept.push_back(exp_wnd[f & 3][i]);
+    exp_wnd[f & 3] = kept;
+    owed[f].delete();
+    exp_rtx[f].delete();
+    count_set[f] = 0;
+    count_maybe[f] = 0;
+  endfunction
+
   // Nothing is owed for certain and no read or update is outstanding
   function automatic bit settled();
     for (int s = 0; s < 4; s++)
@@ -433,6 +450,11 @@ module cre_scoreboard
         x.jumps = stamp_jumps[f];
       end
       x.word[0] = window_set[f];
+    end
+    if (f == loose_flow) begin
+      x.check = '0;
+      if (!select) x.mask[35:0] = '0;
+      else x.mask[51:1] = '0;
     end
     exp_wnd[f & 3].push_back(x);
   endfunction

@@ -79,6 +79,7 @@ module cre_tb;
   string   test_name = "workload";
   int      errors = 0;
   int      stall_limit = 4000;
+  int      drain_limit = 6000;
   bit      printing = 1'b0;
   bit      keep_offering = 1'b0;
   bit      driving = 1'b0;
@@ -101,6 +102,43 @@ module cre_tb;
     errors++;
     $display("ERROR cycle %0d: %s", sb.cycle, message);
   endfunction
+
+  // Words at the output ports, kept for the directed checks
+  int          updates_of [1024];
+  logic [15:0] update_window [1024];
+  logic [63:0] response_of [256];
+  bit          response_in [256];
+  int          poll_want [int];
+  int          poll_flow [int];
+  int          poll_checked [1024];
+  int          poll_wrong [1024];
+
+  initial
+    for (int f = 0; f < 1024; f++) begin
+      updates_of[f] = 0;
+      poll_checked[f] = 0;
+      poll_wrong[f] = 0;
+    end
+
+  always @(posedge clk_core)
+    if (wnd_valid === 1'b1) begin
+      if (wnd_data[63:60] == TYPE_WINDOW_UPDATE) begin
+        updates_of[wnd_data[57:48]]++;
+        update_window[wnd_data[57:48]] = wnd_data[47:32];
+      end else if (wnd_data[63:60] == TYPE_FLOW_RESPONSE) begin
+        int tag;
+        tag = int'(wnd_data[59:52]);
+        response_of[tag] = wnd_data;
+        response_in[tag] = 1'b1;
+        if (poll_want.exists(tag)) begin
+          if (poll_want[tag] >= 0) begin
+            poll_checked[poll_flow[tag]]++;
+            if (int'(wnd_data[1]) != poll_want[tag]) poll_wrong[poll_flow[tag]]++;
+          end
+          poll_want.delete(tag);
+        end
+      end
+    end
 
   // Notification words
 
@@ -215,6 +253,99 @@ module cre_tb;
     send(w_trim(flow, seq));
   endtask
 
+  // Ports around core resets. From the third clk_core edge after rst_core_n
+  // falls, where the datapath enters reset, until ntf_ready first rises
+  // again, every port must stay closed.
+  bit     watch_ports = 1'b0;
+  bit     closed = 1'b0;
+  int     fall_edges = 0;
+  int     release_edges = 0;
+  int     last_move_edge = 0;
+  int     open_edges = -1;
+  longint open_cycle = -1;
+  bit     open_taken = 1'b0;
+  int     opened_words = 4;
+  int     opened_flow [4];
+  int     opened_updates [4];
+  longint opened_requests [4];
+
+  always @(posedge clk_core) begin
+    bit moved;
+    moved = (ntf_valid === 1'b1 && ntf_ready === 1'b1) || rtx_valid === 1'b1 || wnd_valid === 1'b1;
+    if (rst_core_n === 1'b0) begin
+      fall_edges++;
+      release_edges = 0;
+      if (moved) last_move_edge = fall_edges;
+      if (fall_edges == 3) closed = 1'b1;
+    end else begin
+      fall_edges = 0;
+      if (closed) release_edges++;
+    end
+    if (closed && rst_core_n === 1'b1 && ntf_ready === 1'b1) begin
+      closed = 1'b0;
+      open_edges = release_edges;
+      open_cycle = sb.cycle;
+      open_taken = ntf_valid === 1'b1;
+      opened_words = 0;
+    end else if (closed && watch_ports && (ntf_ready !== 1'b0 || rtx_valid !== 1'b0 || wnd_valid !== 1'b0)) begin
+      fail($sformatf("port open in core reset (%0d edges after the fall, %0d after the release): ntf_ready %b rtx_valid %b wnd_valid %b",
+                     fall_edges, release_edges, ntf_ready, rtx_valid, wnd_valid));
+    end
+    if (!closed && opened_words < 4 && ntf_valid === 1'b1 && ntf_ready === 1'b1) begin
+      opened_flow[opened_words] = int'(ntf_data[NTF_FLOW_HI:NTF_FLOW_LO]);
+      opened_updates[opened_words] = updates_of[opened_flow[opened_words]];
+      opened_requests[opened_words] = sb.requests_of[opened_flow[opened_words]];
+      opened_words++;
+    end
+  end
+
+  // Flow read that waits for its answer
+  task automatic read_flow(int flow, bit select, output logic [63:0] word);
+    logic [7:0] tag;
+    int waited;
+    tag = new_tag();
+    response_in[tag] = 1'b0;
+    send(w_flow_read(tag, flow, select));
+    waited = 0;
+    while (!response_in[tag] && waited < 400) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (!response_in[tag]) fail($sformatf("flow %0d: no answer to a flow read", flow));
+    word = response_in[tag] ? response_of[tag] : 64'd0;
+  endtask
+
+  task automatic expect_anchored(int flow, bit want, string where);
+    logic [63:0] word;
+    read_flow(flow, 1'b0, word);
+    if (word[1] != want)
+      fail($sformatf("%s: flow %0d reads anchored %0d, expected %0d", where, flow, word[1], want));
+  endtask
+
+  // Trims that must each cut the flow's window to 'window' and be requested
+  task automatic expect_cut(int flow, logic [23:0] seq, logic [15:0] window, string where);
+    int updates;
+    longint requests;
+    updates = updates_of[flow];
+    requests = sb.requests_of[flow];
+    send_trim(flow, seq);
+    for (int c = 0; c < 200 && (updates_of[flow] == updates || sb.requests_of[flow] == requests); c++)
+      @(posedge clk_core);
+    if (updates_of[flow] != updates + 1)
+      fail($sformatf("%s: flow %0d sent %0d window updates for trim %h, expected 1",
+                     where, flow, updates_of[flow] - updates, seq));
+    else if (update_window[flow] != window)
+      fail($sformatf("%s: flow %0d cut to window %0d, expected %0d", where, flow,
+                     update_window[flow], window));
+    if (sb.requests_of[flow] != requests + 1)
+      fail($sformatf("%s: flow %0d sent %0d requests for trim %h, expected 1",
+                     where, flow, sb.requests_of[flow] - requests, seq));
+    if (updates_of[flow] == updates || sb.requests_of[flow] == requests) begin
+      sb.forget(flow);
+      used[flow] = 1'b0;
+    end
+  endtask
+
   // Resets
 
   task automatic wait_ready(int limit);
@@ -308,7 +439,7 @@ module cre_tb;
 
   task automatic finish_test();
     int total;
-    quiesce("end of traffic");
+    quiesce("end of traffic", drain_limit);
     read_back("final read-back");
     total = errors + sb.errors + rx_rtx.errors + rx_wnd.errors;
     $display("RESULT test %s seed %0d: %0d words in, %0d out, %0d resets, %0d sweeps, %0d errors",
@@ -695,23 +826,36 @@ module cre_tb;
     send(w_flow_write(56, 24'h003000, 16'd100));
     send(w_counter_read(new_tag(), 0));
 
-    // Three hundred losses in one window, sent out of order
+    // R21: three hundred losses in one window, sent out of order while the
+    // request port is blocked. Each is requested once credits return, oldest
+    // first, and the read taken while they wait shows all 301 pending.
     begin
       logic [23:0] seqs [$];
+      logic [63:0] word;
+      longint released;
       for (int k = 0; k < 300; k++) seqs.push_back(24'h020000 + 24'(k * 511 / 300));
       seqs.shuffle();
       send_trim(53, 24'h020000 + 24'd510);
       foreach (seqs[k]) send_trim(53, seqs[k]);
+      seqs.push_back(24'h020000 + 24'd510);
+      seqs.sort();
+      read_flow(53, 1'b0, word);
+      if (word[11:2] != 10'd301)
+        fail($sformatf("flow 53 reads %0d pending while blocked, expected 301", word[11:2]));
+      sb.log_flow = 53;
+      settle_ops(4'b0011);
+      released = sb.cycle;
+      quiesce("owed under back-pressure");
+      $display("limits: flow 53 got %0d requests, the last %0d cycles after credits returned",
+               sb.log_seqs.size(), sb.last_output - released);
+      if (sb.log_seqs.size() != 301)
+        fail($sformatf("flow 53 got %0d requests, expected 301", sb.log_seqs.size()));
+      foreach (seqs[i])
+        if (i < sb.log_seqs.size() && sb.log_seqs[i] != seqs[i]) begin
+          fail($sformatf("flow 53 request %0d is %h, expected %h", i, sb.log_seqs[i], seqs[i]));
+          break;
+        end
     end
-    send(w_flow_read(new_tag(), 53, 1'b0));
-    sb.log_flow = 53;
-    settle_ops(4'b0011);
-    quiesce("owed under back-pressure");
-    if (sb.log_seqs.size() != 301)
-      fail($sformatf("flow 53 got %0d requests, expected 301", sb.log_seqs.size()));
-    for (int i = 1; i < sb.log_seqs.size(); i++)
-      if (sb.log_seqs[i] <= sb.log_seqs[i - 1])
-        fail($sformatf("flow 53 requests out of order: %h after %h", sb.log_seqs[i], sb.log_seqs[i - 1]));
     sb.log_flow = -1;
     finish_test();
   endtask
@@ -737,6 +881,91 @@ module cre_tb;
     idle(20);
     if (sb.window[70] != 16'd8)
       fail($sformatf("flow 70 window %0d after re-anchoring, expected 8", sb.window[70]));
+
+    // R18: windows cut by trims from 256 down to 8 survive two quiet sweeps
+    away_from_toggle(5);
+    for (int k = 0; k < 5; k++) begin
+      expect_cut(72, k == 0 ? 24'h001000 : sb.last_cut[72], 16'(128 >> k), "cut down");
+      expect_cut(73, k == 0 ? 24'h002000 : sb.last_cut[73], 16'(128 >> k), "cut down");
+    end
+    idle(320);
+    away_from_toggle(5);
+    expect_anchored(72, 1'b0, "two quiet sweeps");
+    expect_cut(72, 24'h001800, 16'd8, "re-anchored at min_window 8");
+    send(w_global_write(REG_MIN_WINDOW, 32'd2));
+    expect_cut(73, 24'h002800, 16'd4, "re-anchored at min_window 2");
+    send(w_global_write(REG_MIN_WINDOW, 32'd8));
+
+    // Flow writes between a core reset and the first trim set the window.
+    // Flow 76 had a cut window before the reset and starts again from init_window.
+    send(w_flow_write(74, 24'h004000, 16'd12));
+    expect_cut(74, 24'h004000, 16'd8, "before the core reset");
+    expect_cut(76, 24'h006000, 16'd128, "before the core reset");
+    expect_cut(76, 24'h006100, 16'd64, "before the core reset");
+    quiesce("before the core reset");
+    core_reset(8);
+    wait_ready(200);
+    @(posedge clk_core);
+    send(w_global_write(REG_SWEEP_BIT, 32'd5));
+    away_from_toggle(5);
+    send(w_flow_write(74, 24'h004800, 16'd40));
+    expect_cut(74, 24'h004800, 16'd20, "flow write after the core reset");
+    send(w_flow_write(75, 24'h005000, 16'd40));
+    idle(320);
+    away_from_toggle(5);
+    expect_anchored(75, 1'b0, "flow write and two quiet sweeps");
+    expect_cut(75, 24'h005400, 16'd20, "re-anchored after a flow write");
+    expect_cut(76, 24'h006800, 16'd128, "first trim after the core reset");
+
+    // R20: polling and stale trims are not activity. Flow 80 is read every
+    // other cycle across four sweeps, so a read is in the pipeline at every
+    // sweep. Its reads near the sweep that unanchors it are not judged. The
+    // far trims go in before the next sweep after the polling.
+    begin
+      int polled [3] = '{80, 81, 82};
+      logic [19:0] due;
+      away_from_toggle(5);
+      foreach (polled[k]) send_trim(polled[k], 24'h010000 * (k + 1));
+      due = ((ts_count >> 5) + 20'd2) << 5;
+      sb.loose_flow = 80;
+      for (int i = 0; ts_count < due + 20'd72; i++) begin
+        logic [7:0] tag;
+        int want;
+        int phase;
+        want = ts_count + 20'd4 <= due ? 1 : (ts_count >= due + 20'd8 ? 0 : -1);
+        tag = new_tag();
+        poll_flow[tag] = 80;
+        poll_want[tag] = i % 2 == 0 ? want : -1;
+        send(w_flow_read(tag, 80, 1'(i % 2)));
+        phase = int'(ts_count & 20'd31);
+        if (i % 6 == 3 && phase >= 3 && phase <= 23) begin
+          if (ts_count + 20'd6 <= due) send_trim(82, 24'h030000 - 24'd700);
+          tag = new_tag();
+          poll_flow[tag] = 81 + i / 6 % 2;
+          poll_want[tag] = want;
+          send(w_flow_read(tag, poll_flow[tag], 1'b0));
+        end else begin
+          @(posedge clk_core);
+        end
+      end
+      sb.loose_flow = -1;
+      idle(30);
+      foreach (polled[k]) begin
+        $display("ageing: flow %0d polled, %0d of %0d judged reads wrong", polled[k],
+                 poll_wrong[polled[k]], poll_checked[polled[k]]);
+        if (poll_checked[polled[k]] < 4)
+          fail($sformatf("flow %0d: only %0d polled reads judged", polled[k], poll_checked[polled[k]]));
+        if (poll_wrong[polled[k]] != 0)
+          fail($sformatf("flow %0d: %0d of %0d polled reads show the wrong anchored flag around its second quiet sweep",
+                         polled[k], poll_wrong[polled[k]], poll_checked[polled[k]]));
+      end
+      poll_want.delete();
+
+      // A trim more than 2^23 past the old base anchors afresh
+      foreach (polled[k])
+        expect_cut(polled[k], 24'h010000 * (k + 1) - 24'd511 + 24'h800100, 16'd64,
+                   "far ahead after polling");
+    end
 
     // R2: a flow quiet across two sweeps, trimmed half the range ahead
     away_from_toggle(5);
@@ -813,12 +1042,82 @@ module cre_tb;
     join
   endtask
 
+  // The first words after a core reset are fresh trims, each cut and requested
+  function automatic bit opened_handled();
+    for (int j = 0; j < opened_words; j++)
+      if (updates_of[opened_flow[j]] == opened_updates[j] || sb.requests_of[opened_flow[j]] == opened_requests[j])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Core resets at eight phases of the clock and of the traffic, some with
+  // the request port held and two that fall again before the ports open.
+  // Trims to flows 600 and up go one slice after another, so the first four
+  // words taken after each reset reach all four slices.
+  task automatic reset_phases();
+    int next_flow;
+    logic [23:0] seq;
+    next_flow = 600;
+    seq = 24'h040000;
+    watch_ports = 1'b1;
+    for (int k = 0; k < 8; k++) begin
+      bit stop;
+      stop = 1'b0;
+      @(negedge clk_core);
+      open_cycle = -1;
+      last_move_edge = 0;
+      fork
+        begin
+          while (!stop) begin
+            send_trim(next_flow, seq);
+            next_flow = next_flow == 1023 ? 600 : next_flow + 1;
+            seq = seq + 24'd3;
+          end
+        end
+        begin
+          rx_rtx.hold = k % 3 == 2;
+          idle(30 + 11 * k);
+          #(period_ns * (2 * k + 1) / 16.0);
+          rst_core_n = 1'b0;
+          repeat (3 + k % 4) @(posedge clk_core);
+          #(period_ns * (15 - 2 * k) / 16.0);
+          rst_core_n = 1'b1;
+          if (k >= 6) begin
+            repeat (k - 4) @(posedge clk_core);
+            #(period_ns / 3.0);
+            rst_core_n = 1'b0;
+            repeat (4) @(posedge clk_core);
+            rst_core_n = 1'b1;
+          end
+          rx_rtx.hold = 1'b0;
+          for (int c = 0; c < 200 && open_cycle < 0; c++) @(posedge clk_core);
+          while (opened_words < 4 && sb.cycle < open_cycle + 40) @(posedge clk_core);
+          stop = 1'b1;
+        end
+      join
+      $display("core reset %0d: fell at %0d/16 of a cycle, last word moved %0d edges after the fall, ntf_ready rose %0d edges after the release",
+               k, 2 * k + 1, last_move_edge, open_edges);
+      if (open_cycle < 0 || !open_taken)
+        fail($sformatf("core reset %0d: no word taken in the first open cycle", k));
+      if (opened_words < 4)
+        fail($sformatf("core reset %0d: only %0d words taken after the ports opened", k, opened_words));
+      for (int c = 0; c < 120 && !opened_handled(); c++) @(posedge clk_core);
+      for (int j = 0; j < opened_words; j++)
+        if (updates_of[opened_flow[j]] == opened_updates[j] || sb.requests_of[opened_flow[j]] == opened_requests[j])
+          fail($sformatf("core reset %0d: word %0d after the ports opened (flow %0d, slice %0d) was not handled",
+                         k, j, opened_flow[j], opened_flow[j] % 4));
+    end
+  endtask
+
   task automatic test_core_reset();
     start(24, 24, 2);
     sb.set_exact(1'b0);
     rx_rtx.jitter = 12;
     rx_wnd.jitter = 12;
+    // A strap drawn near one credit drains the last traffic slowly
     stall_limit = 20000;
+    drain_limit = 20000;
+    reset_phases();
     traffic_with_resets(1'b1, 3);
     if (sb.resets < 4) fail($sformatf("only %0d core resets seen", sb.resets));
     finish_test();
@@ -826,6 +1125,7 @@ module cre_tb;
 
   task automatic test_ts_reset();
     int phase;
+    int jump_phases [4] = '{1, 2, 4, 9};
     start(32, 32, 2);
     rx_rtx.jitter = 2;
     traffic_with_resets(1'b0, 2);
@@ -838,45 +1138,104 @@ module cre_tb;
     repeat (20) @(posedge clk_core);
     send(w_global_read(new_tag(), REG_TIME_NOW));
 
-    // A clean jump: a flow cut just before the jump is not cut again
+    // R22: a jump just after a toggle of the sweep bit. Flows 90 to 93 are
+    // cut at phase 24 and owe nothing when the time base is reset 1 to 9
+    // ticks after the toggle at 32. A second trim of the same round trip
+    // must not cut again. Flows 100 to 103 are left alone and must stay
+    // anchored for the full quiet interval after the jump, to the second
+    // toggle at 64.
     send(w_global_write(REG_SWEEP_BIT, 32'd5));
     idle(400);
-    while (ts_count % 64 != 32 - 8) @(posedge clk_core);
-    send_trim(90, 24'h001000);
-    phase = 32 + 2 + int'($urandom % 10);
-    while (ts_count % 64 != phase) @(posedge clk_core);
-    rst_ts_n = 1'b0;
-    repeat (3) @(posedge clk_ts);
-    rst_ts_n = 1'b1;
-    while (ts_count < 44) @(posedge clk_core);
-    send_trim(90, 24'h001001);
-    send(w_flow_read(new_tag(), 90, 1'b0));
-    if (sb.jumps < 3) fail($sformatf("only %0d time jumps seen", sb.jumps));
+    foreach (jump_phases[k]) begin
+      int updates;
+      logic [23:0] seq;
+      seq = 24'h001000 + 24'(k * 24'h001000);
+      while (ts_count % 64 != 32 - 8) @(posedge clk_core);
+      send_trim(90 + k, seq);
+      send_trim(100 + k, seq);
+      phase = 32 + jump_phases[k];
+      while (ts_count % 64 != phase) @(posedge clk_core);
+      updates = updates_of[90 + k];
+      rst_ts_n = 1'b0;
+      repeat (3) @(posedge clk_ts);
+      rst_ts_n = 1'b1;
+      while (ts_count < 44) @(posedge clk_core);
+      send_trim(90 + k, seq + 24'd1);
+      expect_anchored(90 + k, 1'b1, $sformatf("jump %0d ticks after a toggle", jump_phases[k]));
+      expect_anchored(100 + k, 1'b1, $sformatf("jump %0d ticks after a toggle", jump_phases[k]));
+      if (updates_of[90 + k] != updates)
+        fail($sformatf("flow %0d cut again after a time-base reset %0d ticks after a toggle",
+                       90 + k, jump_phases[k]));
+      while (ts_count < 64 + 8) @(posedge clk_core);
+      expect_anchored(100 + k, 1'b0, "second toggle after the jump");
+    end
+    if (sb.jumps < 6) fail($sformatf("only %0d time jumps seen", sb.jumps));
     idle(40);
     send(w_global_write(REG_SWEEP_BIT, 32'd19));
     finish_test();
   endtask
+
+  // How long each of the drain test's flows has been owed without a request
+  bit     drain_watch = 1'b0;
+  int     drain_owed [4];
+  longint drain_since [4];
+  longint drain_longest [4];
+
+  always @(posedge clk_core)
+    if (drain_watch && rtx_valid === 1'b1 && rtx_data[41:32] < 16 && rtx_data[33:32] == 2'd0) begin
+      int k;
+      k = int'(rtx_data[35:34]);
+      if (sb.cycle - drain_since[k] > drain_longest[k]) drain_longest[k] = sb.cycle - drain_since[k];
+      drain_owed[k]--;
+      drain_since[k] = sb.cycle;
+    end
 
   // Four flows of slice 0 in turn with a slow request port. The credit
   // loop is swept so that at some point it lines up with the turn of flows.
   task automatic test_drain();
     int flows [4] = '{0, 4, 8, 12};
     longint total;
+    longint longest;
     start(2, 16, 6);
     sb.set_exact(1'b0);
+    for (int k = 0; k < 4; k++) begin
+      drain_owed[k] = 0;
+      drain_longest[k] = 0;
+    end
+    drain_watch = 1'b1;
     for (int i = 0; i < 640; i++) begin
       if (i % 80 == 0) rx_rtx.delay = 6 + i / 80;
       send_trim(flows[i % 4], 24'h000400 + 24'(i / 4));
+      if (drain_owed[i % 4] == 0) drain_since[i % 4] = sb.cycle;
+      drain_owed[i % 4]++;
     end
     total = 0;
-    foreach (flows[k]) total += sb.requests_of[flows[k]];
+    longest = 0;
+    foreach (flows[k]) begin
+      total += sb.requests_of[flows[k]];
+      if (drain_owed[k] != 0 && sb.cycle - drain_since[k] > drain_longest[k])
+        drain_longest[k] = sb.cycle - drain_since[k];
+      if (drain_longest[k] > longest) longest = drain_longest[k];
+    end
     $display("drain: requests while busy %0d %0d %0d %0d", sb.requests_of[0],
              sb.requests_of[4], sb.requests_of[8], sb.requests_of[12]);
+    $display("drain: longest wait of an owed flow %0d %0d %0d %0d cycles", drain_longest[0],
+             drain_longest[1], drain_longest[2], drain_longest[3]);
+    $display("FIGURE drain_longest_wait_cycles %0d", longest);
+    // R19: a flow shut out of the request slots would wait until the busy
+    // phase ends, over a thousand cycles.
+    if (longest > 300)
+      fail($sformatf("an owed flow waited %0d cycles for a request while the slice was busy", longest));
     foreach (flows[k])
       if (sb.requests_of[flows[k]] * 16 < total)
         fail($sformatf("flow %0d got %0d of %0d requests while the slice was busy",
                        flows[k], sb.requests_of[flows[k]], total));
     rx_rtx.delay = 0;
+    quiesce("drain");
+    drain_watch = 1'b0;
+    foreach (flows[k])
+      if (sb.requests_of[flows[k]] != 160)
+        fail($sformatf("flow %0d got %0d requests for its 160 trims", flows[k], sb.requests_of[flows[k]]));
     finish_test();
   endtask
 

@@ -1,0 +1,4 @@
+# Placed or final netlist of one level, for the scan shift simulation
+
+read_db $::env(SCAN_ODB)
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(SCAN_NETLIST)
