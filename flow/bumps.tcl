@@ -70,7 +70,10 @@ foreach net {VDD VSS} shift {0.0 0.5} {
     lappend lines "sources.$net = \[[join $points {, }]\]"
 }
 
+# The file is included by signoff/cre_top.toml as its [power] sources.
 set channel [open $::env(BUMP_OUTPUT) w]
+puts $channel "# Written by make bumps from [file tail $::env(BUMP_DATABASE)] of a die of [format %.3f [expr {$die_right - $die_left}]] x [format %.3f [expr {$die_top - $die_bottom}]] um"
+puts $channel "\[power\]"
 puts $channel [join $lines \n]
 close $channel
 puts [join [lmap line $lines {string range $line 0 100}] \n]

@@ -8,3 +8,29 @@ slice_clock_tree,cre_slice,cts,0.0,0.0,6.0,,,8408,"trunk on M5-M6, grid quarters
 slice_clock_tree,cre_slice,cts,0.4,0.0,-5.6,,,8261,"quarters of equal count, tap latencies 99-170 ps, memory leaves slewed 125 ps"
 slice_global_route,cre_slice,grt,-42.6,-1984.8,,3924,,,"stopped in repair; overflow in the memory pin channels"
 slice_global_route,cre_slice,place,43.9,0.0,2.7,,,7730,"M5 straps at 2.7 um, pin channels soft-blocked"
+slice_routability,cre_slice,grt,11.4,0.0,9.1,541,,8275,"pin channels soft-blocked, band under the memories 94% full, flat 25% router adjustment"
+slice_routability,cre_slice,grt,21.2,0.0,-13.1,4671,,8405,"upper two thirds of the pin channels open to 50% (dropped)"
+slice_routability,cre_slice,grt,6.5,0.0,9.0,18,,8300,"channels blocked again; router adjustment M2 25% M3 20% M4-M5 15% M6 10%"
+slice_routability,cre_slice,grt,30.0,0.0,7.2,18,,8202,"placer routability target 0.9 (dropped: same overflow)"
+slice_routability,cre_slice,grt,20.7,0.0,7.9,25,,8256,"long memory clocks over feed buffers every 60 um; clock slew met"
+top_clock_tree,cre_top,cts,,,,,,,"slices on the taps with the placed slice's views: slice tree 57 buffers deep, 1155-1287 ps"
+top_clock_tree,cre_top,cts,-264.1,-1816.1,1.1,,,5587,"slice branch from the root; trunk slew 63.6 ps on its first split"
+top_port_paths,cre_top,cts,-209.3,-22995.4,-9.5,,,5654,"constraints read again after the balance; outputs padded for hold"
+top_port_paths,cre_top,cts,-187.4,-22093.7,-23.8,,,5645,"vclk_core latency by -max and -min (dropped)"
+top_port_paths,cre_top,cts,-193.0,-1018.0,19.9,,,5586,"output hold left out of the layout"
+top_port_paths,cre_top,cts,7.6,0.0,20.0,,,5615,"slice scan outputs under the slices"
+top_route,cre_top,grt,-11.5,-24.2,19.8,,,,"repair buffered a trunk wire; 5766 hold buffers"
+top_route,cre_top,grt,31.5,0.0,19.8,1,,,"trunk nets under dont_touch, repeaters past 60 um; one track over at u_spill_a"
+top_route,cre_top,grt,31.5,0.0,19.8,1,,,"60 router rounds (dropped)"
+top_route,cre_top,grt,30.3,0.0,19.8,73,,,"M6 reserve 0 over the spill queues (dropped)"
+top_route,cre_top,grt,-9.7,-11.7,20.0,0,,5670,"M6 reserve 15%"
+top_ir_grid,cre_top,route,-9.7,-11.7,20.0,,0,5670,"M8 1.6 um at 10 um pitch, bump feed, slices at 114 mW (estimate): IR 1.13% VDD 2.58% VSS"
+top_ir_grid,cre_top,route,-9.7,-11.7,20.0,,76,5670,"M8 at 5 um pitch with 0.9 um gaps; IR 1.01% VDD 1.43% VSS"
+top_route,cre_top,route,-9.7,-11.7,20.0,,3,5670,"M4 spacing at wdata_in[13] of u_spill_b"
+top_route,cre_top,route,-9.7,-11.7,20.0,,3,5670,"vias in pins on M1 only (dropped: same route)"
+top_route,cre_top,route,-9.7,-11.7,20.0,,0,5670,"M5 kept off the spill queues' pin edges"
+top_route,cre_top,final,0.0,0.0,17.1,,0,5670,"extracted; IR 1.04% VDD 1.60% VSS with slices at 114 mW (estimate); slice cells empty in the GDS"
+top_clock_tree,cre_top,cts,21.2,0.0,20.0,,,5550,"routed slice views (161.8 ps insertion): slices -3 to -7 ps from their neighbours, one head delay"
+top_route,cre_top,final,6.8,0.0,17.1,0,0,5599,"routed slice views; slice GDS merged; IR 1.03% VDD 1.60% VSS with slices at 114 mW (estimate)"
+top_port_paths,cre_top,final,-445.1,,19.3,,,,"sign-off slack: scan_in[13] to u_slice3/scan_in[1], the slices' views time scan inputs in every mode"
+top_port_paths,cre_top,final,31.6,0.0,15.4,0,0,5581,"slice scan inputs under the slices too; IR 0.99% VDD 1.60% VSS (slices 114 mW, estimate)"

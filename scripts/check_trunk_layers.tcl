@@ -3,9 +3,9 @@
 # The trunk is the clock port's net and every net that one trunk buffer
 # drives to others (clock_trunk_net_*). Each of its wires must lie on the
 # level's trunk layers. Below them only vias and pin stubs may stand: a stub is
-# a wire that ends on a pin of the net and stays within STUB_LIMIT of it,
-# which covers the router's step from an M1 cell pin or an M3 port pin to
-# the via stack above it.
+# a wire that lies wholly within STUB_LIMIT of a pin of the net, which covers
+# the router's step from an M1 cell pin or an M3 port pin to the via stack
+# above it, and the landing patches of that stack.
 
 set database $::env(TRUNK_DATABASE)
 set config $::env(TRUNK_CONFIG)
@@ -51,9 +51,10 @@ if {[llength $nets] < 2} {
 proc pin_boxes {net} {
     set boxes {}
     foreach iterm [$net getITerms] {
+        # Each geometry is a pair of a layer and a box.
         foreach geometry [$iterm getGeometries] {
-            lappend boxes [list [[$geometry getTechLayer] getName] \
-                [$geometry xMin] [$geometry yMin] [$geometry xMax] [$geometry yMax]]
+            lassign $geometry layer box
+            lappend boxes [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         }
     }
     foreach bterm [$net getBTerms] {
@@ -66,15 +67,12 @@ proc pin_boxes {net} {
     return $boxes
 }
 
-# Distance from a wire's far end to the nearest pin it touches; -1 if it
-# touches none
+# Distance from a wire's far end to the nearest pin of the net; -1 if the
+# net has no pin
 proc stub_reach {shape pins} {
     set best -1
     foreach pin $pins {
         lassign $pin - xl yl xh yh
-        if {[$shape xMax] < $xl || [$shape xMin] > $xh || [$shape yMax] < $yl || [$shape yMin] > $yh} {
-            continue
-        }
         set dx [expr {max(0, max($xl - [$shape xMin], [$shape xMax] - $xh))}]
         set dy [expr {max(0, max($yl - [$shape yMin], [$shape yMax] - $yh))}]
         set reach [expr {max($dx, $dy)}]
@@ -109,7 +107,9 @@ foreach net $nets {
         }
         set layer [$shape getTechLayer]
         set length [expr {max([$shape getDX], [$shape getDY]) / double($unit)}]
-        dict incr lengths [$layer getName] 0
+        if {![dict exists $lengths [$layer getName]]} {
+            dict set lengths [$layer getName] 0.0
+        }
         dict set lengths [$layer getName] [expr {[dict get $lengths [$layer getName]] + $length}]
         set total [expr {$total + $length}]
         set level [$layer getRoutingLevel]

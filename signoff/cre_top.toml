@@ -1,5 +1,7 @@
 # cre_top, with the four slices as hardened blocks
-include = "signoff/cre_top.limits.toml"
+# The bump feed points ([power] sources) are written by make bumps from the
+# top's M9 straps, so they follow the die and the grid of the current layout.
+include = ["signoff/cre_top.limits.toml", "build/flow/cre_top/power_sources.toml"]
 design = "design.json"
 
 [files]

@@ -24,10 +24,10 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 
 # Floorplan
-# Core of 2520 sites by 545 rows inside a margin of 1.08 um, sized for 62%
-# as placed (run record: Slice die size).
-export DIE_AREA = 0 0 138.24 149.31
-export CORE_AREA = 1.08 1.08 137.16 148.23
+# Core of 2545 sites by 550 rows inside a margin of 1.08 um, sized for 62%
+# with the clock tree and hold buffers in (run record: Slice routing).
+export DIE_AREA = 0 0 139.59 150.66
+export CORE_AREA = 1.08 1.08 138.51 149.58
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pins_slice.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macro_place_slice.tcl
@@ -45,7 +45,11 @@ export MIN_CLK_ROUTING_LAYER = M4
 
 # Placement
 export PLACE_DENSITY = 0.66
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+# The S2 rotate's long mux nets overflow global routing at the band's
+# density, so global placement holds it to 70%.
+export PLACE_DENSITY_CAPS = 44 3 72 26 70
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_pre_slice.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_post_slice.tcl
 export SCAN_CHAINS = clk_core {0 1 2 3}
 
 # Repair
@@ -69,7 +73,12 @@ export CLOCK_TRUNK_SKEW = 15
 export CLOCK_MEMORY_CELL = BUFx12f_ASAP7_75t_L
 
 # Global route
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/trunk_routing.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_pre_slice.tcl
+
+# Detailed route
+# Slew or timing that misses once the wires are extracted is mended on the
+# routed slice, before fill.
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_eco_slice.tcl
 
 # Final
 export IR_MACRO_MW = fakeram_256x128 4.0 fakeram_256x64 2.5 fakeram7_256x32 1.8 fakeregfile_64x64 1.5

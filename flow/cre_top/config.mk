@@ -22,7 +22,11 @@ export ADDITIONAL_LIBS = $(foreach m,$(TOP_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(CRE_SLICE_VIEWS)/cre_slice_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(CRE_SLICE_VIEWS)/cre_slice_fast.lib
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(CRE_SLICE_VIEWS)/cre_slice_typical.lib
-export GDS_ALLOW_EMPTY = fake.*
+# The routed slice's GDS is merged in once it exists. Until then the slices'
+# cells stay empty in the top's GDS, as the memories' always do.
+SLICE_GDS := $(wildcard $(CRE_ROOT)/build/flow/cre_slice/results/asap7/cre_slice/base/6_final.gds)
+export ADDITIONAL_GDS = $(SLICE_GDS)
+export GDS_ALLOW_EMPTY = $(if $(SLICE_GDS),fake.*,fake.*|cre_slice)
 
 # Floorplan
 # Four slices with 8 um channels and 6 um side gaps over a 45 um strip, in a
@@ -65,10 +69,13 @@ export SETUP_SLACK_MARGIN = 0
 
 # Clock tree
 # Our own trunk runs from the pin on M6-M7 along the strip to eight taps, and
-# the tree builder makes the leaves under them. The slices hang on the taps
-# as sinks whose insertion delay their views give, so that the strip
-# registers are balanced against the slices' own. The clk_ts tree is left to
-# the tree builder.
+# the tree builder makes the leaves under them. Each slice's clock pin gets a
+# branch of the trunk from the root instead of a tap. The slices' registers
+# (pin plus the insertion delay their views publish, about 210 ps) arrive
+# later than the strip's would, so the register trunk is delayed at its head
+# until the strip registers that talk to each slice meet them within 15 ps.
+# Trunk wires get a repeater past 60 um for the 45 ps clock slew. The clk_ts
+# tree is left to the tree builder.
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_trunk.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/clock_tree_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -79,14 +86,19 @@ export CLOCK_TRUNK_CELL = BUFx16f_ASAP7_75t_L
 export CLOCK_TRUNK_MEMORIES = fakeregfile*
 export CLOCK_TREE_ARGS = -max_skew 40
 export CLOCK_TRUNK_SKEW = 15
+export CLOCK_TRUNK_REACH = 60
 export CLOCK_MEMORY_CELL = BUFx12f_ASAP7_75t_L
+export CLOCK_BALANCE_CELL = BUFx16f_ASAP7_75t_L
 export CLOCK_TREE_NETS = clk_ts
 export CLOCK_BLOCK_MASTER = cre_slice
 export CLOCK_BLOCK_INSERTION = $(CRE_SLICE_VIEWS)/cre_slice_slow.insertion
 
 # Global route
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/trunk_routing.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_top.tcl
 
 # Final
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_layers.tcl
-export IR_MACRO_MW = fakeregfile_128x64 2.0
+# The slice's figure is an estimate: the total of the placed slice's power
+# report (114 mW at SS, propagated activity, ideal clock). Sign-off takes each
+# slice's own run instead.
+export IR_MACRO_MW = fakeregfile_128x64 2.0 cre_slice 114.0

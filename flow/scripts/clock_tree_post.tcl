@@ -34,9 +34,16 @@ if {$leaves eq {}} {
 # Each memory gets a buffer of its own at its clock pin, driven from the input
 # net of the nearest register leaf, so that it is clocked with the registers.
 # A memory's clock pin (25 fF) on a register leaf would slow its edge past
-# the clock slew limit.
+# the clock slew limit. Where the leaf lies farther than memory_reach from the
+# pin, a feed buffer beside the leaf drives the long wire, which would
+# otherwise load the leaf's input net and slow the edges of every leaf on it
+# (85 ps at a bitmap memory's buffer, 90 um up its channel). A BUFx12f keeps
+# the edge within the limit over about memory_segment of wire (47.8 ps seen
+# after 90 um), so longer ways get repeaters along the pin's column.
 set memory_master [[ord::get_db] findMaster $::env(CLOCK_MEMORY_CELL)]
 set unit [$block getDbUnitsPerMicron]
+set memory_reach [expr {40 * $unit}]
+set memory_segment [expr {60 * $unit}]
 foreach held $::clock_trunk_memory_pins {
     lassign $held inst_name pin_name
     set iterm [[$block findInst $inst_name] findITerm $pin_name]
@@ -52,17 +59,38 @@ foreach held $::clock_trunk_memory_pins {
         }
     }
     set name [string map {/ _ . _ [ _ ] _ \\ {}} $inst_name]_$pin_name
+    set source_net [[$best findITerm A] getNet]
+    set side [expr {$best_x < $x ? -1 : 1}]
+    set segments 0
+    if {$best_distance > $memory_reach} {
+        set segments [expr {int(ceil($best_distance / double($memory_segment)))}]
+        for {set index 0} {$index < $segments} {incr index} {
+            if {$index == 0} {
+                set feed_x [expr {$best_x + $unit}]
+                set feed_y $best_y
+            } else {
+                set feed_x [expr {$x + $side * $unit}]
+                set feed_y [expr {$best_y + ($y - $best_y) * $index / double($segments)}]
+            }
+            set feed [odb::dbInst_create $block $memory_master clock_memory_feed_${index}_$name]
+            [$feed findITerm A] connect $source_net
+            set source_net [odb::dbNet_create $block clock_memory_feed_net_${index}_$name]
+            $source_net setSigType CLOCK
+            [$feed findITerm Y] connect $source_net
+            $feed setLocation [expr {int($feed_x)}] [expr {int($feed_y)}]
+            $feed setPlacementStatus PLACED
+        }
+    }
     set buffer [odb::dbInst_create $block $memory_master clock_memory_$name]
-    [$buffer findITerm A] connect [[$best findITerm A] getNet]
+    [$buffer findITerm A] connect $source_net
     set net [odb::dbNet_create $block clock_memory_net_$name]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
     $iterm connect $net
-    set side [expr {$best_x < $x ? -1 : 1}]
     $buffer setLocation [expr {int($x + $side * $unit)}] [expr {int($y)}]
     $buffer setPlacementStatus PLACED
     utl::info FLW 46 "$inst_name/$pin_name from the input of [$best getName],\
-        [format %.1f [expr {$best_distance / double($unit)}]] um away"
+        [format %.1f [expr {$best_distance / double($unit)}]] um away, $segments feed buffers"
 }
 detailed_placement
 
@@ -100,7 +128,8 @@ proc tap_registers {net} {
             set inst [$iterm getInst]
             if {[$inst findITerm QN] ne "NULL"} {
                 lappend found [get_pins [$inst getName]/CLK]
-            } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+            } elseif {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+                # The tree builder may put a pair of inverters at a tap's head.
                 lappend pending [[$inst findITerm Y] getNet]
             }
         }
@@ -109,6 +138,10 @@ proc tap_registers {net} {
 }
 proc tap_latency {net} {
     set pins [tap_registers $net]
+    if {$pins eq {}} {
+        set masters [lsort -unique [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]]
+        utl::error FLW 55 "no register found behind [$net getName] (its cells: $masters)"
+    }
     return [expr {[tcl::mathop::+ {*}[lmap pin $pins {clock_arrival $pin}]] / [llength $pins]}]
 }
 set taps {}
@@ -117,6 +150,7 @@ foreach net [$block getNets] {
         lappend taps $net
     }
 }
+set balance_cell [expr {[info exists ::env(CLOCK_BALANCE_CELL)] ? $::env(CLOCK_BALANCE_CELL) : $::env(CLOCK_MEMORY_CELL)}]
 for {set round 0} {$round < 8} {incr round} {
     set latencies [lmap net $taps {tap_latency $net}]
     set latest [tcl::mathfunc::max {*}$latencies]
@@ -131,7 +165,7 @@ for {set round 0} {$round < 8} {incr round} {
                     lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
                 }
             }
-            insert_buffer -buffer_cell $::env(CLOCK_MEMORY_CELL) -load_pins $loads \
+            insert_buffer -buffer_cell $balance_cell -load_pins $loads \
                 -buffer_name clock_balance -net_name [$net getName]_balance
             incr changed
         }
@@ -146,27 +180,136 @@ for {set round 0} {$round < 8} {incr round} {
 
 # Balance against the blocks' trees
 # A hardened block publishes the mean insertion delay of its registers. Its
-# clock pin plus that delay is held to the mean arrival at our own registers.
+# pin's arrival plus that delay is held to the mean arrival at our registers
+# that talk to the block. A branch that arrives early gets a buffer in front of
+# the block's pin. A late one can't be sped up, so the register trunk is
+# delayed behind its head instead, which moves every register and memory alike.
+proc block_neighbours {inst_name} {
+    set inputs {}
+    set outputs {}
+    foreach pin [get_pins -of_objects [get_cells $inst_name]] {
+        if {[get_property $pin lib_pin_name] eq $::env(CLOCK_TRUNK_PORT)} {
+            continue
+        }
+        if {[get_property $pin direction] eq "input"} {
+            lappend inputs $pin
+        } else {
+            lappend outputs $pin
+        }
+    }
+    set found {}
+    foreach cell [concat [get_fanin -to $inputs -startpoints_only -only_cells] \
+        [get_fanout -from $outputs -endpoints_only -only_cells]] {
+        set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+        if {$inst ne "NULL" && [$inst findITerm QN] ne "NULL"} {
+            dict set found [$inst getName] [get_pins [$inst getName]/CLK]
+        }
+    }
+    set pins [dict values $found]
+    set step [expr {max(1, [llength $pins] / 32)}]
+    set sample {}
+    for {set index 0} {$index < [llength $pins]} {incr index $step} {
+        lappend sample [lindex $pins $index]
+    }
+    return $sample
+}
+proc mean_arrival {pins} {
+    return [expr {[tcl::mathop::+ {*}[lmap pin $pins {clock_arrival $pin}]] / [llength $pins]}]
+}
+proc trunk_buffer_added {inst_name net_name} {
+    set_dont_touch [get_cells $inst_name]
+    if {[string match clock_trunk_net_* $net_name]} {
+        set_net_routing -layers $::env(CLOCK_TRUNK_LAYERS) [get_nets $net_name]
+        assign_ndr -ndr clock_trunk -net $net_name
+    }
+}
 if {[info exists ::env(CLOCK_BLOCK_INSERTION)] && $::env(CLOCK_BLOCK_INSERTION) ne ""} {
+    if {![file readable $::env(CLOCK_BLOCK_INSERTION)]} {
+        utl::error FLW 47 "no block insertion delay in $::env(CLOCK_BLOCK_INSERTION)"
+    }
     set channel [open $::env(CLOCK_BLOCK_INSERTION)]
     set insertion [string trim [read $channel]]
     close $channel
-    set own [mean_clock_arrival $::env(CLOCK_TRUNK_PORT) slow]
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne $::env(CLOCK_BLOCK_MASTER)} {
-            continue
+    set clock_pin $::env(CLOCK_TRUNK_PORT)
+    set neighbours {}
+    foreach net $::block_nets {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                set name [[$iterm getInst] getName]
+                set pins [block_neighbours $name]
+                if {$pins eq {}} {
+                    utl::error FLW 50 "no register of ours talks to $name"
+                }
+                dict set neighbours $name $pins
+            }
         }
-        set pin [get_pins [$inst getName]/$::env(CLOCK_TRUNK_PORT)]
-        with_output_to_variable text {report_arrival -scene slow -digits 1 $pin}
-        if {![regexp {\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-            utl::error FLW 47 "no clock arrival at [$inst getName]"
+    }
+    for {set round 0} {$round < 16} {incr round} {
+        set report {}
+        set aparts {}
+        dict for {name pins} $neighbours {
+            set pin_arrival [clock_arrival [get_pins $name/$clock_pin]]
+            set own [mean_arrival $pins]
+            set apart [expr {$pin_arrival + $insertion - $own}]
+            dict set aparts $name $apart
+            lappend report [format "%s %.1f + %.1f against %.1f (%+.1f)" $name $pin_arrival $insertion $own $apart]
         }
-        set block_mean [expr {($early + $late) / 2.0 + $insertion}]
-        utl::info FLW 48 [format "%s: registers at %.1f ps (pin %.1f + %.1f), ours at %.1f ps, apart %.1f ps" \
-            [$inst getName] $block_mean [expr {($early + $late) / 2.0}] $insertion $own [expr {$block_mean - $own}]]
+        utl::info FLW 48 "block clocks (ps): [join $report {, }]"
+        set changed 0
+        if {[tcl::mathfunc::max {*}[dict values $aparts]] > $::env(CLOCK_TRUNK_SKEW)} {
+            # The head is a trunk buffer under dont_touch, which insert_buffer
+            # refuses as a load, so it is let go for the insertion.
+            set head [get_pins $::clock_register_head/A]
+            unset_dont_touch [get_cells $::clock_register_head]
+            insert_buffer -buffer_cell $::env(CLOCK_TRUNK_CELL) -load_pins $head \
+                -buffer_name clock_trunk_delay -net_name clock_trunk_net_delay
+            set_dont_touch [get_cells $::clock_register_head]
+            trunk_buffer_added [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $head] -filter "direction == output"]]] \
+                [get_full_name [get_nets -of_objects $head]]
+            incr changed
+        } else {
+            dict for {name apart} $aparts {
+                if {$apart < -$::env(CLOCK_TRUNK_SKEW)} {
+                    set pin [get_pins $name/$clock_pin]
+                    insert_buffer -buffer_cell $::env(CLOCK_MEMORY_CELL) -load_pins $pin \
+                        -buffer_name clock_block_delay -net_name clock_block_net_$name
+                    trunk_buffer_added [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]] \
+                        [get_full_name [get_nets -of_objects $pin]]
+                    incr changed
+                }
+            }
+        }
+        if {!$changed} {
+            break
+        }
+        detailed_placement
+        estimate_parasitics -placement
     }
 }
+
+# Trunk nets under dont_touch
+# Repair would otherwise buffer a trunk wire that it finds slow, as global
+# routing's repair did with small buffers, which skews everything below.
+foreach net [$block getNets] {
+    if {[string match clock_trunk_net_* [$net getName]]} {
+        set_dont_touch [get_nets [$net getName]]
+    }
+}
+
+# The balance buffers moved the registers' mean arrival, which the port
+# budgets count from, so the constraints are read once more.
+read_sdc $::env(CRE_SDC)
+foreach clock [all_clocks] {
+    if {[llength [get_property $clock sources]]} {
+        set_propagated_clock $clock
+    }
+}
+estimate_parasitics -placement
 
 repair_timing_helper
 detailed_placement
 check_placement
+
+# The trunk, balance and memory clock buffers were made by odb, so their
+# supply pins join the grid's nets only here.
+global_connect

@@ -15,8 +15,13 @@ set ::trunk_master [[ord::get_db] findMaster $::env(CLOCK_TRUNK_CELL)]
 # The tree builder would give the memories a macro tree of their own, clocked
 # well before the registers. Their clock pins are taken off here and hung on
 # the nearest register leaf once the tree stands (clock_tree_post.tcl).
+# A hardened block (CLOCK_BLOCK_MASTER) stays off the taps too. Its registers
+# lie behind a tree of its own, so its pin gets a branch of the trunk, which
+# clock_tree_post.tcl balances against that tree.
 set ::clock_trunk_memory_pins {}
 set sinks {}
+set block_pins {}
+set block_master [expr {[info exists ::env(CLOCK_BLOCK_MASTER)] ? $::env(CLOCK_BLOCK_MASTER) : ""}]
 foreach iterm [$clock_net getITerms] {
     set master [[$iterm getInst] getMaster]
     set is_memory 0
@@ -28,6 +33,8 @@ foreach iterm [$clock_net getITerms] {
     if {$is_memory} {
         lappend ::clock_trunk_memory_pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
         $iterm disconnect
+    } elseif {[$master getName] eq $block_master} {
+        lappend block_pins $iterm
     } else {
         lappend sinks $iterm
     }
@@ -108,8 +115,39 @@ foreach members $groups {
 # halves of them, split across their wider spread, down to one tap a buffer.
 set ::trunk_nets {}
 set ::tap_nets {}
+set ::block_nets {}
 set ::trunk_count 0
-proc build_trunk {taps input_net} {
+
+# A buffer further than CLOCK_TRUNK_REACH from its driver gets a repeater
+# halfway, since a BUFx16f can't keep the clock slew limit over longer trunk
+# wires at the slow corner.
+proc repeat_if_far {inst input_net} {
+    if {![info exists ::env(CLOCK_TRUNK_REACH)]} {
+        return $input_net
+    }
+    set driver {}
+    foreach iterm [$input_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    lassign [$inst getLocation] x y
+    lassign [$driver getLocation] driver_x driver_y
+    set unit [[ord::get_db_block] getDbUnitsPerMicron]
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= $::env(CLOCK_TRUNK_REACH) * $unit} {
+        return $input_net
+    }
+    set index [incr ::trunk_count]
+    set half_width [expr {[$::trunk_master getWidth] / 2}]
+    set repeater [place_trunk_buffer clock_trunk_$index [expr {($x + $driver_x) / 2 + $half_width}] [expr {($y + $driver_y) / 2}]]
+    [$repeater findITerm A] connect $input_net
+    set net [new_net clock_trunk_net_$index]
+    [$repeater findITerm Y] connect $net
+    lappend ::trunk_nets $net
+    return $net
+}
+
+proc build_trunk {taps input_net {kind tap}} {
     set x_sum 0.0
     set y_sum 0.0
     foreach tap $taps {
@@ -119,15 +157,15 @@ proc build_trunk {taps input_net} {
     set count [llength $taps]
     set index [incr ::trunk_count]
     set inst [place_trunk_buffer clock_trunk_$index [expr {$x_sum / $count}] [expr {$y_sum / $count}]]
-    [$inst findITerm A] connect $input_net
+    [$inst findITerm A] connect [repeat_if_far $inst $input_net]
     if {$count == 1} {
-        set net [new_net clock_tap_$index]
+        set net [new_net clock_${kind}_$index]
         [$inst findITerm Y] connect $net
         foreach iterm [lindex $taps 0 2] {
             $iterm disconnect
             $iterm connect $net
         }
-        lappend ::tap_nets $net
+        lappend ::${kind}_nets $net
         return
     }
     set net [new_net clock_trunk_net_$index]
@@ -140,8 +178,8 @@ proc build_trunk {taps input_net} {
     set y_spread [expr {[tcl::mathfunc::max {*}$y_values] - [tcl::mathfunc::min {*}$y_values]}]
     set sorted [lsort -real -index [expr {$x_spread >= $y_spread ? 0 : 1}] $taps]
     set half [expr {$count / 2}]
-    build_trunk [lrange $sorted 0 [expr {$half - 1}]] $net
-    build_trunk [lrange $sorted $half end] $net
+    build_trunk [lrange $sorted 0 [expr {$half - 1}]] $net $kind
+    build_trunk [lrange $sorted $half end] $net $kind
 }
 
 # Root buffer at the clock pin, so that the port drives one short stub
@@ -151,7 +189,13 @@ set root [place_trunk_buffer clock_trunk_0 $port_x [expr {$port_y + 2 * $unit}]]
 [$root findITerm A] connect $clock_net
 [$root findITerm Y] connect $root_net
 lappend ::trunk_nets $clock_net $root_net
+set ::clock_register_head clock_trunk_[expr {$::trunk_count + 1}]
 build_trunk $taps $root_net
+
+# Block branch from the root, one block a tap
+if {[llength $block_pins]} {
+    build_trunk [lmap iterm $block_pins {list {*}[pin_centre $iterm] [list $iterm]}] $root_net block
+}
 detailed_placement
 
 # Trunk wires
@@ -185,4 +229,4 @@ foreach inst [$block getInsts] {
 }
 set ::env(CTS_ARGS) [concat $::env(CLOCK_TREE_ARGS) [list -clk_nets $leaf_nets]]
 utl::info FLW 41 "clock trunk: [expr {$::trunk_count + 1}] buffers, [llength $::tap_nets] taps,\
-    [llength $::clock_trunk_memory_pins] memory clock pins held back"
+    [llength $::block_nets] block taps, [llength $::clock_trunk_memory_pins] memory clock pins held back"

@@ -36,12 +36,16 @@ foreach inst $bitmaps orient {MY R0 MY R0} gap_after [list $channel 0 $channel $
 # State stack at the east end
 # Both face west. The narrow base memory sits flush with the east edge, so the
 # notch that it leaves opens onto the channel and no short rows are made.
+# Abutted, the base memory's top M4 supply bar and the state memory's bottom
+# one (VDD and VSS) stand 0.048 um apart, under the spacing of such wide
+# bars, so the base memory sits four M4 pitches lower.
+set stack_gap [expr {4 * $pitch}]
 place_macro -macro_name [$state getName] \
     -location [list [expr {$core_right - $state_width}] [down_to [expr {$core_top - $state_height}] $pitch]] \
     -orientation R0
 place_macro -macro_name [$base getName] \
     -location [list [expr {$core_right - $base_width}] \
-        [down_to [expr {$core_top - $state_height - $base_height}] $pitch]] \
+        [down_to [expr {$core_top - $state_height - $stack_gap - $base_height}] $pitch]] \
     -orientation R0
 
 # Notification queue

@@ -1,6 +1,7 @@
 # Slices and spill queues
 
 source [file join $::env(CRE_ROOT) flow scripts util.tcl]
+source [file join $::env(CRE_ROOT) flow scripts slices_top.tcl]
 
 set block [ord::get_db_block]
 set unit [$block getDbUnitsPerMicron]
@@ -8,24 +9,16 @@ lassign [box_of [$block getCoreArea]] core_left core_bottom core_right core_top
 lassign [box_of [$block getDieArea]] die_left die_bottom die_right die_top
 
 # Slices in one row along the north edge, all R0
-# The slices' pins sit on M3 tracks of their own, so each origin goes onto
-# the M3 pitch to keep them on the top's tracks.
 set slices [macros_of cre_slice]
 if {[llength $slices] != 4} {
     utl::error FLW 30 "expected four slices, found [llength $slices]"
 }
-lassign [size_of [lindex $slices 0]] slice_width slice_height
-set channel $::env(SLICE_CHANNEL)
-set row_width [expr {4 * $slice_width + 3 * $channel}]
+foreach slice $slices origin [slice_origins] {
+    place_macro -macro_name [$slice getName] -location $origin -orientation R0 -exact
+}
+set slice_bottom [lindex [slice_origins] 0 1]
 set m3_pitch [expr {[[[ord::get_db_tech] findLayer M3] getPitch] / double($unit)}]
 set m4_pitch [expr {[[[ord::get_db_tech] findLayer M4] getPitch] / double($unit)}]
-set x [down_to [expr {$core_left + ($core_right - $core_left - $row_width) / 2}] $m3_pitch]
-set slice_bottom [down_to [expr {$core_top - $slice_height}] $m4_pitch]
-set step [expr {round(($slice_width + $channel) / $m3_pitch) * $m3_pitch}]
-foreach slice $slices {
-    place_macro -macro_name [$slice getName] -location [list $x $slice_bottom] -orientation R0 -exact
-    set x [expr {$x + $step}]
-}
 
 # Spill queues, taken in name order: requests of slices 0-1, requests of
 # slices 2-3, window updates
