@@ -39,7 +39,7 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*
 # to the floorplan, so that a later stage's settings leave the earlier stages
 # standing.
 STAGES := floorplan place cts grt route final
-KEYS_place := PLACE_DENSITY POST_GLOBAL_PLACE_TCL SCAN_CHAINS GPL_[A-Z_]* CELL_PAD_[A-Z_]* \
+KEYS_place := PLACE_DENSITY PLACE_DENSITY_CAPS PRE_GLOBAL_PLACE_TCL POST_GLOBAL_PLACE_TCL SCAN_CHAINS GPL_[A-Z_]* CELL_PAD_[A-Z_]* \
     HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN SKIP_PIN_SWAP SKIP_LAST_GASP TNS_END_PERCENT
 KEYS_cts := PRE_CTS_TCL POST_CTS_TCL SKIP_CTS_REPAIR_TIMING CTS_[A-Z_]* CLOCK_[A-Z_]*
 KEYS_grt := PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL GLOBAL_ROUTE_ARGS ROUTING_LAYER_ADJUSTMENT \
@@ -47,11 +47,14 @@ KEYS_grt := PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL GLOBAL_ROUTE_ARGS ROUTING
 KEYS_route := DETAILED_ROUTE_[A-Z_]* PRE_DETAIL_ROUTE_TCL POST_DETAIL_ROUTE_TCL MAX_REPAIR_ANTENNAS_ITER_DRT
 KEYS_final := PRE_FINAL_REPORT_TCL GDS_[A-Z_]* IR_[A-Z_]*
 FLOORPLAN_SCRIPTS_cre_slice := util.tcl pins_slice.tcl floorplan.tcl scan_swap.tcl macro_place_slice.tcl pdn_slice.tcl
-FLOORPLAN_SCRIPTS_cre_top := util.tcl pins_top.tcl floorplan.tcl scan_swap.tcl macro_place_top.tcl pdn_top.tcl
+FLOORPLAN_SCRIPTS_cre_top := util.tcl slices_top.tcl pins_top.tcl floorplan.tcl scan_swap.tcl macro_place_top.tcl pdn_top.tcl
 SCRIPTS_place := scan_stitch.tcl
+SCRIPTS_place_cre_slice := global_place_pre_slice.tcl global_place_post_slice.tcl
+SCRIPTS_grt_cre_slice := global_route_pre_slice.tcl
 SCRIPTS_cts := clock_trunk.tcl clock_tree_post.tcl
-SCRIPTS_grt := trunk_routing.tcl
+SCRIPTS_grt := trunk_routing.tcl global_route_top.tcl
 SCRIPTS_route :=
+SCRIPTS_route_cre_slice := route_eco_slice.tcl
 SCRIPTS_final := write_def.tcl ir_report.tcl final_layers.tcl
 VIEW_SCRIPTS := views.tcl
 SLICE_VIEWS := $(FLOW_BUILD)/cre_slice/views
@@ -143,7 +146,7 @@ endef
 define stage_rules
 $(call flow_stamps,$(1))/$(2).hash: $(call flow_stamps,$(1))/$(3).done FORCE
 	$$(call hash_stamp,$$@,cat $(call flow_stamps,$(1))/$(3).hash && \
-	    sha256sum $(addprefix $(SCRIPT_DIR)/,$(SCRIPTS_$(2))) /dev/null | sed 's| .*/| |' && \
+	    sha256sum $(addprefix $(SCRIPT_DIR)/,$(SCRIPTS_$(2)) $(SCRIPTS_$(2)_$(1))) /dev/null | sed 's| .*/| |' && \
 	    { grep -E '$(call key_pattern,$(KEYS_$(2)))' $(ROOT)/flow/$(1)/config.mk || true; })
 
 .PHONY: $(1)-$(2)
@@ -193,7 +196,7 @@ $(call flow_stamps,cre_top)/floorplan.hash: $(call flow_stamps,cre_slice)/views.
 # Levels to GDS
 .PHONY: slice top layout
 slice: cre_slice-final cre_slice-views
-top: cre_top-final
+top: cre_top-final bumps
 layout: slice top
 
 # Hand-off views of both levels
