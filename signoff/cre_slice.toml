@@ -51,6 +51,12 @@ model = ["rtl/macros/fakeram7_256x32.v"]
 name = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.v"]
 
+# The slice is tested where it stands, so the top's spill queues need their
+# model in the slice's bench too.
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.v"]
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
