@@ -34,3 +34,13 @@ top_clock_tree,cre_top,cts,21.2,0.0,20.0,,,5550,"routed slice views (161.8 ps in
 top_route,cre_top,final,6.8,0.0,17.1,0,0,5599,"routed slice views; slice GDS merged; IR 1.03% VDD 1.60% VSS with slices at 114 mW (estimate)"
 top_port_paths,cre_top,final,-445.1,,19.3,,,,"sign-off slack: scan_in[13] to u_slice3/scan_in[1], the slices' views time scan inputs in every mode"
 top_port_paths,cre_top,final,31.6,0.0,15.4,0,0,5581,"slice scan inputs under the slices too; IR 0.99% VDD 1.60% VSS (slices 114 mW, estimate)"
+slice_routing,cre_slice,grt,23.6,0.0,6.8,8,,8356,"current netlist on the 138.2 x 149.3 um die, 63.7% with tree and hold buffers"
+slice_routing,cre_slice,grt,15.5,0.0,15.7,3,,8386,"139.6 x 150.7 um die (62.1%), rotate capped at 70% over 44-66 x 3-26 um"
+slice_routing,cre_slice,grt,12.8,0.0,13.4,17,,8365,"rotate cap to x = 72 um; overflow on the M4 column at x = 68.4 um"
+slice_routing,cre_slice,grt,11.8,0.0,12.4,4,,8371,"router keeps 10% of M4 (was 15%)"
+slice_routing,cre_slice,final,23.1,0.0,18.8,4,0,8371,"routed; sign-off slack, electrical, clocks and routing items pass but for pending rows"
+slice_routing,cre_slice,grt,20.5,0.0,12.1,10,,8316,"80% cap at the middle channel's mouth (dropped)"
+slice_routing,cre_slice,grt,25.1,0.0,13.8,7,,8284,"RTL with the sweep guard on writes only; full reroute after repair gave 2 tracks (not adopted)"
+slice_routing,cre_slice,route,19.1,0.0,19.3,7,0,8283,"repair on extracted wires: 82.6 ps slew into hold42837/A mended by one resize; DRC check 1 (base and state memory supply bars)"
+slice_routing,cre_slice,final,7.4,0.0,17.6,3,0,8515,"base memory four M4 pitches lower; DRC check 0; 57.8% placed, 63.1% at grt"
+slice_views_trunk,cre_slice,final,18.5,0.0,17.9,3,0,8515,"sign-off slack, electrical, clocks, routing pass but for pending rows; trunk check passes, fails on M6 run moved to M4"

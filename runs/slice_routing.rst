@@ -22,7 +22,7 @@ Figure                 Old outline         New outline
 Die (um)               138.24 x 149.31     139.59 x 150.66
 Core (sites x rows)    2520 x 545          2545 x 550
 Free core (um2)        13,119              13,503
-Free to the placer     8,473               8,590 (with caps)
+Free to the placer     8,473               8,739 (8,546 capped)
 Pin channels (um)      17.5                17.9
 =====================  ==================  ==================
 
