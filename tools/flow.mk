@@ -6,7 +6,7 @@
 #   make slice   top            a level to GDS (the top after the slice's views)
 #   make layout                 both levels to GDS
 #   make handoff                GDS, LEF, Liberty, netlist, SPEF and SDC under build/handoff
-#   make check-floorplan        the floorplan and scan check on each placed level
+#   make check-floorplan        the floorplan and scan check on each finished level
 #   make check-trunk            the trunk layer report on each routed level
 #   make pictures               layout pictures into runs/
 #
@@ -232,10 +232,12 @@ check-trunk: cre_slice-final cre_top-final
 
 # Floorplan and scan check on the placed design
 .PHONY: check-floorplan
-check-floorplan: cre_slice-place cre_top-place
+# Utilization is the specification's as placed, with the tree and hold
+# buffers in, so the check reads the final database.
+check-floorplan: cre_slice-final cre_top-final
 	for level in cre_slice cre_top; do \
 	    CHECK_LEVEL=$$level CHECK_CONFIG=$(ROOT)/flow/$$level/config.mk \
-	    CHECK_DATABASE=$(FLOW_BUILD)/$$level/results/asap7/$$level/base/3_place.odb \
+	    CHECK_DATABASE=$(FLOW_BUILD)/$$level/results/asap7/$$level/base/6_final.odb \
 	    $(PNR_EXE) -exit -no_splash $(ROOT)/scripts/check_floorplan.tcl || exit 1; \
 	done
 
