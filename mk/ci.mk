@@ -1,37 +1,47 @@
 # What CI runs on every landing (make ci), and the whole sign-off (make signoff)
 
 SIGNOFF_LEVELS := cre_slice cre_top
-CI_STAGE := place
 
-.PHONY: ci ci-function ci-layout ci-early ci-aging
-ci: ci-function ci-layout ci-early ci-aging eqcheck
+.PHONY: ci ci-function ci-layout ci-early ci-aging ci-netlists
+ci: ci-function $(foreach level,$(SIGNOFF_LEVELS),ci-mutants-$(level)) ci-layout ci-early ci-aging ci-netlists
 	@echo "ci: every step passed"
 
-# Lock, design and bench at both levels; mutants join once the bench passes
+# Lock, design and bench at both levels, and the reference-model cases
 ci-function:
 	signoff lock
 	for level in $(SIGNOFF_LEVELS); do \
-	    signoff run signoff/$$level.toml --only lock,design,bench || exit 1; \
+	    signoff run signoff/$$level.toml --only lock,design,bench -j 4 --out $(BUILD)/signoff/$$level.bench || exit 1; \
 	done
 	$(MAKE) --no-print-directory cases
 
-# The flow at full size as far as it goes, with its gate at every level
-ci-layout: $(CI_STAGE)
-	$(MAKE) --no-print-directory $(foreach level,$(SIGNOFF_LEVELS),check-stage-$(level)-$(CI_STAGE))
-	$(MAKE) --no-print-directory check-floorplan
+# Mutants at each level: long, so CI runs them beside the layout (make -j)
+ci-mutants-%:
+	signoff run signoff/$*.toml --only mutants -j 3 --out $(BUILD)/signoff/$*.mutants
+
+# The flow at full size through detailed routing, with the stage gate on
+# every level, the floorplan and trunk checks
+ci-layout: layout
+	$(MAKE) --no-print-directory $(foreach level,$(SIGNOFF_LEVELS),check-stage-$(level)-final)
+	$(MAKE) --no-print-directory check-floorplan check-trunk
 
 # Constraints and taps of the placed layouts
 ci-early: ci-layout
 	for level in $(SIGNOFF_LEVELS); do \
-	    signoff run signoff/$$level.toml --early $(BUILD)/flow/$$level/$${level}_place.def || exit 1; \
+	    signoff run signoff/$$level.toml --early $(BUILD)/flow/$$level/$${level}_place.def -j 4 || exit 1; \
 	done
 
 # The aged derate at the slow corner, as sign-off read it back
 ci-aging: ci-early
 	python3 scripts/check_aging.py $(foreach level,$(SIGNOFF_LEVELS),$(BUILD)/signoff/$(level).early)
 
+# Equivalence of the synthesized and routed netlists, scan flush and the
+# four-state reset check on the routed netlists
+ci-netlists: ci-layout
+	$(MAKE) --no-print-directory eqcheck eqcheck-final
+	$(MAKE) --no-print-directory scan-flush xcheck
+
 .PHONY: signoff
-signoff:
+signoff: layout
 	for level in $(SIGNOFF_LEVELS); do \
 	    signoff run signoff/$$level.toml || exit 1; \
 	done

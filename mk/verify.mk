@@ -5,8 +5,8 @@
 #                       synthesized levels
 
 VERIFY_DIR := $(BUILD)/verify
-# Layout stage whose netlist is shifted: placement for now, 6_final once routed
-SCAN_STAGE ?= 3_place
+# Layout stage whose netlist is shifted
+SCAN_STAGE ?= 6_final
 
 .PHONY: scan-flush xcheck
 scan-flush: scan-flush-cre_slice scan-flush-cre_top
