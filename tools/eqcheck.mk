@@ -55,3 +55,42 @@ $(EQ_DIR)/$1/eqcheck/passed: $(EQ_DIR)/$1/synth.v
 	@touch $$@
 endef
 $(foreach level,cre_slice cre_top,$(eval $(call eqcheck_rules,$(level))))
+
+# The last netlist of the layout flow against the RTL. The flow stitches scan
+# chains, so scan_out leaves both sides (an internal wire in a copy of the
+# netlist, --remove-port on the reference) and scan_en is held at 0.
+.PHONY: eqcheck-final eqcheck-final-slice eqcheck-final-top
+eqcheck-final: eqcheck-final-slice eqcheck-final-top
+eqcheck-final-slice: $(BUILD)/eqfinal/cre_slice/passed
+eqcheck-final-top: $(BUILD)/eqfinal/cre_top/passed
+
+define eqcheck_final_rules
+$(BUILD)/eqfinal/$1/passed: $(BUILD)/flow/$1/results/asap7/$1/base/6_final.v
+	@echo "eqcheck $1 final netlist"
+	@rm -rf $(BUILD)/eqfinal/$1 && mkdir -p $(BUILD)/eqfinal/$1/in
+	@cd $(ROOT) && gatesyn ref --top $1 $(foreach lib,$(EQ_LIBS),--lib $(lib)) $(call eq_blackbox,$1) \
+	  --remove-port scan_out --findings $(BUILD)/eqfinal/$1/in/findings.txt -o $(BUILD)/eqfinal/$1/in/ref.v \
+	  $$(call eq_rtl,$1) > $(BUILD)/eqfinal/$1/ref.log 2>&1
+	@python3 $(ROOT)/scripts/strip_output.py $$< $1 scan_out $(BUILD)/eqfinal/$1/in/final.v
+	@{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/final.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$1'"; \
+	  echo "verilog_design2_top: '$1'"; \
+	  echo "liberty_files: $(call eq_yaml_list,$(EQ_LIBS))"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: $(call eq_yaml_list,$(call eq_clocks,$1))"; \
+	  echo "constants: {scan_en: 0}"; \
+	  $(if $(filter cre_top,$1),echo "control_rule: off";) \
+	  echo "threads: 2"; \
+	  echo "budget_wall_s: 3600"; \
+	  echo "report_json: 'report.json'"; \
+	} > $(BUILD)/eqfinal/$1/job.yaml
+	@cd $$$$(realpath $(BUILD)/eqfinal/$1) && eqcheck --config job.yaml > eqcheck.log 2>&1 \
+	  || { tail -20 eqcheck.log; exit 1; }
+	@grep -h "Verdict" $(BUILD)/eqfinal/$1/eqcheck.log
+	@touch $$@
+endef
+$(foreach level,cre_slice cre_top,$(eval $(call eqcheck_final_rules,$(level))))

@@ -17,7 +17,9 @@ ROOT ?= $(abspath .)
 BUILD ?= $(ROOT)/build
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD := $(BUILD)/flow
-FLOW_CORES ?= 4
+# Threads are pinned for each level, so that a run repeats exactly.
+FLOW_CORES_cre_slice := 8
+FLOW_CORES_cre_top := 4
 PNR_EXE := /usr/local/bin/laypnr
 OPENROAD_GUI_EXE := openroad
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -73,7 +75,7 @@ define orfs_make
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	    DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk WORK_HOME=$(FLOW_BUILD)/$(1) \
 	    CRE_ROOT=$(ROOT) CRE_NETLIST=$(NETLIST_$(1)) CRE_SDC=$(SDC_$(1)) CRE_SLICE_VIEWS=$(SLICE_VIEWS) \
-	    OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_CORES) "DONT_USE_CELLS=$(FLOW_DONT_USE)" \
+	    OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_CORES_$(1)) "DONT_USE_CELLS=$(FLOW_DONT_USE)" \
 	    -o $(call flow_results,$(1))/1_2_yosys.v -o $(call flow_results,$(1))/1_2_yosys.sdc $(2)
 endef
 
