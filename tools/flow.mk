@@ -93,7 +93,7 @@ FORCE:
 define level_rules
 $(call flow_stamps,$(1))/floorplan.hash: $(NETLIST_$(1)) FORCE
 	$$(call hash_stamp,$$@,test -f $(NETLIST_$(1)) && test -f $(SDC_$(1)) && \
-	    sha256sum $(NETLIST_$(1)) $(ROOT)/constraints/*.sdc \
+	    sha256sum $(NETLIST_$(1)) $(addprefix $(ROOT)/,$(call level_constraints,$(1))) \
 	        $(addprefix $(SCRIPT_DIR)/,$(FLOORPLAN_SCRIPTS_$(1))) | sed 's| .*/| |' && \
 	    grep -vE '$(call key_pattern,$(ALL_KEYS))' $(ROOT)/flow/$(1)/config.mk | sha256sum && \
 	    $(if $(filter cre_top,$(1)),cat $(call flow_stamps,cre_slice)/views.hash,true))
@@ -181,7 +181,7 @@ $(foreach level,cre_slice cre_top,$(foreach pair,$(STAGE_PAIRS),\
 # delay, which the top's tree is balanced against.
 $(call flow_stamps,cre_slice)/views.hash: $(call flow_stamps,cre_slice)/final.done FORCE
 	$(call hash_stamp,$@,cat $(call flow_stamps,cre_slice)/final.hash && \
-	    sha256sum $(addprefix $(SCRIPT_DIR)/,$(VIEW_SCRIPTS)) $(ROOT)/flow/cre_slice/views.sdc $(ROOT)/constraints/*.sdc | sed 's| .*/| |')
+	    sha256sum $(addprefix $(SCRIPT_DIR)/,$(VIEW_SCRIPTS)) $(ROOT)/flow/cre_slice/views.sdc $(addprefix $(ROOT)/,$(call level_constraints,cre_slice)) | sed 's| .*/| |')
 
 $(call flow_stamps,cre_slice)/views.done: $(call flow_stamps,cre_slice)/views.hash
 	mkdir -p $(SLICE_VIEWS)

@@ -5,6 +5,10 @@ SYNTH_LEVELS := cre_slice cre_top
 
 design_json = $(if $(filter cre_top,$1),design.json,designs/$1.json)
 
+# Constraint files a level reads: its own and the shared ones, so that an
+# edit of the other level's constraints rebuilds nothing here
+level_constraints = $(filter-out constraints/$(if $(filter cre_top,$1),cre_slice,cre_top)_%,$(wildcard constraints/*.sdc))
+
 # RTL files, then the flow's SDC files, as the level's design JSON lists them
 design_sources = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d["files"] + d["flow"]["sdc"]))' $(call design_json,$1))
 
@@ -20,7 +24,7 @@ synth-top: $(SYNTH_DIR)/cre_top/synth.v
 define synth_rules
 $(SYNTH_DIR)/$1/inputs.sha256: FORCE
 	@mkdir -p $$(@D)
-	@{ sha256sum $(call design_json,$1) $(call design_sources,$1) constraints/*.sdc tools/synth.tcl /opt/signoff/sdc.tcl; \
+	@{ sha256sum $(call design_json,$1) $(call design_sources,$1) $(call level_constraints,$1) tools/synth.tcl /opt/signoff/sdc.tcl; \
 	   gatesyn --version; } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
