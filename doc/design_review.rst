@@ -160,8 +160,11 @@ check, flow run or sign-off step.
      - Polling a flow with reads kept it anchored until its new losses looked
        stale.
      - Serious
-     - Only trims that are not stale and flow writes count as activity.
-     - ageing
+     - Only trims that are not stale and flow writes count as activity. The
+       ageing run then showed a second way in: the sweep spared any flow with
+       an operation in flight, reads included. It now spares only a write in
+       S1 or activity in S2.
+     - ageing (a flow read every second cycle across four sweeps)
    * - R21
      - The 8-bit pending count refused marks inside the 512-sequence window.
      - Serious
@@ -180,7 +183,9 @@ check, flow run or sign-off step.
      - ``ntf_ready`` could rise one cycle before the input logic left reset.
      - Serious
      - The ports stay closed until the top and every slice have left reset.
-     - core_reset
+       The core_reset run also showed them closing a cycle late on assertion;
+       they are now gated straight by the synchronizer's last stage.
+     - core_reset (eight reset phases, a word in the first open cycle)
    * - Models
      - Cases found by the protocol and pipeline models. See the models page.
      -

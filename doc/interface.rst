@@ -65,9 +65,9 @@ Credit ports
 
 ``rtx_valid`` and ``wnd_valid`` are high for exactly one cycle per word. A
 port sends a word only while its credit counter is above zero, and each word
-takes one credit. Each pulse on ``rtx_credit`` or ``wnd_credit`` (one cycle
-high) returns one credit; a credit may return in the same cycle that a word
-leaves. The counters are eight bits wide and start from the straps, so a
+takes one credit. Each cycle in which ``rtx_credit`` or ``wnd_credit`` is
+high returns one credit, so a line held high for n cycles returns n. A credit
+may return in the same cycle that a word leaves. The counters are eight bits wide and start from the straps, so a
 receiver grants at most 255 words. A strap of zero keeps that port silent.
 
 Integration rule: the receivers of ``rtx_*`` and ``wnd_*`` must be reset with
@@ -264,7 +264,8 @@ million sequences in that time, below 2^23, so serial order stays sound. The sto
 re-anchoring: a flow cut to a small window and then quiet starts again from
 that window, not from ``init_window``.
 
-When the accepted time base moves by anything other than 0 or +1 (a time-base
+A write of ``sweep_bit`` is not itself a toggle. When the accepted time base
+moves by anything other than 0 or +1 (a time-base
 reset, seen by the core as a jump), that change is not taken as a toggle, and
 every seen flag is set instead. Each flow then has a full quiet interval again,
 so a time-base reset never unanchors a flow early.
@@ -281,7 +282,9 @@ A flow read sends one type-4 response with the state after every earlier word
 of that flow. It changes nothing and is not activity.
 
 A counter read sends one type-5 response with the slice's stale and dropped
-counts, each 24 bits and wrapping. Both are cleared by a core reset only.
+counts, each 24 bits and wrapping. Like a flow read it is ordered with the
+slice's other operations, so the counts include exactly the words of that
+slice taken before it. Both are cleared by a core reset only.
 
 Drains
 ~~~~~~
@@ -334,6 +337,10 @@ Resets
 Each reset pin is synchronized in its own domain by two flops and acts
 synchronously inside. A reset takes effect two to three cycles after its pin
 falls.
+
+At power-up every flop starts at an unknown value, so the ports are unknown
+until both reset pins have been low for three edges of their clocks. The
+clocks must run while the reset pins are low.
 
 Core reset alone (``rst_core_n``):
 
