@@ -350,8 +350,40 @@ if {$level eq "cre_slice"} {
     expect_within {rtx_valid rtx_data rtx_credit} [expr {$die_left + $third}] [expr {$die_right - $third}]
     expect_within {wnd_valid wnd_data wnd_credit} [expr {$die_right - $third}] $die_right
     expect_within {clk_core clk_ts} [expr {$middle - 5}] [expr {$middle + 5}]
-    foreach port {ntf_data rtx_data wnd_data strap_rtx_credits strap_wnd_credits scan_in scan_out} {
+    foreach port {ntf_data rtx_data wnd_data strap_rtx_credits strap_wnd_credits} {
         expect_ascending $port
+    }
+
+    # Each slice's chains enter and leave near the slice's own scan pins,
+    # because the slice's views time those pins in every mode.
+    set scan_reach 20.0
+    for {set slice 0} {$slice < 4} {incr slice} {
+        set inst [$block findInst u_slice$slice]
+        if {$inst eq "NULL"} {
+            fail "no instance u_slice$slice"
+            continue
+        }
+        set far {}
+        foreach port {scan_in scan_out} {
+            for {set chain 0} {$chain < 4} {incr chain} {
+                set top_bit [format "%s\[%d\]" $port [expr {4 * $slice + $chain}]]
+                set iterm [$inst findITerm [format "%s\[%d\]" $port $chain]]
+                if {$iterm eq "NULL" || ![dict exists $pin_x $top_bit]} {
+                    lappend far $top_bit
+                    continue
+                }
+                lassign [box_um [$iterm getBBox]] pin_west - pin_east -
+                set distance [expr {abs([dict get $pin_x $top_bit] - ($pin_west + $pin_east) / 2)}]
+                if {$distance > $scan_reach} {
+                    lappend far $top_bit
+                }
+            }
+        }
+        if {[llength $far] > 0} {
+            fail "scan pins [join $far {, }] lie more than $scan_reach um from u_slice$slice's own"
+        } else {
+            pass "scan pins of u_slice$slice within $scan_reach um of the slice's own"
+        }
     }
     expect_order {{ntf_valid ntf_data ntf_ready} {rtx_valid rtx_data rtx_credit} {wnd_valid wnd_data wnd_credit}}
 }
