@@ -99,6 +99,7 @@ module cre_scoreboard
   logic [19:0] ts_prev = '0;
   longint      jump_cycle = -1000;
   int          reset_cycles = 0;
+  int          pulse_left = 0;
 
   function automatic void fail(string message);
     errors++;
@@ -299,6 +300,14 @@ module cre_scoreboard
     exp_rtx[f].delete();
     count_set[f] = 0;
     count_maybe[f] = 0;
+  endfunction
+
+  // Sequences that may still be set in a flow's bitmap
+  function automatic void owed_keys(int f, ref int unsigned keys [$]);
+    int unsigned key;
+    keys.delete();
+    if (owed[f].first(key))
+      do if (owed[f][key].state != BIT_CLEAR) keys.push_back(key); while (owed[f].next(key));
   endfunction
 
   // Nothing is owed for certain and no read or update is outstanding
@@ -709,7 +718,7 @@ module cre_scoreboard
           fail("rtx_valid not low during core reset");
         if (wnd_valid !== 1'b0)
           fail("wnd_valid not low during core reset");
-      end else begin
+      end else if (resets != 0 || x_check) begin
         if (rtx_valid === 1'b1) check_rtx(rtx_data);
         if (wnd_valid === 1'b1) check_wnd(wnd_data);
       end
@@ -720,7 +729,18 @@ module cre_scoreboard
       if (reset_cycles == 4)
         x_check = 1'b1;
     end else begin
+      // A pulse shorter than three cycles resets the engine too, two edges
+      // after it was first sampled low, as a longer one does
+      if (reset_cycles == 1 || reset_cycles == 2)
+        pulse_left = 3 - reset_cycles;
       reset_cycles = 0;
+      if (pulse_left > 0) begin
+        pulse_left--;
+        if (pulse_left == 0) begin
+          reset_model();
+          resets++;
+        end
+      end
       if (ntf_valid === 1'b1 && ntf_ready === 1'b1)
         take_word(ntf_data);
       if (trace && rtx_valid === 1'b1)

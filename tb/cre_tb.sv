@@ -577,6 +577,131 @@ module cre_tb;
     end
   endtask
 
+  // Requests after a blocked request path opens again. Each flow's listed
+  // sequences must leave oldest first. Once a slice has sent its first
+  // listed request, the words queued before the block have left, so every
+  // further request comes from a drain or an extraction after it, and the
+  // flows that a drain passed over since the slice's previous request must
+  // owe nothing.
+  bit          owed_watch = 1'b0;
+  bit          owed_active [4];
+  int          owed_last [4];
+  int          owed_left [1024];
+  bit          in_bitmap [1024][int unsigned];
+  int          slice_left [4];
+  longint      slice_sent [4];
+  longint      slice_gap [4];
+  logic [23:0] listed [1024][$];
+  int          order_errors = 0;
+  int          turn_errors = 0;
+
+  always @(posedge clk_core)
+    if (owed_watch && rst_core_n === 1'b1 && rtx_valid === 1'b1) begin
+      int f;
+      int sl;
+      int place;
+      f = int'(rtx_data[41:32]);
+      sl = f % 4;
+      place = -1;
+      for (int i = 0; i < listed[f].size() && place < 0; i++)
+        if (listed[f][i] == rtx_data[23:0]) place = i;
+      if (place > 0) begin
+        order_errors++;
+        if (order_errors <= 10)
+          fail($sformatf("flow %0d requested %h before %h, which is older", f, rtx_data[23:0], listed[f][0]));
+      end
+      if (place >= 0) begin
+        listed[f].delete(place);
+        owed_active[sl] = 1'b1;
+      end
+      if (owed_active[sl] && owed_last[sl] >= 0 && owed_last[sl] != f)
+        for (int c = (owed_last[sl] + 4) % 1024; c != f; c = (c + 4) % 1024)
+          if (owed_left[c] > 0) begin
+            turn_errors++;
+            if (turn_errors <= 10)
+              fail($sformatf("slice %0d drained flow %0d after flow %0d, passing over flow %0d, which owes %0d",
+                             sl, f, owed_last[sl], c, owed_left[c]));
+            break;
+          end
+      if (owed_active[sl]) owed_last[sl] = f;
+      if (in_bitmap[f].exists(int'(rtx_data[23:0]))) begin
+        in_bitmap[f].delete(int'(rtx_data[23:0]));
+        owed_left[f]--;
+        slice_left[sl]--;
+      end
+      if (slice_left[sl] > 0 && sb.cycle - slice_sent[sl] > slice_gap[sl])
+        slice_gap[sl] = sb.cycle - slice_sent[sl];
+      slice_sent[sl] = sb.cycle;
+    end
+
+  task automatic list_trim(int flow, logic [23:0] seq);
+    send_trim(flow, seq);
+    listed[flow].push_back(seq);
+  endtask
+
+  // A sequence of the flow's window at bit 'position' of the row, moved
+  // along its quarter of the row while the flow already owes it
+  function automatic logic [23:0] at_position(int flow, int position);
+    logic [23:0] seq;
+    forever begin
+      seq = sb.base[flow] + 24'((position - int'(sb.base[flow] % 512) + 512) % 512);
+      if (!sb.owed[flow].exists(int'(seq))) return seq;
+      position = (position & ~127) | ((position + 1) & 127);
+    end
+  endfunction
+
+  // Opens the request path and follows the owed bits out. Each slice in
+  // turn gets a long run of flow reads, which leaves its drains only the
+  // bounded wait, and no slice that still owes may go 150 cycles without a
+  // request.
+  task automatic release_owed(string where);
+    longint opened;
+    int total;
+    total = 0;
+    for (int s = 0; s < 4; s++) begin
+      owed_active[s] = 1'b0;
+      owed_last[s] = -1;
+      slice_left[s] = 0;
+      slice_sent[s] = sb.cycle;
+      slice_gap[s] = 0;
+    end
+    for (int f = 0; f < 1024; f++) begin
+      int unsigned keys [$];
+      listed[f].sort() with (item - sb.base[f]);
+      sb.owed_keys(f, keys);
+      in_bitmap[f].delete();
+      foreach (keys[i]) in_bitmap[f][keys[i]] = 1'b1;
+      owed_left[f] = keys.size();
+      slice_left[f % 4] += owed_left[f];
+      total += owed_left[f];
+    end
+    order_errors = 0;
+    turn_errors = 0;
+    owed_watch = 1'b1;
+    opened = sb.cycle;
+    fork
+      quiesce(where, 4 * total + 2000);
+      for (int s = 0; s < 4; s++) begin
+        idle(100);
+        for (int i = 0; i < 450; i++) send(w_flow_read(new_tag(), s + 4 * (i % 256), 1'b0));
+      end
+    join
+    owed_watch = 1'b0;
+    $display("%s: %0d owed requests left in %0d cycles, %0d out of order, %0d out of turn, longest wait of a slice %0d %0d %0d %0d",
+             where, total, sb.last_output - opened, order_errors, turn_errors,
+             slice_gap[0], slice_gap[1], slice_gap[2], slice_gap[3]);
+    if (sb.last_output - opened > total + total / 4 + 400)
+      fail($sformatf("%s: %0d owed requests took %0d cycles", where, total, sb.last_output - opened));
+    for (int s = 0; s < 4; s++)
+      if (slice_gap[s] > 150)
+        fail($sformatf("%s: slice %0d owed requests but sent none for %0d cycles", where, s, slice_gap[s]));
+    for (int f = 0; f < 1024; f++)
+      if (listed[f].size() != 0) begin
+        fail($sformatf("%s: flow %0d never requested %h", where, f, listed[f][0]));
+        listed[f].delete();
+      end
+  endtask
+
   //--------------------------------------------------------------------------
   // Tests
   //--------------------------------------------------------------------------
@@ -664,30 +789,159 @@ module cre_tb;
       if ($urandom % 200 == 0) idle($urandom % 40);
     end
     for (int a = 0; a < 8; a++) send(w_global_read(new_tag(), 8'(a)));
+
+    // Unmapped addresses that differ from a register's in one bit above
+    // bit 2 take no write and read as zero
+    idle(2);
+    for (int b = 3; b < 8; b++) begin
+      send(w_global_write(8'(REG_INIT_WINDOW | (1 << b)), 32'(sb.init_window + 16'd1)));
+      send(w_global_write(8'(REG_MIN_WINDOW | (1 << b)), 32'(sb.min_window + 16'd1)));
+      send(w_global_write(8'(REG_MD_SHIFT | (1 << b)), 32'(sb.md_shift + 3'd1)));
+      send(w_global_write(8'(REG_SWEEP_BIT | (1 << b)), sb.sweep_stored == 5'd5 ? 32'd6 : 32'd5));
+      for (int a = 0; a < 6; a++) begin
+        send(w_global_read(new_tag(), 8'(a | (1 << b))));
+        send(w_global_read(new_tag(), 8'(a)));
+      end
+    end
     finish_test();
   endtask
 
-  // R1 and R3: owed requests under request back-pressure
+  // R1 and R3: owed requests under request back-pressure, then the ageing
+  // of every flow
   task automatic test_rtx_backpressure();
     longint took;
     start(8, 64, 2);
     sb.set_exact(1'b0);
 
-    // R1: fifty flows trimmed behind a full request path
+    // The request path is filled by flows 1020 to 1023, one in each slice,
+    // and a flow write then clears what they still owe, so nothing is owed.
     rx_rtx.hold = 1'b1;
-    flood(4'b1111, 128);
+    for (int i = 0; i < 150; i++)
+      for (int s = 0; s < 4; s++) send_trim(1020 + s, 24'h100000 + 24'(i));
     idle(150);
+    for (int s = 0; s < 4; s++) send(w_flow_write(1020 + s, 24'h100200, 16'd64));
+
+    // Lone owed flows. Step k trims local flow k in each slice, which finds
+    // no request slot, and then returns four port credits, one for each
+    // slice. The drain search must find the lone owed flow, and a read four
+    // steps later must find it drained.
+    begin
+      int         lone_flow [$];
+      logic [7:0] lone_tag [$];
+      for (int k = 0; k < 260; k++) begin
+        for (int s = 0; s < 4; s++)
+          if (k < 256) send_trim(4 * k + s, 24'h600000 + 24'(k));
+        if (k >= 4)
+          for (int s = 0; s < 4; s++) begin
+            logic [7:0] tag;
+            tag = new_tag();
+            response_in[tag] = 1'b0;
+            send(w_flow_read(tag, 4 * (k - 4) + s, 1'b0));
+            lone_flow.push_back(4 * (k - 4) + s);
+            lone_tag.push_back(tag);
+          end
+        idle(4);
+        rx_rtx.hold = k >= 256;
+        idle(4);
+        rx_rtx.hold = 1'b1;
+        idle(k < 259 ? 4 : 40);
+        while (lone_tag.size() > (k < 259 ? 8 : 0)) begin
+          if (!response_in[lone_tag[0]])
+            fail($sformatf("lone flow %0d: no answer to its read", lone_flow[0]));
+          else if (response_of[lone_tag[0]][11:0] != 12'b10)
+            fail($sformatf("lone flow %0d still owes %0d when read four steps after its trim",
+                           lone_flow[0], response_of[lone_tag[0]][11:2]));
+          void'(lone_flow.pop_front());
+          void'(lone_tag.pop_front());
+        end
+      end
+    end
+
+    // R1: fifty flows trimmed behind a full request path
     for (int s = 0; s < 4; s++) sb.set_blocked(s, 1'b1);
     took = sb.cycle;
-    for (int i = 0; i < 50; i++) send_trim(i * 5 + 3, 24'h3000 + 24'(i));
+    for (int i = 0; i < 50; i++)
+      list_trim(i * 5 + 3, used[i * 5 + 3] ? last_seq[i * 5 + 3] + 24'd1 : 24'h3000 + 24'(i));
     if (sb.cycle - took > 80)
       fail($sformatf("fifty trims took %0d cycles with requests blocked", sb.cycle - took));
+
+    // In slices 0 and 2, local flows 64 to 71 owe every bit of the row
+    // between them (flow 64 + k holds bits 8j + k). A flow write then clears
+    // each one, and the trim right behind the write takes its row from the
+    // write in S4, so none of the old bits may come back. That trim and
+    // three more then mark bits the flow did not hold before.
+    begin
+      logic [23:0] origin [32];
+      logic [7:0]  full_tag [32];
+      for (int f = 256; f < 288; f += 2)
+        origin[f - 256] = ((used[f] ? last_seq[f] : 24'h500000) + 24'd2048) & ~24'd511;
+      for (int j = 63; j >= 0; j--)
+        for (int k = 0; k < 8; k++)
+          for (int s = 0; s < 4; s += 2)
+            send_trim(256 + 4 * k + s, origin[4 * k + s] + 24'(8 * j + k));
+      for (int f = 256; f < 288; f += 2) begin
+        full_tag[f - 256] = new_tag();
+        response_in[full_tag[f - 256]] = 1'b0;
+        send(w_flow_read(full_tag[f - 256], f, 1'b0));
+      end
+      idle(40);
+      for (int f = 256; f < 288; f += 2)
+        if (!response_in[full_tag[f - 256]] || response_of[full_tag[f - 256]][11:2] != 10'd64)
+          fail($sformatf("flow %0d does not owe its 64 bits before the flow write", f));
+      for (int k = 0; k < 8; k++) begin
+        // A write issued just before the flow write would hold the S4 slot
+        // that the trim needs three cycles later, so the slices go idle first.
+        idle(10);
+        for (int s = 0; s < 4; s += 2) begin
+          logic [23:0] seq;
+          seq = origin[4 * k + s] + 24'(600 + (k + 1) % 8);
+          send(w_flow_write(256 + 4 * k + s, seq, 16'd100));
+          list_trim(256 + 4 * k + s, seq);
+        end
+      end
+      for (int q = 1; q < 4; q++)
+        for (int k = 0; k < 8; k++)
+          for (int s = 0; s < 4; s += 2)
+            list_trim(256 + 4 * k + s, last_seq[256 + 4 * k + s] - 24'd128);
+    end
+
+    // The remaining flows owe two bits each, in two quarters of the row.
+    // Local indices of odd parity use quarters 2 and 3 and the rest 0 and 1,
+    // so two flows of a slice whose indices differ in one bit hold bits in
+    // all four bitmap memories between them.
+    for (int f = 0; f < 1024; f++)
+      if (!(f >= 256 && f < 288 && f % 2 == 0)) begin
+        int low;
+        low = ($countones(f >> 2) % 2) * 256 + (5 * (f >> 2) + 3) % 128;
+        if (used[f]) begin
+          list_trim(f, at_position(f, low));
+          list_trim(f, at_position(f, low + 128));
+        end else begin
+          list_trim(f, 24'h400000 + 24'(f * 512 + low + 128));
+          list_trim(f, 24'h400000 + 24'(f * 512 + low));
+        end
+      end
     settle_ops(4'b1111);
     idle(100);
-    quiesce("stranded requests");
-    for (int i = 0; i < 50; i++)
-      if (sb.requests_of[i * 5 + 3] != 1)
-        fail($sformatf("flow %0d got %0d requests, expected 1", i * 5 + 3, sb.requests_of[i * 5 + 3]));
+    release_owed("stranded requests");
+
+    // Every flow ages out. With sweep_bit 5, three toggles pass without
+    // activity, and then a trim before each flow's old base must anchor the
+    // flow afresh, cut its window and be requested.
+    begin
+      logic [19:0] toggled;
+      away_from_toggle(5);
+      send(w_global_write(REG_SWEEP_BIT, 32'd5));
+      toggled = ((ts_count >> 5) + 20'd3) << 5;
+      while (ts_count < toggled + 20'd4) @(posedge clk_core);
+      send(w_global_write(REG_SWEEP_BIT, 32'd19));
+      for (int f = 0; f < 1024; f++) send_trim(f, sb.base[f] - 24'd100);
+      quiesce("every flow aged");
+    end
+
+    // The rest starts from unanchored flows
+    start(8, 64, 2);
+    sb.set_exact(1'b0);
 
     // R3: collision stream at the slice 0 and 1 merge
     rx_rtx.jitter = 3;
@@ -1109,6 +1363,31 @@ module cre_tb;
     end
   endtask
 
+  // One-cycle pulses on rst_core_n. The synchronizer holds each for one
+  // cycle, so each slice in turn takes a one-cycle reset while stale trims
+  // fill its pipeline, and the counters must read zero after it.
+  task automatic short_resets();
+    strap_rtx_credits = 8'd24;
+    strap_wnd_credits = 8'd24;
+    for (int k = 0; k < 8; k++) begin
+      int sl;
+      sl = k % 4;
+      for (int i = 0; i < 8; i++) send_trim(800 + 4 * i + sl, 24'h090000 + 24'(64 * i + k));
+      for (int c = 0; c < 2000 && !sb.settled(); c++) @(posedge clk_core);
+      idle(8);
+      for (int i = 0; i < 28 + k / 4; i++)
+        send_trim(800 + 4 * (i % 8) + sl, last_seq[800 + 4 * (i % 8) + sl] - 24'd1000);
+      @(negedge clk_core);
+      rst_core_n = 1'b0;
+      @(negedge clk_core);
+      rst_core_n = 1'b1;
+      wait_ready(200);
+      @(posedge clk_core);
+      for (int s = 0; s < 4; s++) send(w_counter_read(new_tag(), s));
+      idle(20);
+    end
+  endtask
+
   task automatic test_core_reset();
     start(24, 24, 2);
     sb.set_exact(1'b0);
@@ -1119,6 +1398,7 @@ module cre_tb;
     drain_limit = 20000;
     reset_phases();
     traffic_with_resets(1'b1, 3);
+    short_resets();
     if (sb.resets < 4) fail($sformatf("only %0d core resets seen", sb.resets));
     finish_test();
   endtask
