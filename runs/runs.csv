@@ -44,3 +44,7 @@ slice_routing,cre_slice,grt,25.1,0.0,13.8,7,,8284,"RTL with the sweep guard on w
 slice_routing,cre_slice,route,19.1,0.0,19.3,7,0,8283,"repair on extracted wires: 82.6 ps slew into hold42837/A mended by one resize; DRC check 1 (base and state memory supply bars)"
 slice_routing,cre_slice,final,7.4,0.0,17.6,3,0,8515,"base memory four M4 pitches lower; DRC check 0; 57.8% placed, 63.1% at grt"
 slice_views_trunk,cre_slice,final,18.5,0.0,17.9,3,0,8515,"sign-off slack, electrical, clocks, routing pass but for pending rows; trunk check passes, fails on M6 run moved to M4"
+slice_ir_grid,cre_slice,final,,,,,0,,"M7 straps every 3.6 um: sign-off IR 0.71% VDD 0.71% VSS (was 0.84 and 0.95)"
+slice_ir_grid,cre_slice,final,8.8,0.0,,13,0,8325,"memory M5 0.216 um every 1.08 um; routed with 0 violations after 13 tracks of global-route overflow"
+slice_signoff,cre_slice,signoff,17.5,0.0,18.5,,0,8325,"whole sign-off: every check passes but gatesim and mutants; IR 0.33% VDD 0.37% VSS"
+top_route,cre_top,final,67.0,0.0,,,0,,"rebuilt on the current RTL and the slice's final views; routed netlist proved equal to the RTL"

@@ -42,3 +42,33 @@ that figure rests on the activity model. Sign-off reads the drop at the
 workload's own activity, which the testbench does not give yet. The final
 stage of the flow writes the estimate of the routed slice to
 reports/ir_VDD.csv and ir_VSS.csv, with the specification's memory powers.
+
+Sign-off's drop and the memory grid
+-----------------------------------
+
+Sign-off reads the drop at the workload's activity (63.1 mW for the slice)
+with ideal supplies on the M7 pins. On the first routed slice it found the
+worst pin at the queue regfile, not in the logic::
+
+    fail drop/VDD: 0.84271 % (at most 0.6), 5.9 mV at u_ingress.u_queue.u_macro (5.26, 22.992)
+    fail drop/VSS: 0.94671 % (at most 0.6), 6.63 mV at u_ingress.u_queue.u_macro (5.26, 22.992)
+
+The regfile draws 1.5 mW from 8.4 x 28 um, over twice the current density
+of a bitmap memory, and sits at the west edge under a single M7 strap pair.
+The currents file shows about 1.8 mA through each M6-M7 via stack of that
+strap and the cells around the regfile 4 mV above its pin. M7 carries no
+signal in the slice, so its straps now stand every 3.6 um instead of
+10.8 um, and the memory grid's M5 straps are 0.216 um wide every 1.08 um
+instead of 0.12 um every 2.16 um.
+
+=====================================  ================  ================
+Grid                                   VDD               VSS
+=====================================  ================  ================
+M7 every 10.8 um, memory M5 2.16 um    0.84%             0.95%
+M7 every 3.6 um                        0.71%             0.71%
+and memory M5 0.216 um every 1.08 um   0.33%             0.37%
+=====================================  ================  ================
+
+Figures are sign-off's (``--only power,ir`` for the middle row, the whole
+run for the others). The worst pin is still the regfile's. The top's own
+drop adds to these, within its 2.4% share.
