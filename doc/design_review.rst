@@ -5,8 +5,7 @@ The plan was reviewed against the Forsterite-CRE partition hand-off sheet
 before design work began. Each finding below was shown with a concrete case
 worked through the plan, and the plan was then fixed. R1 to R17 come from the
 first review. R18 to R23 come from a second review of the fixed plan, and their
-fixes are in the specification. The last row stands for the findings of the
-protocol and pipeline models.
+fixes are in the specification. M1 to M4 are the cases that the protocol and pipeline models found.
 
 Runs named in the last column are testbench runs unless they are named as a
 check, flow run or sign-off step.
@@ -186,9 +185,35 @@ check, flow run or sign-off step.
        The core_reset run also showed them closing a cycle late on assertion;
        they are now gated straight by the synchronizer's last stage.
      - core_reset (eight reset phases, a word in the first open cycle)
-   * - Models
-     - Cases found by the protocol and pipeline models. See the models page.
-     -
-     - The decisions they forced are in the specification. See the models
-       page.
-     - cases (each counterexample is a directed case)
+   * - M1
+     - Protocol model: with the request port blocked, an owed flow stays
+       anchored while its sender moves on, and after about 2^23 sequences its
+       next trim counts as stale, with no request and no cut.
+     - Serious
+     - Stated as a limit: the receivers must return credits within 3 ms, and
+       serial order holds while every trim is handled within
+       2^23 - 2 x ``TRACK_WINDOW`` sequences of its flow's newest.
+     - Protocol model (counterexample); no bench run yet, listed as open
+   * - M2
+     - Pipeline model: an operation issued with no free request slot restarts
+       the bounded-wait count, so while slots come free one at a time an owed
+       flow was passed over 12 times against a bound of 5.
+     - Serious
+     - Not fixed yet. Operations issued with no free slot should neither count
+       nor restart the count. The specification states the present rule and
+       its weakness.
+     - Pipeline model (counterexample); open, with the RTL change named in
+       the models page
+   * - M3
+     - Pipeline model: the narrower sweep guard (a write in S1 or activity in
+       S2) loses an owed bit if two sweeps come in consecutive cycles.
+     - Minor
+     - None needed: the accepted time base steps at most once in 3.36 core
+       cycles, so sweeps are at least three cycles apart. The plan says so.
+     - Pipeline model
+   * - M4
+     - Protocol model: a trim held behind a blocked window port for about
+       7 ms anchors its flow at an old sequence.
+     - Minor
+     - The same limit as M1, stated as an integration rule.
+     - Protocol model

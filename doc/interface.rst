@@ -70,8 +70,9 @@ high returns one credit, so a line held high for n cycles returns n. A credit
 may return in the same cycle that a word leaves. The counters are eight bits wide and start from the straps, so a
 receiver grants at most 255 words. A strap of zero keeps that port silent.
 
-Integration rule: the receivers of ``rtx_*`` and ``wnd_*`` must be reset with
-``rst_core_n`` and drop the words they hold. The core reloads its counters from
+Integration rules: the receivers of ``rtx_*`` and ``wnd_*`` must be reset with
+``rst_core_n`` and drop the words they hold, and each must return credits
+within 3 ms of taking a word. The core reloads its counters from
 the straps at the end of a core reset, so a receiver that kept its words could
 be sent more than it has room for.
 
@@ -226,7 +227,8 @@ A notification of sequence ``s`` on an anchored flow is handled in this order:
    dropped count goes up by their number, and the pending count falls by it.
 3. Mark: bit ``s mod TRACK_WINDOW`` is set and the pending count rises by one.
    A bit that is already set is a repeat of an owed sequence and changes
-   nothing. A sequence whose request has already left is marked again and is
+   nothing here, though the repeat still takes part in step 4 and counts as
+   activity. A sequence whose request has already left is marked again and is
    requested again.
 4. Cut: when ``s`` does not precede the last-cut sequence, the window becomes
    ``max(min_window, window - (window >> md_shift))``, the last-cut sequence
@@ -264,6 +266,13 @@ million sequences in that time, below 2^23, so serial order stays sound. The sto
 re-anchoring: a flow cut to a small window and then quiet starts again from
 that window, not from ``init_window``.
 
+A flow that owes requests stays anchored however long it is quiet. A trim
+that waits behind a blocked port, or owed bits that wait behind a blocked
+request port, therefore keep old sequences alive. Serial order stays sound
+only while every trim is handled within 2^23 - 2 x ``TRACK_WINDOW``
+sequences of its flow's newest one, which at the full line rate is about
+7 ms. That is why the receivers must return credits within 3 ms.
+
 A write of ``sweep_bit`` is not itself a toggle. When the accepted time base
 moves by anything other than 0 or +1 (a time-base
 reset, seen by the core as a jump), that change is not taken as a toggle, and
@@ -276,7 +285,8 @@ Flow write and read
 A flow write anchors the flow as a fresh entry with sequence ``s`` and the
 given window: the bitmap is cleared (its owed bits count as dropped), base
 ``s - TRACK_WINDOW + 1``, last-cut ``s``, cut time ``time_now``, window set.
-It is activity and sends nothing.
+It is activity and sends nothing, and it does not recall requests that have
+already left.
 
 A flow read sends one type-4 response with the state after every earlier word
 of that flow. It changes nothing and is not activity.
@@ -294,8 +304,12 @@ wait for it. Owed sequences wait in the bitmap instead, and drain operations
 empty them. A drain takes the next owed flow in round-robin order and runs
 step 5 on it. A slice issues a drain in an issue slot with no other operation
 ready. It also issues one in place of a ready operation when eight operations
-in a row have issued while some flow was owed and request slots were free, so
-a busy slice cannot starve its owed flows.
+in a row have issued while some flow was owed and request slots were free.
+An operation that issues while no request slot is free starts that count
+again, so while slots come free one at a time the wait has no fixed bound
+(see the models page). A drain whose pick is interlocked waits, and its pick
+is not passed over. When a drain is due but cannot issue, the ready
+operation issues and the drain stays due.
 
 Where requests meet
 -------------------

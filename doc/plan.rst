@@ -281,9 +281,15 @@ flags are cleared. When the accepted value moves by anything other than 0 or
 +1, the move is not a toggle and all seen flags are set instead, so a
 time-base reset cannot unanchor a flow early.
 
-A sweep does not unanchor a flow that has an operation in S1 to S4, and S0
-issues nothing in the sweep cycle, so no operation reads a flow that the sweep
-is about to drop.
+A sweep does not unanchor a flow with a write in S1 (a trim, drain or flow
+write that will store its entry) or with activity in S2 (a trim that is not
+stale, or a flow write), and S0 issues nothing in the sweep cycle. From S3 on
+an active operation has already set seen, and anchoring in S1 and seen in S2
+win over a sweep in the same cycle. Reads do not hold a sweep, so a flow that
+is only polled still ages. This guard relies on sweeps being at least three
+cycles apart, which holds because the accepted time base steps at most once
+in 3.36 core cycles (the pipeline model loses an owed bit when sweeps come in
+consecutive cycles).
 
 Top
 ---

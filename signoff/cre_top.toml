@@ -62,6 +62,12 @@ model = ["rtl/macros/fakeregfile_64x64.v"]
 name = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.v"]
 
+# Reserved fields
+[[allow]]
+what = "unread_input"
+names = ["ntf_data[16]", "ntf_data[17]", "ntf_data[18]", "ntf_data[19]", "ntf_data[20]", "ntf_data[21]", "ntf_data[22]", "ntf_data[23]", "ntf_data[24]", "ntf_data[25]", "ntf_data[26]", "ntf_data[27]", "ntf_data[28]", "ntf_data[29]", "ntf_data[30]", "ntf_data[31]", "ntf_data[41]", "ntf_data[42]", "ntf_data[43]", "ntf_data[44]", "ntf_data[45]", "ntf_data[46]", "ntf_data[47]", "ntf_data[88]", "ntf_data[89]", "ntf_data[90]", "ntf_data[91]", "ntf_data[92]", "ntf_data[93]", "ntf_data[94]", "ntf_data[95]", "ntf_data[106]", "ntf_data[107]", "ntf_data[108]", "ntf_data[109]", "ntf_data[110]", "ntf_data[111]", "ntf_data[120]", "ntf_data[121]", "ntf_data[122]", "ntf_data[123]"]
+reason = "reserved bits of the notification word ([123:120], [111:106], [95:88], [47:41]) and the global write value's bits 31:16, which no register holds; the interface specifies that they are ignored"
+
 # Crossings
 [[crossing]]
 scheme = "synchroniser"
@@ -73,12 +79,6 @@ scheme = "reset"
 from = ["rst_core_n", "rst_ts_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each sampled by a two-flop synchronizer of its own domain"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_ts_n"]
-modes = ["shift"]
-reason = "while shifting, the synchronizers' first stages take their scan input, and the reset pins are held inactive by the tester"
 
 # Scan
 [[inserted]]
