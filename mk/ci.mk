@@ -37,7 +37,7 @@ ci-aging: ci-early
 # Equivalence of the synthesized and routed netlists, scan flush and the
 # four-state reset check on the routed netlists
 ci-netlists: ci-layout
-	$(MAKE) --no-print-directory eqcheck eqcheck-final
+	$(MAKE) --no-print-directory equivalence equivalence-final
 	$(MAKE) --no-print-directory scan-flush xcheck
 
 .PHONY: signoff
