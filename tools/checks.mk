@@ -22,3 +22,11 @@ check-stage-%:
 	    /usr/local/bin/laypnr -exit -no_splash -threads 4 $(ROOT)/scripts/check_stage.tcl \
 	    > $(BUILD)/ci/stage_$${level}_$${stage}.log 2>&1; \
 	python3 $(ROOT)/scripts/check_stage.py $$level $$stage $(BUILD)/ci/stage_$${level}_$${stage}.log
+
+# The machine's tools that the build and checks call; a missing one fails
+# here rather than part way through
+.PHONY: tool-check
+tool-check:
+	@for tool in signoff verilator gatesyn laypnr eqcheck poppy openroad; do \
+	    command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done

@@ -94,3 +94,8 @@ $(BUILD)/eqfinal/$1/passed: $(BUILD)/flow/$1/results/asap7/$1/base/6_final.v
 	@touch $$@
 endef
 $(foreach level,cre_slice cre_top,$(eval $(call eqcheck_final_rules,$(level))))
+
+# Names that the rest of the project uses
+.PHONY: equivalence equivalence-final
+equivalence: eqcheck
+equivalence-final: eqcheck-final
