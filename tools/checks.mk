@@ -30,3 +30,25 @@ tool-check:
 	@for tool in signoff verilator gatesyn laypnr eqcheck poppy openroad; do \
 	    command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
+
+# Flat timing of the top with the slices' netlists and parasitics, both
+# modes, setup at SS aged and hold at FF. A negative slack fails unless
+# signoff/pending lists flat_timing.
+FLAT_RESULTS = $(BUILD)/flow/$(1)/results/asap7/$(1)/base
+.PHONY: flat-timing
+flat-timing: cre_slice-final cre_top-final
+	@mkdir -p $(BUILD)/flat
+	@failed=0; \
+	for mode in func shift; do for corner in SS FF; do \
+	    log=$(BUILD)/flat/$${mode}_$${corner}.log; \
+	    FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_SDC=$(ROOT)/constraints/cre_top_$$mode.sdc \
+	    PLATFORM_DIR=$(CHECK_PLATFORM) FLAT_TOP=$(call FLAT_RESULTS,cre_top) FLAT_SLICE=$(call FLAT_RESULTS,cre_slice) \
+	        /usr/local/bin/laypnr -exit -no_splash -threads 4 $(ROOT)/scripts/flat_timing.tcl > $$log 2>&1 || { echo "FAIL flat timing $$mode $$corner: the run stopped, see $$log"; failed=1; continue; }; \
+	    slack=$$(sed -n 's/^worst_slack_ns //p' $$log); \
+	    if [ -z "$$slack" ]; then echo "FAIL flat timing $$mode $$corner: no slack in $$log"; failed=1; \
+	    elif awk "BEGIN { exit !($$slack < 0) }"; then \
+	        if grep -q '^flat_timing ' signoff/pending; then echo "open flat timing $$mode $$corner: $$slack ns (listed in signoff/pending)"; \
+	        else echo "FAIL flat timing $$mode $$corner: $$slack ns"; failed=1; fi; \
+	    else echo "pass flat timing $$mode $$corner: $$slack ns"; fi; \
+	done; done; \
+	test $$failed -eq 0
