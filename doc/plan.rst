@@ -479,7 +479,8 @@ Instance count
 
 About 62,000 instances per slice and 26,000 at the top (estimates) give
 4 x 62,000 + 26,000 = 274,000 for the engine, and the macros number
-4 x 7 + 3 = 31. Both levels are well under the roughly 110,000 synthesized
+4 x 7 + 3 = 31. The layouts came out larger, and the Measured section below
+gives the corrected size. Both levels are well under the roughly 110,000 synthesized
 cells that sign-off can take in one level on this machine.
 
 Slice outline
@@ -772,42 +773,69 @@ level.
 Measured
 --------
 
-To be filled from the first synthesis, placement and runs.
+These come from the whole sign-off runs of both levels on the routed
+layouts of commit f68dcbf (runs/signoff.csv and runs/signoff_excerpts.txt), the
+flow's own checks and the testbench. Memory figures rest on abstract and
+typical-only views, so the drop and the memory read times are estimates.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 46 27 27
 
    * - Figure
      - Plan estimate
      - Measured
-   * - Slice instances after synthesis
+   * - Slice cells after synthesis
      - 62,000
-     -
-   * - Top instances after synthesis
+     - 46,697
+   * - Top cells after synthesis (slice as a box)
      - 26,000
-     -
-   * - Slice cell, tap and hold-buffer area
+     - 23,441
+   * - Slice instances as placed (no fill, decap or tap)
+     - 62,000
+     - 70,719
+   * - Top instances as placed
+     - 26,000
+     - 42,030
+   * - Engine instances as placed
+     - 274,000
+     - 324,906
+   * - Slice cell and tap area
      - 6,850 um2
-     -
-   * - Slice utilization at the chosen outline
-     - 62%
-     -
+     - 8,411 um2 (62.3% of the core less the macros)
+   * - Slice outline
+     - 128 x 139 um
+     - 139.59 x 150.66 um
    * - Die
      - 550 x 185 um
-     -
-   * - S1 slack, SS aged
-     - 70 ps
-     -
+     - 596.5 x 197.9 um (3.0:1), channels 8.0 um
+   * - Setup slack, SS aged
+     - 0 or more
+     - slice +17.5 ps, top +68.9 ps, flat -2.85 ps
+   * - Hold slack, FF
+     - 0 or more
+     - slice +18.5 ps, top +19.1 ps, flat +6.7 ps
    * - SLVT share
      - 28% at most
-     -
-   * - Static IR drop, slice and top
-     - 0.6%, 2.4% at most
-     -
-   * - Scan chain lengths and inversion
-     -
-     -
+     - slice 11.6%, top 6.9%
+   * - Static IR drop
+     - 0.6% slice, 2.4% top
+     - slice 0.33% VDD, 0.37% VSS; top 1.18% VDD, 0.84% VSS
+   * - Scan chains
+     - one domain a chain
+     - slice 4 of 1599 to 1600 flops; top 16 through the slices, 16 to
+       18 of 2131 to 2132 clk_core flops, 19 of 42 clk_ts flops
    * - Idle latency
      - 16 cycles
-     -
+     - 16 cycles
+   * - Throughput, spread and one flow
+     - 1000, 333 per 1000 cycles
+     - 1000, 333
+
+The instance count came out above the plan. Synthesis gives fewer cells
+than estimated (46,697 a slice), but the 75 ps transition limit on the
+512-bit row, the forwarding selects and the memory hold buffers add about
+24,000 buffers to each placed slice. ``TRACK_WINDOW`` stays at 512, the
+nearest setting to the planned slice (256 would take a third off it), and
+the planned size is corrected to about 71,000 instances a slice and 42,000
+at the top, 325,000 in all.

@@ -40,8 +40,15 @@ ci-netlists: ci-layout
 	$(MAKE) --no-print-directory equivalence equivalence-final
 	$(MAKE) --no-print-directory scan-flush xcheck
 
+# The whole sign-off: every level rebuilt, the command at each level (the
+# slice first, since the top's run reads the slice's verdict), then our own
+# scripts for what the command does not measure
 .PHONY: signoff
 signoff: layout
+	@failed=0; \
 	for level in $(SIGNOFF_LEVELS); do \
-	    signoff run signoff/$$level.toml || exit 1; \
-	done
+	    signoff run signoff/$$level.toml || failed=1; \
+	done; \
+	python3 scripts/check_aging.py $(foreach level,$(SIGNOFF_LEVELS),$(BUILD)/signoff/$(level)) || failed=1; \
+	$(MAKE) --no-print-directory check-floorplan check-trunk flat-timing scan-flush xcheck || failed=1; \
+	test $$failed -eq 0

@@ -15,3 +15,20 @@ cre_slice,setup_slack_ns,0.017511
 cre_slice,synth_cells,46697
 cre_slice,timed_endpoints,27292
 cre_slice,wire_length_um,452833
+cre_top,bench_drain_longest_wait_cycles,34
+cre_top,bench_idle_latency_cycles,16
+cre_top,bench_single_flow_rate_permille,333
+cre_top,bench_spread_rate_permille,1000
+cre_top,cell_area_um2,5572.67
+cre_top,core_area_um2,26158.6
+cre_top,die_area_um2,118061
+cre_top,excepted_endpoints,88
+cre_top,exceptions,14
+cre_top,hold_slack_ns,0.019051
+cre_top,max_delays_ns,1.428
+cre_top,period_ns,0.952
+cre_top,power_mw,292.173
+cre_top,setup_slack_ns,0.068904
+cre_top,synth_cells,23371
+cre_top,timed_endpoints,27582
+cre_top,wire_length_um,314380
