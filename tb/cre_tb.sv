@@ -586,6 +586,7 @@ module cre_tb;
   bit          owed_watch = 1'b0;
   bit          owed_active [4];
   int          owed_last [4];
+  int          owed_run [4];
   int          owed_left [1024];
   bit          in_bitmap [1024][int unsigned];
   int          slice_left [4];
@@ -623,7 +624,21 @@ module cre_tb;
                              sl, f, owed_last[sl], c, owed_left[c]));
             break;
           end
-      if (owed_active[sl]) owed_last[sl] = f;
+      // One drain takes at most four, so a fifth request of the same flow
+      // in a row means a second drain of it while another flow waited
+      if (owed_active[sl]) begin
+        owed_run[sl] = owed_last[sl] == f ? owed_run[sl] + 1 : 1;
+        if (owed_run[sl] > 4)
+          for (int c = sl; c < 1024; c += 4)
+            if (c != f && owed_left[c] > 0) begin
+              turn_errors++;
+              if (turn_errors <= 10)
+                fail($sformatf("slice %0d drained flow %0d again while flow %0d owes %0d",
+                               sl, f, c, owed_left[c]));
+              break;
+            end
+        owed_last[sl] = f;
+      end
       if (in_bitmap[f].exists(int'(rtx_data[23:0]))) begin
         in_bitmap[f].delete(int'(rtx_data[23:0]));
         owed_left[f]--;
@@ -650,17 +665,13 @@ module cre_tb;
     end
   endfunction
 
-  // Opens the request path and follows the owed bits out. Each slice in
-  // turn gets a long run of flow reads, which leaves its drains only the
-  // bounded wait, and no slice that still owes may go 150 cycles without a
-  // request.
-  task automatic release_owed(string where);
-    longint opened;
-    int total;
+  // Takes the owed bits from the model and starts following the requests
+  task automatic watch_owed(output int total);
     total = 0;
     for (int s = 0; s < 4; s++) begin
       owed_active[s] = 1'b0;
       owed_last[s] = -1;
+      owed_run[s] = 0;
       slice_left[s] = 0;
       slice_sent[s] = sb.cycle;
       slice_gap[s] = 0;
@@ -678,19 +689,16 @@ module cre_tb;
     order_errors = 0;
     turn_errors = 0;
     owed_watch = 1'b1;
-    opened = sb.cycle;
-    fork
-      quiesce(where, 4 * total + 2000);
-      for (int s = 0; s < 4; s++) begin
-        idle(100);
-        for (int i = 0; i < 450; i++) send(w_flow_read(new_tag(), s + 4 * (i % 256), 1'b0));
-      end
-    join
+  endtask
+
+  // Once the owed bits are out: no slice that still owed went 150 cycles
+  // without a request, and every listed sequence was requested
+  task automatic check_owed(string where, longint opened, int total, int allowed);
     owed_watch = 1'b0;
     $display("%s: %0d owed requests left in %0d cycles, %0d out of order, %0d out of turn, longest wait of a slice %0d %0d %0d %0d",
              where, total, sb.last_output - opened, order_errors, turn_errors,
              slice_gap[0], slice_gap[1], slice_gap[2], slice_gap[3]);
-    if (sb.last_output - opened > total + total / 4 + 400)
+    if (sb.last_output - opened > allowed)
       fail($sformatf("%s: %0d owed requests took %0d cycles", where, total, sb.last_output - opened));
     for (int s = 0; s < 4; s++)
       if (slice_gap[s] > 150)
@@ -700,6 +708,35 @@ module cre_tb;
         fail($sformatf("%s: flow %0d never requested %h", where, f, listed[f][0]));
         listed[f].delete();
       end
+  endtask
+
+  // Opens the request path and follows the owed bits out. Each slice in
+  // turn gets a long run of flow reads, which leaves its drains only the
+  // bounded wait.
+  task automatic release_owed(string where);
+    longint opened;
+    int total;
+    watch_owed(total);
+    opened = sb.cycle;
+    fork
+      quiesce(where, 4 * total + 2000);
+      for (int s = 0; s < 4; s++) begin
+        idle(100);
+        for (int i = 0; i < 450; i++) send(w_flow_read(new_tag(), s + 4 * (i % 256), 1'b0));
+      end
+    join
+    check_owed(where, opened, total, total + total / 4 + 400);
+  endtask
+
+  // Sweeps on time-base bit 5 for 'toggles' toggles. Each write goes in
+  // early in a half period, so that it takes effect before the next toggle.
+  task automatic sweep_toggles(int toggles);
+    logic [19:0] toggled;
+    while ((ts_count & 20'd31) < 3 || (ts_count & 20'd31) > 12) @(posedge clk_core);
+    send(w_global_write(REG_SWEEP_BIT, 32'd5));
+    toggled = ((ts_count >> 5) + 20'(toggles)) << 5;
+    while (ts_count < toggled + 20'd4) @(posedge clk_core);
+    send(w_global_write(REG_SWEEP_BIT, 32'd19));
   endtask
 
   //--------------------------------------------------------------------------
@@ -813,55 +850,13 @@ module cre_tb;
     start(8, 64, 2);
     sb.set_exact(1'b0);
 
-    // The request path is filled by flows 1020 to 1023, one in each slice,
-    // and a flow write then clears what they still owe, so nothing is owed.
-    rx_rtx.hold = 1'b1;
-    for (int i = 0; i < 150; i++)
-      for (int s = 0; s < 4; s++) send_trim(1020 + s, 24'h100000 + 24'(i));
-    idle(150);
-    for (int s = 0; s < 4; s++) send(w_flow_write(1020 + s, 24'h100200, 16'd64));
-
-    // Lone owed flows. Step k trims local flow k in each slice, which finds
-    // no request slot, and then returns four port credits, one for each
-    // slice. The drain search must find the lone owed flow, and a read four
-    // steps later must find it drained.
-    begin
-      int         lone_flow [$];
-      logic [7:0] lone_tag [$];
-      for (int k = 0; k < 260; k++) begin
-        for (int s = 0; s < 4; s++)
-          if (k < 256) send_trim(4 * k + s, 24'h600000 + 24'(k));
-        if (k >= 4)
-          for (int s = 0; s < 4; s++) begin
-            logic [7:0] tag;
-            tag = new_tag();
-            response_in[tag] = 1'b0;
-            send(w_flow_read(tag, 4 * (k - 4) + s, 1'b0));
-            lone_flow.push_back(4 * (k - 4) + s);
-            lone_tag.push_back(tag);
-          end
-        idle(4);
-        rx_rtx.hold = k >= 256;
-        idle(4);
-        rx_rtx.hold = 1'b1;
-        idle(k < 259 ? 4 : 40);
-        while (lone_tag.size() > (k < 259 ? 8 : 0)) begin
-          if (!response_in[lone_tag[0]])
-            fail($sformatf("lone flow %0d: no answer to its read", lone_flow[0]));
-          else if (response_of[lone_tag[0]][11:0] != 12'b10)
-            fail($sformatf("lone flow %0d still owes %0d when read four steps after its trim",
-                           lone_flow[0], response_of[lone_tag[0]][11:2]));
-          void'(lone_flow.pop_front());
-          void'(lone_tag.pop_front());
-        end
-      end
-    end
-
     // R1: fifty flows trimmed behind a full request path
+    rx_rtx.hold = 1'b1;
+    flood(4'b1111, 128);
+    idle(150);
     for (int s = 0; s < 4; s++) sb.set_blocked(s, 1'b1);
     took = sb.cycle;
-    for (int i = 0; i < 50; i++)
-      list_trim(i * 5 + 3, used[i * 5 + 3] ? last_seq[i * 5 + 3] + 24'd1 : 24'h3000 + 24'(i));
+    for (int i = 0; i < 50; i++) list_trim(i * 5 + 3, 24'h3000 + 24'(i));
     if (sb.cycle - took > 80)
       fail($sformatf("fifty trims took %0d cycles with requests blocked", sb.cycle - took));
 
@@ -922,22 +917,17 @@ module cre_tb;
         end
       end
     settle_ops(4'b1111);
+
+    // A flow that owes never ages, however long it is quiet
+    sweep_toggles(3);
     idle(100);
     release_owed("stranded requests");
 
-    // Every flow ages out. With sweep_bit 5, three toggles pass without
-    // activity, and then a trim before each flow's old base must anchor the
-    // flow afresh, cut its window and be requested.
-    begin
-      logic [19:0] toggled;
-      away_from_toggle(5);
-      send(w_global_write(REG_SWEEP_BIT, 32'd5));
-      toggled = ((ts_count >> 5) + 20'd3) << 5;
-      while (ts_count < toggled + 20'd4) @(posedge clk_core);
-      send(w_global_write(REG_SWEEP_BIT, 32'd19));
-      for (int f = 0; f < 1024; f++) send_trim(f, sb.base[f] - 24'd100);
-      quiesce("every flow aged");
-    end
+    // Every flow ages out. After three quiet toggles a trim before the
+    // flow's old base must anchor it afresh, cut its window and be requested.
+    sweep_toggles(3);
+    for (int f = 0; f < 1024; f++) send_trim(f, sb.base[f] - 24'd100);
+    quiesce("every flow aged");
 
     // The rest starts from unanchored flows
     start(8, 64, 2);
@@ -1111,7 +1101,64 @@ module cre_tb;
         end
     end
     sb.log_flow = -1;
+
+    start(8, 64, 2);
+    sb.set_exact(1'b0);
+    four_way();
     finish_test();
+  endtask
+
+  // Four-way extractions in slices 0 and 3. Local flows 252 to 255 of each
+  // fill its request path and are then cleared, and local flows 0 to 3 owe
+  // random bits of their rows. Each group of eight positions holds none to
+  // four of them, most densely in local flow 0 and sparsely in local flow 3,
+  // whose bits lie far apart. A run of flow writes to the fill flows then
+  // keeps both slices busy, so their drains come from the bounded wait, when
+  // slots for all four are free. Each flow's bits must leave oldest first
+  // and the flows in turn.
+  task automatic four_way();
+    int fill [8] = '{1008, 1011, 1012, 1015, 1016, 1019, 1020, 1023};
+    int marked [8] = '{0, 3, 4, 7, 8, 11, 12, 15};
+    int density [4][16] = '{'{0, 0, 0, 1, 1, 2, 2, 2, 3, 3, 3, 4, 4, 1, 2, 3},
+                            '{0, 0, 0, 0, 0, 0, 0, 0, 1, 1, 2, 2, 3, 3, 4, 4},
+                            '{0, 0, 0, 0, 0, 0, 0, 0, 1, 1, 2, 2, 3, 3, 4, 4},
+                            '{0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 1, 1, 1, 2}};
+    logic [23:0] marks [8][$];
+    longint opened;
+    int total;
+    rx_rtx.hold = 1'b1;
+    for (int i = 0; i < 400; i++) send_trim(fill[i % 8], 24'h200000 + 24'(i / 8));
+    idle(150);
+    foreach (fill[i]) send(w_flow_write(fill[i], 24'h200400, 16'd64));
+    sb.set_blocked(0, 1'b1);
+    sb.set_blocked(3, 1'b1);
+
+    foreach (marked[m]) begin
+      for (int g = 0; g < 64; g++) begin
+        int places [$];
+        int count;
+        count = density[m / 2][$urandom % 16];
+        for (int i = 0; i < 8; i++)
+          if (8 * g + i < 511) places.push_back(8 * g + i);
+        places.shuffle();
+        for (int i = 0; i < count; i++) marks[m].push_back(24'h300000 + 24'(m * 4096 + places[i]));
+      end
+      marks[m].shuffle();
+      marks[m].push_front(24'h300000 + 24'(m * 4096 + 511));
+    end
+    for (int i = 0; i < 512; i++)
+      foreach (marked[m])
+        if (i < marks[m].size()) list_trim(marked[m], marks[m][i]);
+    settle_ops(4'b1001);
+
+    watch_owed(total);
+    opened = sb.cycle;
+    fork
+      quiesce("four-way extractions", 4 * total + 2000);
+      for (int i = 0; i < 1200; i++)
+        send(w_flow_write(fill[i % 8], 24'h200400 + 24'(i), 16'd64));
+    join
+    check_owed("four-way extractions", opened, total, 8 * total + 1000);
   endtask
 
   // Ageing with sweep_bit 5: a flow is unanchored 32 to 64 ticks after it
@@ -1455,6 +1502,50 @@ module cre_tb;
     finish_test();
   endtask
 
+  // Lone owed flows. Flows 1020 to 1023, one in each slice, fill the request
+  // path, and a flow write then clears what they still owe, so the path is
+  // full while nothing is owed. Step k then trims local flow k in each
+  // slice, which finds no request slot, and returns four port credits, one
+  // for each slice. The drain search must find the lone owed flow, and a
+  // read four steps later must find it drained.
+  task automatic lone_flows();
+    int         lone_flow [$];
+    logic [7:0] lone_tag [$];
+    rx_rtx.hold = 1'b1;
+    for (int i = 0; i < 150; i++)
+      for (int s = 0; s < 4; s++) send_trim(1020 + s, 24'h100000 + 24'(i));
+    idle(150);
+    for (int s = 0; s < 4; s++) send(w_flow_write(1020 + s, 24'h100200, 16'd64));
+
+    for (int k = 0; k < 260; k++) begin
+      for (int s = 0; s < 4; s++)
+        if (k < 256) send_trim(4 * k + s, 24'h600000 + 24'(k));
+      if (k >= 4)
+        for (int s = 0; s < 4; s++) begin
+          logic [7:0] tag;
+          tag = new_tag();
+          response_in[tag] = 1'b0;
+          send(w_flow_read(tag, 4 * (k - 4) + s, 1'b0));
+          lone_flow.push_back(4 * (k - 4) + s);
+          lone_tag.push_back(tag);
+        end
+      rx_rtx.hold = k >= 256;
+      idle(4);
+      rx_rtx.hold = 1'b1;
+      idle(k < 259 ? 4 : 40);
+      while (lone_tag.size() > (k < 259 ? 8 : 0)) begin
+        if (!response_in[lone_tag[0]])
+          fail($sformatf("lone flow %0d: no answer to its read", lone_flow[0]));
+        else if (response_of[lone_tag[0]][11:0] != 12'b10)
+          fail($sformatf("lone flow %0d still owes %0d when read four steps after its trim",
+                         lone_flow[0], response_of[lone_tag[0]][11:2]));
+        void'(lone_flow.pop_front());
+        void'(lone_tag.pop_front());
+      end
+    end
+    quiesce("lone owed flows");
+  endtask
+
   // How long each of the drain test's flows has been owed without a request
   bit     drain_watch = 1'b0;
   int     drain_owed [4];
@@ -1516,6 +1607,10 @@ module cre_tb;
     foreach (flows[k])
       if (sb.requests_of[flows[k]] != 160)
         fail($sformatf("flow %0d got %0d requests for its 160 trims", flows[k], sb.requests_of[flows[k]]));
+
+    start(8, 64, 2);
+    sb.set_exact(1'b0);
+    lone_flows();
     finish_test();
   endtask
 

@@ -39,7 +39,7 @@ excerpts in runs/signoff_excerpts.txt), the flow's checks and the testbench.
 | Router DRC, opens, shorts, antennas | none | none | none |
 | DRC deck, LVS | no error beyond a stock block's | pass on the sampled windows (the top's run finds M4.W.3 inside the slices); LVS pass | **fails**: 5,829 M4.W.3 markers; LVS pass |
 | Coverage, lines and branches | 90% | pass | pass |
-| Mutants caught | 26 of 30, 14 of 20 | 18 of 30 (before the latest tests) | bars met |
+| Mutants caught | 26 of 30, 14 of 20 | 24 of 30, control 17 of 20 | 27 of 30, control 18 of 20 |
 | Gate-level runs | all pass | open (see below) | pass |
 | Equivalence of the routed netlist to the RTL | proved | proved | proved |
 
@@ -55,8 +55,9 @@ excerpts in runs/signoff_excerpts.txt), the flow's checks and the testbench.
   cycle 1, because the testbench judged the ports before the power-up reset
   had acted. The testbench is fixed and the top's gate-level runs pass with
   it; the slice's have not been run again.
-- **Slice mutants.** The slice's own draw caught 18 of 30 in its last whole
-  run, before the tests that brought the top's draw to its bars.
+- **Slice mutants.** The slice's own draw catches 24 of 30 (bar 26) and 17
+  of 20 in control logic. The survivors sit in the find-four prefix logic,
+  the in-flight S1 term and the long stale counter.
 - **Drain bound.** The pipeline model found that an operation issued with no
   free request slot restarts the bounded-wait count, so an owed flow's wait
   has no fixed bound while slots come free one at a time. The specification
