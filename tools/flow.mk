@@ -263,9 +263,14 @@ endef
 pictures: cre_slice-final cre_top-final
 	$(foreach level,cre_slice cre_top,$(call picture,$(level),final))
 
-# Supply feed points of the top for the sign-off [power] table
+# Supply feed points of the top for the sign-off [power] table. The table
+# is committed, since every sign-off run reads it, and must equal what the
+# placed top gives.
 .PHONY: bumps
 bumps: $(FLOW_BUILD)/cre_top/power_sources.toml
+	@cmp -s $< $(ROOT)/signoff/cre_top_power_sources.toml || { \
+	    echo "bumps: signoff/cre_top_power_sources.toml differs from $<; copy it over and commit it"; exit 1; }
+	@echo "bumps: signoff/cre_top_power_sources.toml matches the placed top"
 $(FLOW_BUILD)/cre_top/power_sources.toml: $(call flow_stamps,cre_top)/place.done $(ROOT)/flow/bumps.tcl
 	BUMP_DATABASE=$(call flow_results,cre_top)/3_place.odb BUMP_OUTPUT=$@ \
 	    $(PNR_EXE) -exit -no_splash $(ROOT)/flow/bumps.tcl
