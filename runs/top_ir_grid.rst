@@ -6,10 +6,12 @@ slices' M7 supply pins and, through M7 to M1, to the rails of the strip.
 Each rail has 16 um bumps every 50 um, the ground bumps half a pitch east of
 the supply bumps, and each bump feeds the M9 straps of its net under it at
 three points. make bumps writes those points (48 VDD and 44 VSS bumps, 288
-and 264 points) to build/flow/cre_top/power_sources.toml, from the M9 straps
-of the placed database, and signoff/cre_top.toml includes that file as its
-[power] sources. It is written again whenever the top is rebuilt (make top),
-so the points follow the die and the grid.
+and 264 points) from the M9 straps of the placed database, and
+signoff/cre_top.toml includes them as its [power] sources. The table is
+committed as signoff/cre_top_power_sources.toml, because every sign-off run
+reads it, the bench-only runs of CI too, and those start before any layout
+exists. make top writes the table again and fails when it differs from the
+committed one (seen to fail with one point moved by 0.5 um).
 
 For an early check we run our own analysis fed at exactly those points
 (flow/scripts/ir_top.tcl, through the flow's run target with REPORT_STAGE
