@@ -199,11 +199,10 @@ check, flow run or sign-off step.
        the bounded-wait count, so while slots come free one at a time an owed
        flow was passed over 12 times against a bound of 5.
      - Serious
-     - Not fixed yet. Operations issued with no free slot should neither count
-       nor restart the count. The specification states the present rule and
-       its weakness.
-     - Pipeline model (counterexample); open, with the RTL change named in
-       the models page
+     - Fixed. Operations issued with no free slot neither count nor restart
+       the count, which restarts only at a drain or when no flow is owed.
+     - Pipeline model (passes with the rule); drain run (slots freed one at a
+       time while three flows keep the slice issuing)
    * - M3
      - Pipeline model: the narrower sweep guard (a write in S1 or activity in
        S2) loses an owed bit if two sweeps come in consecutive cycles.

@@ -303,11 +303,12 @@ Back-pressure on the request port never stops notifications, so cuts never
 wait for it. Owed sequences wait in the bitmap instead, and drain operations
 empty them. A drain takes the next owed flow in round-robin order and runs
 step 5 on it. A slice issues a drain in an issue slot with no other operation
-ready. It also issues one in place of a ready operation when eight operations
-in a row have issued while some flow was owed and request slots were free.
-An operation that issues while no request slot is free starts that count
-again, so while slots come free one at a time the wait has no fixed bound
-(see the models page). A drain whose pick is interlocked waits, and its pick
+ready. It also issues one in place of a ready operation once eight
+operations have issued with a request slot free while some flow was owed.
+An operation that issues with no request slot free is not counted and does
+not start the count again. The count starts again at a drain and whenever
+no flow is owed, so an owed flow's request leaves within nine issues made
+with a slot free. A drain whose pick is interlocked waits, and its pick
 is not passed over. When a drain is due but cannot issue, the ready
 operation issues and the drain stays due.
 

@@ -256,9 +256,9 @@ one window update) and the dropped count up by one.
 Finding 2: the bounded-wait count restarts too easily
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-As specified, the slice counts operations issued "in a row" while a flow is
-owed and request slots are free, so an operation issued while no slot is free
-restarts the count. When the top takes request words slowly, free slots come
+As first specified, the slice counted operations issued "in a row" while a
+flow was owed and request slots were free, so an operation issued while no
+slot was free restarted the count. When the top takes request words slowly, free slots come
 and go, and other flows' trims can take every free slot while the count never
 reaches eight. The owed flow then waits for as long as the stream lasts,
 although slots keep freeing up.
@@ -278,7 +278,8 @@ notifications and no sweeps, 10,032,483 states, 95 s):
 
 The model counts only operations issued while a slot is free, and restarts
 the count only at a drain or when no flow is owed. With ten notifications it
-then stays within the limit. Bench test: make one flow owed with ``rtx``
+then stays within the limit. The specification and the slice's issue control
+now follow that rule. Bench test: make one flow owed with ``rtx``
 credits held, then return one credit for every second issue while trims of
 two other flows and of the owed flow itself keep the slice issuing. Expect
 the owed request within nine issues made while a slot was free.

@@ -243,17 +243,16 @@ module cre_slice_issue
   end
 
   // Bounded wait for drains
+  // Only operations issued while a request slot is free are counted. An
+  // issue with no free slot holds the count, because restarting there lets
+  // other flows take every slot that frees up while the owed flow waits.
   always_ff @(posedge clk) begin
     if (rst) begin
       wait_count <= 4'd0;
-    end else if (issue_drain) begin
+    end else if (issue_drain || !drain_valid) begin
       wait_count <= 4'd0;
-    end else if (issue_op) begin
-      if (drain_valid && (request_space != 5'd0)) begin
-        wait_count <= drain_due ? wait_count : wait_count + 4'd1;
-      end else begin
-        wait_count <= 4'd0;
-      end
+    end else if (issue_op && (request_space != 5'd0) && !drain_due) begin
+      wait_count <= wait_count + 4'd1;
     end
   end
 
