@@ -71,8 +71,10 @@ flow_stamps = $(FLOW_BUILD)/$(1)/stamps
 
 # The make of the flow. The -o options keep it from rebuilding the netlist,
 # which it takes as given.
+# The goals of one call are stages in order, so the flow's make takes them
+# one at a time (-j1) even under make -j, where it would start them together.
 define orfs_make
-	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	$(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	    DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk WORK_HOME=$(FLOW_BUILD)/$(1) \
 	    CRE_ROOT=$(ROOT) CRE_NETLIST=$(NETLIST_$(1)) CRE_SDC=$(SDC_$(1)) CRE_SLICE_VIEWS=$(SLICE_VIEWS) \
 	    OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_CORES_$(1)) "DONT_USE_CELLS=$(FLOW_DONT_USE)" \
