@@ -27,10 +27,12 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 
 # Memory grid
 # The memories' supply pins are M4 bars across their width. M5 straps over
-# each memory pick them up and meet the cell grid's M6. They are twice the
-# cell grid's width at half its pitch, because the queue regfile draws
-# 1.5 mW from 8 x 28 um and the drop at its pins set the slice's figure.
+# each memory pick them up and meet the cell grid's M6. They stand at a
+# quarter of the cell grid's pitch, because the queue regfile draws 1.5 mW
+# from 8 x 28 um and the drop at its pins set the slice's figure. They keep
+# the 0.12 um width: at 0.216 um the M4-M5 vias leave M4 pads of a width the
+# deck forbids (M4.W.3).
 define_pdn_grid -name memory -macro -cells {fakeram.* fakeregfile.*} -voltage_domains CORE
-add_pdn_stripe -grid memory -layer M5 -width 0.216 -spacing 0.072 -pitch 1.08 -offset 0.6
+add_pdn_stripe -grid memory -layer M5 -width 0.12 -spacing 0.072 -pitch 0.54 -offset 0.3
 add_pdn_connect -grid memory -layers {M4 M5}
 add_pdn_connect -grid memory -layers {M5 M6}
