@@ -7,11 +7,16 @@ foreach clock [all_clocks] {
         set_propagated_clock $clock
     }
 }
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-
 set design $::env(DESIGN_NAME)
 set corner $::env(CORNERS)
+
+# Extraction reaches the timer only through a SPEF. Without the read the
+# views had no wire delay, and the slice's insertion read 166 ps for 223.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(VIEW_DIR)/${design}_$corner.spef
+write_spef $spef
+read_spef $spef
 write_timing_model -library_name ${design}_$corner $::env(VIEW_DIR)/${design}_$corner.lib
 
 # Mean clock insertion delay of the registers, in ps, for the level above
