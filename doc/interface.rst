@@ -353,6 +353,12 @@ Each reset pin is synchronized in its own domain by two flops and acts
 synchronously inside. A reset takes effect two to three cycles after its pin
 falls.
 
+A pin that is low at a single rising edge of its clock is a full reset. The
+internal reset then lasts at least four cycles and has every effect listed
+below. A shorter pulse may be missed or taken as a full reset, because the
+synchronizer resolves it to one value, but it never resets part of the
+logic.
+
 At power-up every flop starts at an unknown value, so the ports are unknown
 until both reset pins have been low for three edges of their clocks. The
 clocks must run while the reset pins are low.
