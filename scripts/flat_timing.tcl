@@ -45,3 +45,8 @@ foreach slice {u_slice0 u_slice3} {
 report_tns
 report_wns
 puts [format "worst_slack_ns %.4f" [expr {[sta::worst_slack_cmd $check] / 1e-9}]]
+
+# Clock balance against the slices, once a corner
+if {$mode eq "func"} {
+    source [file join [file dirname [info script]] clock_balance.tcl]
+}
