@@ -33,16 +33,19 @@ tool-check:
 
 # Flat timing of the top with the slices' netlists and parasitics, both
 # modes, setup at SS aged and hold at FF. A negative slack fails unless
-# signoff/pending lists flat_timing.
+# signoff/pending lists flat_timing. In func mode the same session judges the
+# clock balance and insertion across the hierarchy (scripts/clock_balance.tcl),
+# which fails unless signoff/pending lists clock_balance.
 FLAT_RESULTS = $(BUILD)/flow/$(1)/results/asap7/$(1)/base
 .PHONY: flat-timing
-flat-timing: cre_slice-final cre_top-final
+flat-timing: cre_slice-final cre_slice-views cre_top-final
 	@mkdir -p $(BUILD)/flat
 	@failed=0; \
 	for mode in func shift; do for corner in SS FF; do \
 	    log=$(BUILD)/flat/$${mode}_$${corner}.log; \
 	    FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_SDC=$(ROOT)/constraints/cre_top_$$mode.sdc \
 	    PLATFORM_DIR=$(CHECK_PLATFORM) FLAT_TOP=$(call FLAT_RESULTS,cre_top) FLAT_SLICE=$(call FLAT_RESULTS,cre_slice) \
+	    FLAT_VIEWS=$(BUILD)/flow/cre_slice/views \
 	        /usr/local/bin/laypnr -exit -no_splash -threads 4 $(ROOT)/scripts/flat_timing.tcl > $$log 2>&1 || { echo "FAIL flat timing $$mode $$corner: the run stopped, see $$log"; failed=1; continue; }; \
 	    slack=$$(sed -n 's/^worst_slack_ns //p' $$log); \
 	    if [ -z "$$slack" ]; then echo "FAIL flat timing $$mode $$corner: no slack in $$log"; failed=1; \
@@ -50,5 +53,14 @@ flat-timing: cre_slice-final cre_top-final
 	        if grep -q '^flat_timing ' signoff/pending; then echo "open flat timing $$mode $$corner: $$slack ns (listed in signoff/pending)"; \
 	        else echo "FAIL flat timing $$mode $$corner: $$slack ns"; failed=1; fi; \
 	    else echo "pass flat timing $$mode $$corner: $$slack ns"; fi; \
+	    if [ $$mode = func ]; then \
+	        grep -E '^(pass|FAIL) clock |^clock skew ' $$log; \
+	        balance=$$(sed -n 's/^clock_balance_failed //p' $$log); \
+	        if [ -z "$$balance" ]; then echo "FAIL clock balance $$corner: no verdict in $$log"; failed=1; \
+	        elif [ "$$balance" != 0 ]; then \
+	            if grep -q '^clock_balance ' signoff/pending; then echo "open clock balance $$corner (listed in signoff/pending)"; \
+	            else failed=1; fi; \
+	        fi; \
+	    fi; \
 	done; done; \
 	test $$failed -eq 0
