@@ -230,6 +230,17 @@ if {[info exists ::env(CLOCK_BLOCK_INSERTION)] && $::env(CLOCK_BLOCK_INSERTION) 
     set channel [open $::env(CLOCK_BLOCK_INSERTION)]
     set insertion [string trim [read $channel]]
     close $channel
+
+    # The block's figure is written without derates, so our arrivals are
+    # judged without them too. Mixed, the block came out 20 ps late in flat
+    # timing. The constraints are read again after the balance.
+    set_timing_derate -early 1.0
+    set_timing_derate -late 1.0
+    set typical_only [get_lib_cells -quiet {*/fakeram* */fakeregfile*}]
+    if {[llength $typical_only]} {
+        set_timing_derate -early -cell_delay 1.0 $typical_only
+        set_timing_derate -late -cell_delay 1.0 $typical_only
+    }
     set clock_pin $::env(CLOCK_TRUNK_PORT)
     set neighbours {}
     foreach net $::block_nets {
