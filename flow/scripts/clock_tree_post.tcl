@@ -255,6 +255,12 @@ if {[info exists ::env(CLOCK_BLOCK_INSERTION)] && $::env(CLOCK_BLOCK_INSERTION) 
             }
         }
     }
+    # A head buffer moves our registers by a fixed step. Once the step is
+    # known, one more goes in while it brings the latest block nearer without
+    # making any block early by more than the limit, because the block's pin
+    # reads 8 to 13 ps later once extracted than in this estimate.
+    set step 0.0
+    set last_worst {}
     for {set round 0} {$round < 16} {incr round} {
         set report {}
         set aparts {}
@@ -267,7 +273,15 @@ if {[info exists ::env(CLOCK_BLOCK_INSERTION)] && $::env(CLOCK_BLOCK_INSERTION) 
         }
         utl::info FLW 48 "block clocks (ps): [join $report {, }]"
         set changed 0
-        if {[tcl::mathfunc::max {*}[dict values $aparts]] > $::env(CLOCK_TRUNK_SKEW)} {
+        set worst [tcl::mathfunc::max {*}[dict values $aparts]]
+        set earliest [tcl::mathfunc::min {*}[dict values $aparts]]
+        if {$last_worst ne ""} {
+            set step [expr {$last_worst - $worst}]
+        }
+        set nearer [expr {$step > 0.0 && $worst > $step / 2.0 && $earliest - $step >= -$::env(CLOCK_TRUNK_SKEW)}]
+        set last_worst {}
+        if {$worst > $::env(CLOCK_TRUNK_SKEW) || $nearer} {
+            set last_worst $worst
             # The head is a trunk buffer under dont_touch, which insert_buffer
             # refuses as a load, so it is let go for the insertion.
             set head [get_pins $::clock_register_head/A]
