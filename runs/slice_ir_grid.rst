@@ -72,3 +72,24 @@ and memory M5 0.216 um every 1.08 um   0.33%             0.37%
 Figures are sign-off's (``--only power,ir`` for the middle row, the whole
 run for the others). The worst pin is still the regfile's. The top's own
 drop adds to these, within its 2.4% share.
+
+The memory grid and the top's DRC
+---------------------------------
+
+The top's whole sign-off run then found 5,829 M4.W.3 markers over the
+slices' memories (an M4 shape whose vertical width is an even multiple of
+24 nm). They sit under the 0.216 um memory straps, where the M4-M5 via
+arrays leave M4 pads of such a width. The slice's own run checks sampled
+windows and missed them. The 0.12 um strap of the cell grid leaves no such
+pad, so the memory straps went back to 0.12 um and to half the pitch
+instead, 0.54 um, which keeps the same metal over the memory pins.
+
+=====================================  ================  ================
+Grid                                   VDD               VSS
+=====================================  ================  ================
+memory M5 0.216 um every 1.08 um       0.33%             0.37%
+memory M5 0.12 um every 0.54 um        0.378%            0.370%
+=====================================  ================  ================
+
+Both rows are sign-off's (the whole run, and ``--only power,ir`` on the
+routed slice of commit 3480888, 62.8 mW).
