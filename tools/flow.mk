@@ -56,8 +56,11 @@ SCRIPTS_grt_cre_slice := global_route_pre_slice.tcl
 SCRIPTS_cts := clock_trunk.tcl clock_tree_post.tcl
 SCRIPTS_grt := trunk_routing.tcl global_route_top.tcl
 SCRIPTS_route :=
-SCRIPTS_route_cre_slice := route_eco_slice.tcl
 SCRIPTS_final := write_def.tcl ir_report.tcl final_layers.tcl
+# Hooks and commands of the layout tool itself, kept in tools/
+TOOL_SCRIPTS_cts := layout_commands.tcl
+TOOL_SCRIPTS_grt := layout_commands.tcl
+TOOL_SCRIPTS_route := route_eco.tcl
 VIEW_SCRIPTS := views.tcl
 SLICE_VIEWS := $(FLOW_BUILD)/cre_slice/views
 
@@ -150,7 +153,7 @@ endef
 define stage_rules
 $(call flow_stamps,$(1))/$(2).hash: $(call flow_stamps,$(1))/$(3).done FORCE
 	$$(call hash_stamp,$$@,cat $(call flow_stamps,$(1))/$(3).hash && \
-	    sha256sum $(addprefix $(SCRIPT_DIR)/,$(SCRIPTS_$(2)) $(SCRIPTS_$(2)_$(1))) /dev/null | sed 's| .*/| |' && \
+	    sha256sum $(addprefix $(SCRIPT_DIR)/,$(SCRIPTS_$(2)) $(SCRIPTS_$(2)_$(1))) $(addprefix $(ROOT)/tools/,$(TOOL_SCRIPTS_$(2))) /dev/null | sed 's| .*/| |' && \
 	    { grep -E '$(call key_pattern,$(KEYS_$(2)))' $(ROOT)/flow/$(1)/config.mk || true; })
 
 .PHONY: $(1)-$(2)
