@@ -78,7 +78,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_pre_slice.tcl
 # Detailed route
 # Slew or timing that misses once the wires are extracted is mended on the
 # routed slice, before fill.
-export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_eco_slice.tcl
+export POST_DETAIL_ROUTE_TCL = $(CRE_ROOT)/tools/route_eco.tcl
 
 # Final
 export IR_MACRO_MW = fakeram_256x128 4.0 fakeram_256x64 2.5 fakeram7_256x32 1.8 fakeregfile_64x64 1.5

@@ -96,6 +96,14 @@ export CLOCK_BLOCK_INSERTION = $(CRE_SLICE_VIEWS)/cre_slice_slow.insertion
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_top.tcl
 
+# Detailed route
+# The layout times both corners in one session, where vclk_core's early
+# latency is the fast corner's mean arrival. Hold repair at the slow corner
+# then pads the static inputs with about 260 ps of buffers that sign-off,
+# one corner a session, does not ask for, and the strap paths came out 6 ps
+# short at SS. The routed repair mends such misses on extracted wires.
+export POST_DETAIL_ROUTE_TCL = $(CRE_ROOT)/tools/route_eco.tcl
+
 # Final
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_layers.tcl
 # The slice's figure is an estimate: the total of the placed slice's power

@@ -1,5 +1,7 @@
 # After the tree: memory clocks, constraints again, repair
 
+source [file join [file dirname [info script]] .. .. tools layout_commands.tcl]
+
 set block [ord::get_db_block]
 
 proc pin_centre {iterm} {
@@ -219,7 +221,7 @@ proc mean_arrival {pins} {
 proc trunk_buffer_added {inst_name net_name} {
     set_dont_touch [get_cells $inst_name]
     if {[string match clock_trunk_net_* $net_name]} {
-        set_net_routing -layers $::env(CLOCK_TRUNK_LAYERS) [get_nets $net_name]
+        route_on_layers $::env(CLOCK_TRUNK_LAYERS) [get_nets $net_name]
         assign_ndr -ndr clock_trunk -net $net_name
     }
 }

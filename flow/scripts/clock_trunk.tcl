@@ -1,5 +1,7 @@
 # Clock trunk, built ahead of the tree builder
 
+source [file join [file dirname [info script]] .. .. tools layout_commands.tcl]
+
 set block [ord::get_db_block]
 set unit [$block getDbUnitsPerMicron]
 set clock_port [$block findBTerm $::env(CLOCK_TRUNK_PORT)]
@@ -203,7 +205,7 @@ detailed_placement
 # buffers stay as placed through every repair.
 create_ndr -name clock_trunk -width *2 -spacing *2
 foreach net $::trunk_nets {
-    set_net_routing -layers $trunk_layers [get_nets [$net getName]]
+    route_on_layers $trunk_layers [get_nets [$net getName]]
     assign_ndr -ndr clock_trunk -net [$net getName]
 }
 foreach inst [$block getInsts] {
