@@ -1023,6 +1023,11 @@ module cre_tb;
     send(w_counter_read(new_tag(), 0));
     for (int f = 44; f < 48; f++) check_base_offsets(f);
 
+    // A long run of stale trims in slice 2 carries its stale count past 512
+    for (int f = 58; f < 74; f += 4) send_trim(f, 24'h040000);
+    for (int i = 0; i < 520; i++) send_trim(58 + 4 * (i % 4), 24'h03F000);
+    send(w_counter_read(new_tag(), 2));
+
     // Serial order near 2^24 and at half the range
     send(w_flow_write(41, 24'hFFFF00, 16'd64));
     send_trim(41, 24'hFFFFFF);
@@ -1123,6 +1128,7 @@ module cre_tb;
                             '{0, 0, 0, 0, 0, 0, 0, 0, 1, 1, 2, 2, 3, 3, 4, 4},
                             '{0, 0, 0, 0, 0, 0, 0, 0, 1, 1, 2, 2, 3, 3, 4, 4},
                             '{0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 1, 1, 1, 2}};
+    int pattern [4][4] = '{'{1, 6, 9, 35}, '{457, 459, -1, -1}, '{464, 465, 468, -1}, '{480, 482, 483, -1}};
     logic [23:0] marks [8][$];
     longint opened;
     int total;
@@ -1149,6 +1155,23 @@ module cre_tb;
     for (int i = 0; i < 512; i++)
       foreach (marked[m])
         if (i < marks[m].size()) list_trim(marked[m], marks[m][i]);
+
+    // Short owed patterns at fixed offsets from the base, in local flows 16
+    // to 19 of both slices. A drain of four takes each pattern in one
+    // extraction, with its k-th owed bit at an edge of the group counts: two
+    // bits in group 0 and two in groups 1 to 4, the second bit of group 57,
+    // and the third bit of groups 58 and 60. Each base sits at its own
+    // rotation of the row.
+    for (int p = 0; p < 4; p++)
+      for (int s = 0; s < 4; s += 3) begin
+        int flow;
+        logic [23:0] anchor;
+        flow = 64 + 4 * p + s;
+        anchor = 24'h340000 + 24'(8192 * p + 2048 * s + 130 * p + 200 * s + 510);
+        send(w_flow_write(flow, anchor, 16'd64));
+        foreach (pattern[p][i])
+          if (pattern[p][i] >= 0) list_trim(flow, anchor - 24'd511 + 24'(pattern[p][i]));
+      end
     settle_ops(4'b1001);
 
     watch_owed(total);
