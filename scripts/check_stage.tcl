@@ -97,7 +97,16 @@ if {$open_supplies > 10} {
 }
 
 # Slack at the stage's parasitics
-if {[catch {estimate_parasitics -placement} message]} {
+# A routed stage is timed on its extracted wires, which the flow wrote as
+# SPEF, since a placement estimate of a routed design reads paths a few
+# picoseconds off either way.
+if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
+    if {![file exists $::env(CHECK_SPEF)]} {
+        fail "no parasitics: $::env(CHECK_SPEF) is missing"
+    } elseif {[catch {read_spef $::env(CHECK_SPEF)} message]} {
+        fail "parasitics not read: $message"
+    }
+} elseif {[catch {estimate_parasitics -placement} message]} {
     fail "no parasitics estimate: $message"
 }
 set setup [sta::worst_slack_cmd max]
