@@ -11,6 +11,7 @@ CHECK_LIBS_cre_top := $(CHECK_CELL_LIBS) $(CHECK_PLATFORM)/lib/NLDM/fakeregfile_
     $(BUILD)/flow/cre_slice/views/cre_slice_slow.lib
 CHECK_STAGE_FILE_place := 3_place
 CHECK_STAGE_FILE_final := 6_final
+CHECK_STAGE_SPEF_final := 6_final.spef
 
 check-stage-%:
 	@level=$(word 1,$(subst -, ,$*)); stage=$(word 2,$(subst -, ,$*)); \
@@ -18,7 +19,7 @@ check-stage-%:
 	results=$(BUILD)/flow/$$level/results/asap7/$$level/base; \
 	mkdir -p $(BUILD)/ci; \
 	CHECK_LIBS="$(CHECK_LIBS_$(word 1,$(subst -, ,$*)))" CHECK_DATABASE=$$results/$$file.odb \
-	CHECK_SDC=$$results/$$file.sdc CHECK_LOG=$(BUILD)/ci/stage_$${level}_$${stage}.log PLATFORM_DIR=$(CHECK_PLATFORM) \
+	CHECK_SDC=$$results/$$file.sdc CHECK_SPEF=$(if $(CHECK_STAGE_SPEF_$(word 2,$(subst -, ,$*))),$$results/$(CHECK_STAGE_SPEF_$(word 2,$(subst -, ,$*)))) CHECK_LOG=$(BUILD)/ci/stage_$${level}_$${stage}.log PLATFORM_DIR=$(CHECK_PLATFORM) \
 	    /usr/local/bin/laypnr -exit -no_splash -threads 4 $(ROOT)/scripts/check_stage.tcl \
 	    > $(BUILD)/ci/stage_$${level}_$${stage}.log 2>&1; \
 	python3 $(ROOT)/scripts/check_stage.py $$level $$stage $(BUILD)/ci/stage_$${level}_$${stage}.log
