@@ -48,3 +48,5 @@ slice_ir_grid,cre_slice,final,,,,,0,,"M7 straps every 3.6 um: sign-off IR 0.71% 
 slice_ir_grid,cre_slice,final,8.8,0.0,,13,0,8325,"memory M5 0.216 um every 1.08 um; routed with 0 violations after 13 tracks of global-route overflow"
 slice_signoff,cre_slice,signoff,17.5,0.0,18.5,,0,8325,"whole sign-off: every check passes but gatesim and mutants; IR 0.33% VDD 0.37% VSS"
 top_route,cre_top,final,67.0,0.0,,,0,,"rebuilt on the current RTL and the slice's final views; routed netlist proved equal to the RTL"
+top_clock_balance,cre_top,final,-6.0,-10.8,17.9,,,,"five head buffers: flat clock balance +2.9 to +5.4 ps at SS; sign-off setup misses on two strap inputs"
+top_clock_balance,cre_top,final,2.7,0.0,17.9,,0,,"routed repair on the top: sign-off timing passes; DRC deck finds no M4.W.3 on 240 windows"

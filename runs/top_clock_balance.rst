@@ -82,3 +82,33 @@ The balance is judged at SS and FF only, and the check is seen to fail
 balance rests on the tree step's placement estimate being 8 to 13 ps early,
 which held on this layout; a layout where it does not can pass at the tree
 and fail here, and the check will then show it.
+
+Strap inputs after the fifth buffer
+-----------------------------------
+
+Sign-off's timing on the rebuilt top (``--only slack,clocks,electrical,corners,drc``)
+then failed setup at SS by 6 ps on two static inputs::
+
+    fail setup/func/SS: -0.00596 ns (at least 0), strap_rtx_credits[3] to u_rtx_port.credits[3]$_DFF_P_/D; 2 of 13640 endpoints miss, by 0.01084 ns in all
+
+The path carries six hold buffers (262 ps at SS) in front of the credit
+register. The layout times both corners in one session, where vclk_core
+gets the fast corner's mean arrival (248 ps) as its early latency, so the
+hold check at the slow corner asks the straps for about 170 ps more delay
+than sign-off does, one corner a session. The fifth head buffer made that
+gap larger. The routed repair that the slice already had now runs on the
+top as well, and sign-off's timing on the result passes (``--only
+slack,clocks,electrical``, commit 0acecb7):
+
+==========================  ==============  ==============
+Figure                      Before          After
+==========================  ==============  ==============
+Setup, func SS              -6.0 ps         +2.7 ps
+Hold, func FF               +17.9 ps        +17.9 ps
+Flow's final WNS            -8.65 ps        0
+==========================  ==============  ==============
+
+The same DRC run found no M4.W.3 marker on the 240 windows it checked, so
+the 0.12 um memory straps cleared that rule at the top. The hold padding
+of static inputs at the slow corner stays as a known cost of timing both
+corners in one session.
