@@ -193,7 +193,9 @@ check, flow run or sign-off step.
      - Stated as a limit: the receivers must return credits within 3 ms, and
        serial order holds while every trim is handled within
        2^23 - 2 x ``TRACK_WINDOW`` sequences of its flow's newest.
-     - Protocol model (counterexample); no bench run yet, listed as open
+     - Protocol model (counterexample); limits (an owed flow, requests
+       blocked, trimmed 2^23 + 1023 past its first trim: counted stale, base
+       and pending count kept)
    * - M2
      - Pipeline model: an operation issued with no free request slot restarts
        the bounded-wait count, so while slots come free one at a time an owed

@@ -1075,6 +1075,21 @@ module cre_tb;
     send(w_flow_write(56, 24'h003000, 16'd100));
     send(w_counter_read(new_tag(), 0));
 
+    // M1: a flow owes while the request port is blocked, and its sender
+    // moves on by more than 2^23. The next trim precedes the base in serial
+    // order, so it is only counted as stale, with no mark, request or cut.
+    begin
+      logic [63:0] word;
+      send_trim(57, 24'h050000);
+      send_trim(57, 24'h850200);
+      read_flow(57, 1'b1, word);
+      if (word[51:28] != 24'h04FE01)
+        fail($sformatf("flow 57 has base %h after a trim past half the range, expected 04fe01", word[51:28]));
+      read_flow(57, 1'b0, word);
+      if (word[11:2] != 10'd1)
+        fail($sformatf("flow 57 reads %0d pending after a stale trim, expected 1", word[11:2]));
+    end
+
     // R21: three hundred losses in one window, sent out of order while the
     // request port is blocked. Each is requested once credits return, oldest
     // first, and the read taken while they wait shows all 301 pending.
