@@ -839,3 +839,28 @@ than estimated (46,697 a slice), but the 75 ps transition limit on the
 nearest setting to the planned slice (256 would take a third off it), and
 the planned size is corrected to about 71,000 instances a slice and 42,000
 at the top, 325,000 in all.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit fc9392e, the last commit that changed rtl/.
+The bench passes on it, and sign-off's coverage check on commit 0acecb7
+(same RTL) reads 98.7% of lines and 97.7% of branches in the slice, and
+99.2% and 98.5% at the top, against 90%. The slice's outline is fixed with
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Frozen slice figure
+     - Value
+   * - Outline (die), width x height
+     - 139.59 x 150.66 um
+   * - Die area
+     - 21,031 um2
+   * - Core
+     - 1.08 um inside the die on every side, 137.43 x 148.50 um
+
+After the freeze an RTL change needs a reason from a report, a review or a
+failing test, and its commit message names it.

@@ -6,11 +6,12 @@ SIGNOFF_LEVELS := cre_slice cre_top
 ci: ci-function $(foreach level,$(SIGNOFF_LEVELS),ci-mutants-$(level)) ci-layout ci-early ci-aging ci-netlists
 	@echo "ci: every step passed"
 
-# Lock, design and bench at both levels, and the reference-model cases
+# Lock, design, bench and coverage (since the RTL freeze) at both levels,
+# and the reference-model cases
 ci-function:
 	signoff lock
 	for level in $(SIGNOFF_LEVELS); do \
-	    signoff run signoff/$$level.toml --only lock,design,bench -j 4 --out $(BUILD)/signoff/$$level.bench || exit 1; \
+	    signoff run signoff/$$level.toml --only lock,design,bench,coverage -j 4 --out $(BUILD)/signoff/$$level.bench || exit 1; \
 	done
 	$(MAKE) --no-print-directory cases
 
