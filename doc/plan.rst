@@ -773,9 +773,10 @@ level.
 Measured
 --------
 
-These come from the whole sign-off runs of both levels on the routed
-layouts of commit f68dcbf (runs/signoff.csv and runs/signoff_excerpts.txt), the
-flow's own checks and the testbench. Memory figures rest on abstract and
+These come from the whole sign-off runs of the slice (commit 8507be7) and
+the top (commit 046a826), both SIGNOFF PASS on the same RTL and GDS
+(runs/signoff.csv, runs/signoff_excerpts.txt and runs/signoff_whole.rst),
+from our own checks on that build and from the testbench. Memory figures rest on abstract and
 typical-only views, so the drop and the memory read times are estimates.
 
 .. list-table::
@@ -787,22 +788,22 @@ typical-only views, so the drop and the memory read times are estimates.
      - Measured
    * - Slice cells after synthesis
      - 62,000
-     - 46,697
+     - 46,410
    * - Top cells after synthesis (slice as a box)
      - 26,000
-     - 23,441
+     - 23,371
    * - Slice instances as placed (no fill, decap or tap)
      - 62,000
-     - 70,719
+     - 68,620
    * - Top instances as placed
      - 26,000
-     - 42,030
+     - 43,070
    * - Engine instances as placed
      - 274,000
-     - 324,906
+     - 317,550
    * - Slice cell and tap area
      - 6,850 um2
-     - 8,411 um2 (62.3% of the core less the macros)
+     - 8,288 um2 (61.4% of the core less the macros)
    * - Slice outline
      - 128 x 139 um
      - 139.59 x 150.66 um
@@ -811,20 +812,26 @@ typical-only views, so the drop and the memory read times are estimates.
      - 596.5 x 197.9 um (3.0:1), channels 8.0 um
    * - Setup slack, SS aged
      - 0 or more
-     - slice +17.5 ps, top +68.9 ps, flat -2.85 ps
+     - slice +21.5 ps, top +2.7 ps, flat +9.5 ps
    * - Hold slack, FF
      - 0 or more
-     - slice +18.5 ps, top +19.1 ps, flat +6.7 ps
+     - slice +19.0 ps, top +17.9 ps, flat +11.0 ps
    * - SLVT share
      - 28% at most
-     - slice 11.6%, top 6.9%
+     - slice 9.6%, top 7.8%
    * - Static IR drop
      - 0.6% slice, 2.4% top
-     - slice 0.33% VDD, 0.37% VSS; top 1.18% VDD, 0.84% VSS
+     - slice 0.378% VDD, 0.370% VSS; top 1.19% VDD, 0.84% VSS
    * - Scan chains
      - one domain a chain
      - slice 4 of 1599 to 1600 flops; top 16 through the slices, 16 to
        18 of 2131 to 2132 clk_core flops, 19 of 42 clk_ts flops
+   * - Slice clock insertion, SS / FF
+     - published by the slice
+     - 223.2 / 133.8 ps published, 225.5 / 134.7 ps flat
+   * - Slice registers against their top neighbours
+     - within 15 ps
+     - +2.9 to +5.4 ps SS, +7.4 to +8.7 ps FF
    * - Idle latency
      - 16 cycles
      - 16 cycles
@@ -833,12 +840,12 @@ typical-only views, so the drop and the memory read times are estimates.
      - 1000, 333
 
 The instance count came out above the plan. Synthesis gives fewer cells
-than estimated (46,697 a slice), but the 75 ps transition limit on the
+than estimated (46,410 a slice), but the 75 ps transition limit on the
 512-bit row, the forwarding selects and the memory hold buffers add about
-24,000 buffers to each placed slice. ``TRACK_WINDOW`` stays at 512, the
+22,000 buffers to each placed slice. ``TRACK_WINDOW`` stays at 512, the
 nearest setting to the planned slice (256 would take a third off it), and
-the planned size is corrected to about 71,000 instances a slice and 42,000
-at the top, 325,000 in all.
+the planned size is corrected to about 69,000 instances a slice and 43,000
+at the top, 318,000 in all.
 
 RTL freeze
 ----------

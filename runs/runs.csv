@@ -50,3 +50,5 @@ slice_signoff,cre_slice,signoff,17.5,0.0,18.5,,0,8325,"whole sign-off: every che
 top_route,cre_top,final,67.0,0.0,,,0,,"rebuilt on the current RTL and the slice's final views; routed netlist proved equal to the RTL"
 top_clock_balance,cre_top,final,-6.0,-10.8,17.9,,,,"five head buffers: flat clock balance +2.9 to +5.4 ps at SS; sign-off setup misses on two strap inputs"
 top_clock_balance,cre_top,final,2.7,0.0,17.9,,0,,"routed repair on the top: sign-off timing passes; DRC deck finds no M4.W.3 on 240 windows"
+slice_signoff,cre_slice,signoff,21.5,0.0,19.0,,0,8202,"whole sign-off of commit 8507be7: SIGNOFF PASS; IR 0.378% VDD 0.370% VSS; mutants 28 of 30"
+top_signoff,cre_top,signoff,2.7,0.0,17.9,,0,5844,"whole sign-off of commit 046a826: SIGNOFF PASS; IR 1.19% VDD 0.84% VSS; levels pass on the slice's run"

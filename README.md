@@ -8,70 +8,93 @@ requests, and cuts the flow's window at most once per round trip. It tracks
 level (`cre_top`) that classifies, dispatches, merges and spills. It is built
 on ASAP7 for 1.05 GHz at SS (0.63 V, 100 C) with a 7% late aging derate.
 
-![Routed top level of commit f68dcbf: four slices along the north, top logic and spill queues in the south strip](runs/cre_top_final.png)
+![Routed top level of commit 0acecb7: four slices along the north, top logic and spill queues in the south strip](runs/cre_top_final.png)
 
-**Status: not signed off.** Both levels route to GDS with no router
-violation and pass sign-off's timing, electrical, clock, power-grid, IR,
-LVS, equivalence and coverage checks. The items still open are listed below
-and in `signoff/pending`. The RTL is not frozen yet.
+**Status: signed off at both levels.** The RTL is frozen at commit
+fc9392e. Both levels route to GDS with no router violation. The whole
+sign-off runs give SIGNOFF PASS for `cre_slice` on commit 8507be7 and for
+`cre_top` on commit 046a826, which differs from the first only in the
+testbench, checks and documents, so both runs judge the same RTL and GDS.
+Our own scripts for what the command does not measure (flat timing, clock
+balance across the hierarchy, the aged derate, the floorplan and scan
+check, the trunk layers, the scan flush and the four-state reset check)
+pass on the same layouts. The record is runs/signoff_whole.rst.
 
 ## Targets and results
 
-Figures come from the whole sign-off runs of commit f68dcbf (runs/signoff.csv,
-excerpts in runs/signoff_excerpts.txt), the flow's checks and the testbench.
+Figures come from the whole sign-off runs named above (runs/signoff.csv,
+excerpts in runs/signoff_excerpts.txt), from our own checks on the same
+build (`make flat-timing check-floorplan check-trunk`), and from the
+testbench. Memory timing and the IR drop at the memories rest on the kit's
+abstract and typical-only memory views, so they are estimates.
 
 | Target (hand-off sheet) | Limit | Slice | Top |
 |---|---|---|---|
-| Setup at 0.952 ns, SS, aged 1.05 x 1.07 | 0 ps or more | +17.5 ps | +68.9 ps (flat: -2.85 ps) |
-| Hold at FF, unaged | 0 ps or more | +18.5 ps | +19.1 ps (flat: +6.7 ps) |
-| Transition, data / clock; fanout | 75 / 45 ps; 24 | pass | pass |
+| Setup at 0.952 ns, SS, aged 1.05 x 1.07 | 0 ps or more | +21.5 ps | +2.7 ps (flat: +9.5 ps) |
+| Hold at FF, unaged | 0 ps or more | +19.0 ps | +17.9 ps (flat: +11.0 ps) |
+| Transition, data / clock; fanout | 75 / 45 ps; 24 | pass (63.5 ps, 25.4 ps, 24) | pass |
 | Spread throughput (bench) | 1000 per 1000 cycles | 1000 | |
 | Single-flow throughput (bench) | 333 per 1000 cycles | 333 | |
 | Idle latency, trim to request (bench) | 18 cycles at most | 16 | |
-| Instances as placed | about 62,000 / 26,000 | 70,719 | 42,030 (engine 324,906) |
+| Instances as placed | about 62,000 / 26,000 | 68,620 | 43,070 (engine 317,550) |
 | SRAMs | 31 | 7 a slice | 3 (31 in all) |
-| Slice utilization (cells and taps over the core less the macros) | 62% | 62.3% | |
+| Slice utilization (cells and taps over the core less the macros) | 62% | 61.4% | |
 | Channels between slices | 10 um at most | | 8.0 um |
 | Outline | about 3:1 | 139.59 x 150.66 um | 596.5 x 197.9 um (3.0:1) |
-| SLVT share | 28% at most | 11.6% | 6.9% |
-| Clock trunk layers | M5-M6 slice, M6-M7 top | pass (5 nets) | pass (23 nets) |
-| Static IR drop | 0.6% slice, 2.4% top | 0.33% VDD, 0.37% VSS | 1.18% VDD, 0.84% VSS |
+| SLVT share | 28% at most | 9.6% | 7.8% |
+| Clock trunk layers | M5-M6 slice, M6-M7 top | pass (5 nets) | pass (27 nets) |
+| Slice clock insertion (published, SS / FF) | | 223.2 / 133.8 ps | flat 225.5 / 134.7 ps |
+| Clock balance, slice registers against their top neighbours (our limit) | 15 ps | | +2.9 to +5.4 ps SS, +7.4 to +8.7 ps FF |
+| Static IR drop | 0.6% slice, 2.4% top | 0.378% VDD, 0.370% VSS | 1.19% VDD, 0.84% VSS |
 | Router DRC, opens, shorts, antennas | none | none | none |
-| DRC deck, LVS | no error beyond a stock block's | pass on the sampled windows (the top's run finds M4.W.3 inside the slices); LVS pass | **fails**: 5,829 M4.W.3 markers; LVS pass |
-| Coverage, lines and branches | 90% | pass | pass |
-| Mutants caught | 26 of 30, 14 of 20 | 24 of 30, control 17 of 20 | 27 of 30, control 18 of 20 |
-| Gate-level runs | all pass | open (see below) | pass |
+| DRC deck, LVS | no error beyond a stock block's | pass (45 of 224 windows), LVS pass | pass (240 of 1200 windows), LVS pass |
+| Coverage, lines and branches | 90% | 98.7%, 97.7% | 99.2%, 98.5% |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 27 of 30, 17 of 20 |
+| Gate-level runs | all pass | pass | pass |
 | Equivalence of the routed netlist to the RTL | proved | proved | proved |
 
+## RTL freeze
 
-## Open items
+The RTL is frozen at commit fc9392e, the last commit that changed `rtl/`.
+After the freeze an RTL change needs a reason from a report, a review or a
+failing test. The frozen slice outline, for the limits:
 
-- **Top DRC, rule M4.W.3.** 5,829 markers over the slices' memories. They
-  come from the memory grid's 0.216 um M5 straps, which were widened to cut
-  the slice's IR drop from 0.71% to 0.33%. The slice's own run checks
-  sampled windows and passed. The next layout goes back to 0.12 um straps,
-  at 1.08 um, and must show the drop under 0.6% again.
-- **Slice gate-level runs.** From an all-ones start every run failed at
-  cycle 1, because the testbench judged the ports before the power-up reset
-  had acted. The testbench is fixed and the top's gate-level runs pass with
-  it; the slice's have not been run again.
-- **Slice mutants.** The slice's own draw catches 24 of 30 (bar 26) and 17
-  of 20 in control logic. The survivors sit in the find-four prefix logic,
-  the in-flight S1 term and the long stale counter.
-- **Drain bound.** The pipeline model found that an operation issued with no
-  free request slot restarts the bounded-wait count, so an owed flow's wait
-  has no fixed bound while slots come free one at a time. The specification
-  states the present rule. The RTL change is named on the models page and
-  is not made yet.
-- **Flat timing.** Timing the top with the slices' netlists and parasitics
-  misses by 2.85 ps at SS, from slice 0's `upd_valid` flop into the strip's
-  update FIFO. Sign-off times the top through the slice's views, where the
-  path meets.
-- **Global-route overflow.** The slice's last global route ended 13 tracks
-  over on edges with free tracks, and detailed routing cleared them.
-- Not done yet: a script of our own for clock skew and insertion across
-  the hierarchy, and an ECO stage on the routed databases (no violation has
-  needed one so far).
+| Figure | Value |
+|---|---|
+| Width x height | 139.59 x 150.66 um |
+| Die area | 21,031 um2 |
+| Core | 137.43 x 148.50 um, 1.08 um inside the die |
+
+## Known weaknesses
+
+- Mutants survive within the bars. In the slice's draw: the fresh base's
+  bit 0 in S1 (no output changes, since the base-advance path writes the
+  same entry), the S1 write term of the sweep guard (it only delays by one
+  toggle an unanchoring that the specification allows), bit 13 of the stale
+  counter (over 8,192 stale trims) and an idle-cycle memory enable. In the
+  top's draw: one bit of the find network's position in slice 3, bit 13 of
+  the accepted time, the second cycle of the core reset's stretch, the
+  drain wait count's restart when nothing is owed, and the owed flag's
+  write enable of two single flows. The top's survivors were not analysed
+  further, so some may be real gaps in the bench, the reset stretch above
+  all.
+- Sign-off's rtl check rests 161 of 20,143 compare points of the slice (the
+  drop-count parts) on 20,000 random cycles rather than a full proof.
+- The DRC deck runs on sampled windows (45 of 224 in the slice, 240 of 1200 at
+  the top). An earlier top run found M4.W.3 markers that the slice's own
+  windows had missed.
+- The layout times both corners in one session, where vclk_core takes the
+  fast corner's mean arrival as early latency. Hold repair then pads static
+  inputs for the slow corner, which cost the top its setup margin on the
+  strap paths (+2.7 ps after the routed repair). Output hold is left to
+  sign-off for the same reason (see the top's flow constraints).
+- The top's tree is balanced on placement estimates that read the slices'
+  clock pins 8 to 13 ps early. The flat check shows the result (run record
+  runs/top_clock_balance.rst), and a layout where the estimate moves can
+  fail it.
+- The protocol model's limit M1 (credits must come back within 3 ms) is an
+  integration rule. The bench shows the behaviour at the limit, not the
+  integration.
 
 ## Using the repository
 
@@ -83,7 +106,10 @@ excerpts in runs/signoff_excerpts.txt), the flow's checks and the testbench.
 | `make model` | the protocol and pipeline models (outside CI; needs the Debian package rumur) |
 | `make synth`, `make place`, `make layout` | both levels through synthesis, placement, or to GDS |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels under `build/handoff` |
-| `make signoff` | every level from a clean checkout, then the sign-off command at each |
+| `make signoff` | every level from a clean checkout, then the sign-off command at each and our own checks |
+| `make flat-timing` | both levels' final netlists and parasitics timed flat, with the clock balance across the hierarchy |
+| `make check-floorplan`, `make check-trunk` | floorplan, scan, utilization, SLVT and channel checks; the trunk layer report |
+| `make scan-flush`, `make xcheck` | the scan flush through every chain, and the four-state reset check on the routed netlists |
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the
 committed files, and a stage runs again only when the content of its inputs
