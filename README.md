@@ -75,9 +75,11 @@ failing test. The frozen slice outline, for the limits:
   top's draw: one bit of the find network's position in slice 3, bit 13 of
   the accepted time, the second cycle of the core reset's stretch, the
   drain wait count's restart when nothing is owed, and the owed flag's
-  write enable of two single flows. The top's survivors were not analysed
-  further, so some may be real gaps in the bench, the reset stretch above
-  all.
+  write enable of two single flows. By our reading of `cre_reset_sync`,
+  the stretch's second cycle is margin: without it the ports still open a
+  cycle after every slice has left reset, and only the cycle in which
+  `ntf_ready` rises moves, which the specification leaves free. The other
+  top survivors were not analysed further and may be gaps in the bench.
 - Sign-off's rtl check rests 161 of 20,143 compare points of the slice (the
   drop-count parts) on 20,000 random cycles rather than a full proof.
 - The DRC deck runs on sampled windows (45 of 224 in the slice, 240 of 1200 at
