@@ -25,7 +25,7 @@ set block [ord::get_db_block]
 # An endpoint whose hold check is cut on purpose (an asynchronous input bounded
 # by set_max_delay with set_false_path -hold) is listed as unconstrained too.
 # It passes here when a max-delay path reaches it.
-set setup_report [file join [file dirname $::env(CHECK_LOG)] check_setup.txt]
+set setup_report [file rootname $::env(CHECK_LOG)]_check_setup.txt
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks > $setup_report
 set report_file [open $setup_report]
 set report_lines [split [read $report_file] \n]
