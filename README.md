@@ -113,6 +113,12 @@ failing test. The frozen slice outline, for the limits:
 | `make check-floorplan`, `make check-trunk` | floorplan, scan, utilization, SLVT and channel checks; the trunk layer report |
 | `make scan-flush`, `make xcheck` | the scan flush through every chain, and the four-state reset check on the routed netlists |
 
+A check of CI (`.ci/run` in a fresh clone, empty HOME) passed on commit
+daef558 in 40 minutes, with the layout already built in that clone by an
+earlier check, which had taken it from an empty build to the routed stage
+gate in about 16 minutes. The top's mutants are the longest step. The whole sign-off at each level, flat timing and the clock balance
+do not fit there and run in `make signoff`.
+
 `build/` may be a link to a cache folder. Every result is rebuilt from the
 committed files, and a stage runs again only when the content of its inputs
 changes.
