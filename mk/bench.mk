@@ -12,23 +12,28 @@ bench_runs = python3 -c 'import json; print("\n".join(json.load(open("design.jso
 # is BENCH PASS and it printed no BENCH FAIL.
 bench_verdict = ! grep -q 'BENCH FAIL' $1 && grep -v '^- \|^FIGURE ' $1 | tail -n 1 | grep -qx 'BENCH PASS'
 
-$(BENCH_BIN): tb/files.f $(BENCH_SOURCES)
+# The model is compiled at -O2, since the runs take about 15% less time than
+# at the default -Os for a minute more of building.
+$(BENCH_BIN): tb/files.f $(BENCH_SOURCES) mk/bench.mk
 	@mkdir -p $(BENCH_DIR)
 	@echo "verilator cre_tb"
 	@verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module cre_tb \
-	  -f tb/files.f -Mdir $(BENCH_DIR)/obj -o cre_tb -j 2 > $(BENCH_DIR)/build.log 2>&1 \
+	  -f tb/files.f -Mdir $(BENCH_DIR)/obj -o cre_tb -j 2 -CFLAGS -O2 > $(BENCH_DIR)/build.log 2>&1 \
 	  || { tail -n 30 $(BENCH_DIR)/build.log; exit 1; }
 
 .PHONY: bench cases
 bench: $(BENCH_BIN)
-	@failed=0; \
+	@failed=0; total_ms=0; \
 	while read -r args; do \
 	  log=$(BENCH_DIR)/$$(echo "$$args" | tr -d '+' | tr ' =' '_-').log; \
+	  start_ms=$$(date +%s%3N); \
 	  $(BENCH_BIN) $$args +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
-	  if $(call bench_verdict,$$log); then echo "PASS $$args"; \
+	  run_ms=$$(( $$(date +%s%3N) - start_ms )); total_ms=$$(( total_ms + run_ms )); \
+	  if $(call bench_verdict,$$log); then echo "PASS $$args ($$run_ms ms)"; \
 	  else echo "FAIL $$args ($$log)"; grep -m 5 'ERROR' $$log; failed=$$((failed + 1)); fi; \
 	  grep -h '^FIGURE ' $$log || true; \
 	done < <($(bench_runs)); \
+	echo "bench: $$failed failed, $$total_ms ms in all"; \
 	test $$failed -eq 0
 
 cases: $(BENCH_BIN)
