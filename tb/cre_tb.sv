@@ -1553,7 +1553,21 @@ module cre_tb;
     for (int i = 0; i < 150; i++)
       for (int s = 0; s < 4; s++) send_trim(1020 + s, 24'h100000 + 24'(i));
     idle(150);
-    for (int s = 0; s < 4; s++) send(w_flow_write(1020 + s, 24'h100200, 16'd64));
+
+    // An idle slice keeps evaluating the last words of its issue buffer. A
+    // stale trim there looks like an owed flow at S4, which would hide a
+    // fault that lets S4 set the owed flag of the wrong flow. So the buffer
+    // is filled with reads of an unanchored flow first: three flow writes
+    // back to back stall each slice for three cycles while the reads queue
+    // behind them. Local flows 253 and 254 are anchored one below the
+    // sequence of their later trim.
+    for (int s = 0; s < 4; s++) begin
+      send(w_flow_write(1020 + s, 24'h100200, 16'd64));
+      send(w_flow_write(1016 + s, 24'h6000FD, 16'd64));
+      send(w_flow_write(1012 + s, 24'h6000FC, 16'd64));
+      for (int j = 0; j < 8; j++) send(w_flow_read(new_tag(), 1008 + s, 1'b0));
+    end
+    idle(20);
 
     for (int k = 0; k < 260; k++) begin
       for (int s = 0; s < 4; s++)
