@@ -1595,7 +1595,46 @@ module cre_tb;
         void'(lone_tag.pop_front());
       end
     end
+    drain_count();
     quiesce("lone owed flows");
+  endtask
+
+  // The drain count restarts while nothing is owed. The request path is full
+  // and nothing is owed when forty port credits return. Each slice in turn
+  // then issues ten reads with request slots free, and three trims take the
+  // free slots just before a fourth trim, of local flow 3, finds none. A
+  // read right behind it shows whether it owes. Six more operations keep
+  // the slice busy, so the drain is not yet due and a second read must find
+  // the flow still owing.
+  task automatic drain_count();
+    rx_rtx.hold = 1'b0;
+    idle(40);
+    rx_rtx.hold = 1'b1;
+    idle(40);
+    for (int s = 0; s < 4; s++) begin
+      logic [7:0] first_tag;
+      logic [7:0] second_tag;
+      int owing;
+      for (int i = 0; i < 10; i++) send(w_flow_read(new_tag(), 1008 + s, 1'b0));
+      for (int k = 0; k < 4; k++) send_trim(4 * k + s, 24'h600001 + 24'(k));
+      first_tag = new_tag();
+      response_in[first_tag] = 1'b0;
+      send(w_flow_read(first_tag, 12 + s, 1'b0));
+      for (int i = 0; i < 5; i++) send(w_flow_read(new_tag(), 1008 + s, 1'b0));
+      second_tag = new_tag();
+      response_in[second_tag] = 1'b0;
+      send(w_flow_read(second_tag, 12 + s, 1'b0));
+      idle(40);
+      if (!response_in[first_tag] || !response_in[second_tag]) begin
+        fail($sformatf("drain count: no answer to the reads of flow %0d", 12 + s));
+        continue;
+      end
+      owing = int'(response_of[first_tag][11:2]);
+      $display("drain count: slice %0d flow %0d owes %0d, then %0d", s, 12 + s, owing,
+               response_of[second_tag][11:2]);
+      if (owing != 0 && response_of[second_tag][11:2] != 10'(owing))
+        fail($sformatf("slice %0d drained flow %0d before eight operations had issued", s, 12 + s));
+    end
   endtask
 
   // How long each of the drain test's flows has been owed without a request
