@@ -1490,6 +1490,7 @@ module cre_tb;
 
   task automatic test_ts_reset();
     int phase;
+    real core_period;
     int jump_phases [4] = '{1, 2, 4, 9};
     start(32, 32, 2);
     rx_rtx.jitter = 2;
@@ -1537,6 +1538,17 @@ module cre_tb;
     if (sb.jumps < 6) fail($sformatf("only %0d time jumps seen", sb.jumps));
     idle(40);
     send(w_global_write(REG_SWEEP_BIT, 32'd19));
+
+    // time_now past 8,192 ticks. The core clock runs at 64 ns while the time
+    // base counts there, to save simulation time. The core's filter accepts
+    // no value meanwhile, so it sees one jump when the clock returns.
+    quiesce("before the long count");
+    core_period = period_ns;
+    period_ns = 64.0;
+    while (ts_count < 20'h2040) @(posedge clk_core);
+    period_ns = core_period;
+    idle(60);
+    send(w_global_read(new_tag(), REG_TIME_NOW));
     finish_test();
   endtask
 
