@@ -1490,6 +1490,7 @@ module cre_tb;
 
   task automatic test_ts_reset();
     int phase;
+    real core_period;
     int jump_phases [4] = '{1, 2, 4, 9};
     start(32, 32, 2);
     rx_rtx.jitter = 2;
@@ -1537,6 +1538,17 @@ module cre_tb;
     if (sb.jumps < 6) fail($sformatf("only %0d time jumps seen", sb.jumps));
     idle(40);
     send(w_global_write(REG_SWEEP_BIT, 32'd19));
+
+    // time_now past 8,192 ticks. The core clock runs at 64 ns while the time
+    // base counts there, to save simulation time. The core's filter accepts
+    // no value meanwhile, so it sees one jump when the clock returns.
+    quiesce("before the long count");
+    core_period = period_ns;
+    period_ns = 64.0;
+    while (ts_count < 20'h2040) @(posedge clk_core);
+    period_ns = core_period;
+    idle(60);
+    send(w_global_read(new_tag(), REG_TIME_NOW));
     finish_test();
   endtask
 
@@ -1553,7 +1565,21 @@ module cre_tb;
     for (int i = 0; i < 150; i++)
       for (int s = 0; s < 4; s++) send_trim(1020 + s, 24'h100000 + 24'(i));
     idle(150);
-    for (int s = 0; s < 4; s++) send(w_flow_write(1020 + s, 24'h100200, 16'd64));
+
+    // An idle slice keeps evaluating the last words of its issue buffer. A
+    // stale trim there looks like an owed flow at S4, which would hide a
+    // fault that lets S4 set the owed flag of the wrong flow. So the buffer
+    // is filled with reads of an unanchored flow first: three flow writes
+    // back to back stall each slice for three cycles while the reads queue
+    // behind them. Local flows 253 and 254 are anchored one below the
+    // sequence of their later trim.
+    for (int s = 0; s < 4; s++) begin
+      send(w_flow_write(1020 + s, 24'h100200, 16'd64));
+      send(w_flow_write(1016 + s, 24'h6000FD, 16'd64));
+      send(w_flow_write(1012 + s, 24'h6000FC, 16'd64));
+      for (int j = 0; j < 8; j++) send(w_flow_read(new_tag(), 1008 + s, 1'b0));
+    end
+    idle(20);
 
     for (int k = 0; k < 260; k++) begin
       for (int s = 0; s < 4; s++)
@@ -1581,7 +1607,46 @@ module cre_tb;
         void'(lone_tag.pop_front());
       end
     end
+    drain_count();
     quiesce("lone owed flows");
+  endtask
+
+  // The drain count restarts while nothing is owed. The request path is full
+  // and nothing is owed when forty port credits return. Each slice in turn
+  // then issues ten reads with request slots free, and three trims take the
+  // free slots just before a fourth trim, of local flow 3, finds none. A
+  // read right behind it shows whether it owes. Six more operations keep
+  // the slice busy, so the drain is not yet due and a second read must find
+  // the flow still owing.
+  task automatic drain_count();
+    rx_rtx.hold = 1'b0;
+    idle(40);
+    rx_rtx.hold = 1'b1;
+    idle(40);
+    for (int s = 0; s < 4; s++) begin
+      logic [7:0] first_tag;
+      logic [7:0] second_tag;
+      int owing;
+      for (int i = 0; i < 10; i++) send(w_flow_read(new_tag(), 1008 + s, 1'b0));
+      for (int k = 0; k < 4; k++) send_trim(4 * k + s, 24'h600001 + 24'(k));
+      first_tag = new_tag();
+      response_in[first_tag] = 1'b0;
+      send(w_flow_read(first_tag, 12 + s, 1'b0));
+      for (int i = 0; i < 5; i++) send(w_flow_read(new_tag(), 1008 + s, 1'b0));
+      second_tag = new_tag();
+      response_in[second_tag] = 1'b0;
+      send(w_flow_read(second_tag, 12 + s, 1'b0));
+      idle(40);
+      if (!response_in[first_tag] || !response_in[second_tag]) begin
+        fail($sformatf("drain count: no answer to the reads of flow %0d", 12 + s));
+        continue;
+      end
+      owing = int'(response_of[first_tag][11:2]);
+      $display("drain count: slice %0d flow %0d owes %0d, then %0d", s, 12 + s, owing,
+               response_of[second_tag][11:2]);
+      if (owing != 0 && response_of[second_tag][11:2] != 10'(owing))
+        fail($sformatf("slice %0d drained flow %0d before eight operations had issued", s, 12 + s));
+    end
   endtask
 
   // How long each of the drain test's flows has been owed without a request
