@@ -84,7 +84,9 @@ failing test. The frozen slice outline, for the limits:
   drop-count parts) on 20,000 random cycles rather than a full proof.
 - The DRC deck runs on sampled windows (45 of 224 in the slice, 240 of 1200 at
   the top). An earlier top run found M4.W.3 markers that the slice's own
-  windows had missed.
+  windows had missed. Further draws of the same layouts pass too (two more in
+  the slice, one more at the top, runs/drc_review.rst), but at most 135 of the
+  slice's windows and 480 of the top's have been checked.
 - The layout times both corners in one session, where vclk_core takes the
   fast corner's mean arrival as early latency. Hold repair then pads static
   inputs for the slow corner, which cost the top its setup margin on the
