@@ -1125,6 +1125,7 @@ module cre_tb;
     start(8, 64, 2);
     sb.set_exact(1'b0);
     four_way();
+    find_sweep();
     finish_test();
   endtask
 
@@ -1197,6 +1198,122 @@ module cre_tb;
         send(w_flow_write(fill[i % 8], 24'h200400 + 24'(i), 16'd64));
     join
     check_owed("four-way extractions", opened, total, 8 * total + 1000);
+  endtask
+
+  // Find network sweep in slice 3. Its local flows 0 to 3 owe one row
+  // pattern each, and every extraction takes four bits. In pattern p every
+  // group holds four bits, except that group 0 holds p bits when p is not 0,
+  // so each extraction ends in group g with 4 - p of its bits there. The
+  // four patterns between them put every rank of an extraction at every
+  // place of every group, as long as no extraction comes up short of slots.
+  int          sweep_flows [4] = '{3, 7, 11, 15};
+  bit          sweep_watch = 1'b0;
+  bit          sweep_flow [1024];
+  logic [23:0] sweep_left [1024][$];
+  longint      sweep_fill_last = 0;
+
+  // Each sweep flow's requests must follow its pattern in order. A wrong
+  // position mostly lands on another bit that the flow owes, which the
+  // scoreboard alone would accept.
+  always @(posedge clk_core)
+    if (sweep_watch && rst_core_n === 1'b1 && rtx_valid === 1'b1) begin
+      int f;
+      f = int'(rtx_data[41:32]);
+      if (!sweep_flow[f]) begin
+        sweep_fill_last = sb.cycle;
+      end else if (sweep_left[f].size() == 0 || sweep_left[f][0] != rtx_data[23:0]) begin
+        fail($sformatf("find sweep: flow %0d requested %h, expected %h", f, rtx_data[23:0],
+                       sweep_left[f].size() == 0 ? 24'h0 : sweep_left[f][0]));
+        sweep_left[f].delete();
+      end else begin
+        void'(sweep_left[f].pop_front());
+      end
+    end
+
+  function automatic int sweep_owed();
+    int total;
+    total = 0;
+    foreach (sweep_flows[p]) total += sweep_left[sweep_flows[p]].size();
+    return total;
+  endfunction
+
+  task automatic find_sweep();
+    int fill [8] = '{1010, 1011, 1014, 1015, 1018, 1019, 1022, 1023};
+    int busy [4] = '{1011, 1015, 1019, 1023};
+    int offsets [4][$];
+    int turn;
+    int words;
+
+    // Full request path behind slices 2 and 3. The 240 trims are some 50
+    // more than the port credits, the spill queue and the strip and slice
+    // FIFOs hold, so slice 3 has no request slot free for the marks.
+    rx_rtx.hold = 1'b1;
+    for (int i = 0; i < 240; i++) send_trim(fill[i % 8], 24'h210000 + 24'(i / 8));
+    idle(20);
+    foreach (fill[i]) send(w_flow_write(fill[i], 24'h210400, 16'd64));
+    sb.set_blocked(3, 1'b1);
+
+    // Patterns
+    for (int p = 0; p < 4; p++)
+      for (int g = 0; g < 64; g++) begin
+        int places [$];
+        for (int j = 0; j < ((g == 0 && p != 0) ? p : 4); j++) places.push_back((2 * j + p) % 8);
+        places.sort();
+        foreach (places[j]) offsets[p].push_back(8 * g + places[j]);
+      end
+    for (int f = 0; f < 1024; f++) sweep_flow[f] = 1'b0;
+    foreach (sweep_flows[p]) begin
+      int f;
+      f = sweep_flows[p];
+      sweep_flow[f] = 1'b1;
+      for (int i = 0; i < offsets[p].size(); i++) sweep_left[f].push_back(sb.base[f] + 24'(offsets[p][i]));
+    end
+
+    // Marks, flow by flow in turn
+    for (int i = 0; i < 256; i++)
+      foreach (sweep_flows[p])
+        if (i < offsets[p].size()) send(w_trim(sweep_flows[p], sweep_left[sweep_flows[p]][i]));
+
+    // The read answers behind every mark, and shows the last flow's row full
+    begin
+      logic [63:0] word;
+      read_flow(sweep_flows[0], 1'b0, word);
+      if (word[11:2] != 10'(offsets[0].size()))
+        fail($sformatf("find sweep: flow %0d reads %0d pending, expected %0d", sweep_flows[0],
+                       word[11:2], offsets[0].size()));
+    end
+
+    // Drains. Flow writes reach slice 3 faster than it can issue them, from
+    // before the port opens, so it has no idle slot in which a drain could
+    // take the single slot that the first word out frees. Its drains come
+    // from the bounded wait instead. Once the fill words are out, every
+    // third word is a stale trim of a sweep flow, which adds an extraction.
+    // That keeps the request path below its rate, so every extraction finds
+    // four slots free.
+    sweep_watch = 1'b1;
+    turn = 0;
+    words = 0;
+    while (sweep_owed() != 0 && words < 8000) begin
+      int f;
+      for (int i = 0; i < 4 && sweep_left[sweep_flows[turn % 4]].size() == 0; i++) turn++;
+      f = sweep_flows[turn % 4];
+      if (words == 32) begin
+        sweep_fill_last = sb.cycle;
+        rx_rtx.hold = 1'b0;
+        sb.set_blocked(3, 1'b0);
+      end
+      if (words % 3 == 0 && words > 32 && sb.cycle - sweep_fill_last > 16) begin
+        send(w_trim(f, sb.base[f] - 24'd1));
+        turn++;
+      end else begin
+        send(w_flow_write(busy[words % 4], 24'h210400 + 24'(words), 16'd64));
+      end
+      words++;
+    end
+    quiesce("find sweep");
+    sweep_watch = 1'b0;
+    if (sweep_owed() != 0) fail($sformatf("find sweep: %0d requests missing", sweep_owed()));
+    $display("find sweep: %0d words", words);
   endtask
 
   // Ageing with sweep_bit 5: a flow is unanchored 32 to 64 ticks after it
