@@ -125,6 +125,9 @@ module cre_tb;
       if (wnd_data[63:60] == TYPE_WINDOW_UPDATE) begin
         updates_of[wnd_data[57:48]]++;
         update_window[wnd_data[57:48]] = wnd_data[47:32];
+      end else if (wnd_data[63:60] == TYPE_COUNTER_RESPONSE) begin
+        response_of[wnd_data[59:52]] = wnd_data;
+        response_in[wnd_data[59:52]] = 1'b1;
       end else if (wnd_data[63:60] == TYPE_FLOW_RESPONSE) begin
         int tag;
         tag = int'(wnd_data[59:52]);
@@ -405,18 +408,42 @@ module cre_tb;
   endtask
 
   // A counter read leaves its slice behind every earlier operation there, so
-  // once all answers are in, the scoreboard has caught up with the slices.
+  // once its answer is in and nothing more is expected, the scoreboard has
+  // caught up with the slices.
   task automatic settle_ops(logic [3:0] slices);
+    logic [7:0] tag [4];
     int waited;
+    bit answered;
     for (int s = 0; s < 4; s++)
-      if (slices[s]) send(w_counter_read(new_tag(), s));
+      if (slices[s]) begin
+        tag[s] = new_tag();
+        response_in[tag[s]] = 1'b0;
+        send(w_counter_read(tag[s], s));
+      end
+    waited = 0;
+    answered = 1'b0;
+    while (!answered && waited <= 3000) begin
+      answered = 1'b1;
+      for (int s = 0; s < 4; s++)
+        if (slices[s] && !response_in[tag[s]]) answered = 1'b0;
+      if (!answered) begin
+        @(posedge clk_core);
+        waited++;
+      end
+    end
+    if (!answered) begin
+      for (int s = 0; s < 4; s++)
+        if (slices[s] && !response_in[tag[s]])
+          fail($sformatf("slice %0d: no answer to a counter read in 3000 cycles", s));
+      return;
+    end
     waited = 0;
     while (sb.exp_wnd[0].size() + sb.exp_wnd[1].size() + sb.exp_wnd[2].size()
            + sb.exp_wnd[3].size() != 0) begin
       @(posedge clk_core);
       waited++;
       if (waited == 3000) begin
-        fail("counter reads not answered");
+        fail("window port words still expected after the counter reads");
         break;
       end
     end
