@@ -12,13 +12,14 @@ on ASAP7 for 1.05 GHz at SS (0.63 V, 100 C) with a 7% late aging derate.
 
 **Status: signed off at both levels.** The RTL is frozen at commit
 fc9392e. Both levels route to GDS with no router violation. The whole
-sign-off runs give SIGNOFF PASS for `cre_slice` on commit 8507be7 and for
-`cre_top` on commit 046a826, which differs from the first only in the
-testbench, checks and documents, so both runs judge the same RTL and GDS.
-Our own scripts for what the command does not measure (flat timing, clock
-balance across the hierarchy, the aged derate, the floorplan and scan
-check, the trunk layers, the scan flush and the four-state reset check)
-pass on the same layouts. The record is runs/signoff_whole.rst.
+sign-off runs give SIGNOFF PASS for `cre_slice` on commit 17d6b57 and for
+`cre_top` on commit 5e09f56, which differs from the first only in the
+testbench and a run record, so both runs judge the same RTL and GDS. Later
+commits change only the testbench and documents. Our own scripts for what
+the command does not measure (flat timing, clock balance across the
+hierarchy, the aged derate, the floorplan and scan check, the trunk layers,
+the scan flush and the four-state reset check) pass on the same layouts.
+The record is runs/signoff_whole.rst.
 
 ## Targets and results
 
@@ -49,7 +50,7 @@ abstract and typical-only memory views, so they are estimates.
 | Router DRC, opens, shorts, antennas | none | none | none |
 | DRC deck, LVS | no error beyond a stock block's | pass (45 of 224 windows), LVS pass | pass (240 of 1200 windows), LVS pass |
 | Coverage, lines and branches | 90% | 98.7%, 97.7% | 99.2%, 98.5% |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 27 of 30, 17 of 20 |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 29 of 30, 18 of 20 |
 | Gate-level runs | all pass | pass | pass |
 | Equivalence of the routed netlist to the RTL | proved | proved | proved |
 
@@ -67,19 +68,22 @@ failing test. The frozen slice outline, for the limits:
 
 ## Known weaknesses
 
-- Mutants survive within the bars. In the slice's draw: the fresh base's
-  bit 0 in S1 (no output changes, since the base-advance path writes the
-  same entry), the S1 write term of the sweep guard (it only delays by one
-  toggle an unanchoring that the specification allows), bit 13 of the stale
-  counter (over 8,192 stale trims) and an idle-cycle memory enable. In the
-  top's draw: one bit of the find network's position in slice 3, bit 13 of
-  the accepted time, the second cycle of the core reset's stretch, the
-  drain wait count's restart when nothing is owed, and the owed flag's
-  write enable of two single flows. By our reading of `cre_reset_sync`,
-  the stretch's second cycle is margin: without it the ports still open a
-  cycle after every slice has left reset, and only the cycle in which
-  `ntf_ready` rises moves, which the specification leaves free. The other
-  top survivors were not analysed further and may be gaps in the bench.
+- Mutants survive within the bars. In the slice's draw four survive. Three
+  cannot be seen at the ports: the fresh base's bit 0 in S1 (the
+  base-advance path writes the same entry), the S1 write term of the sweep
+  guard (it only delays by one toggle an unanchoring whose toggle the
+  specification leaves open) and an idle-cycle memory enable (power only,
+  since no stage takes an idle read). The fourth, bit 13 of the stale
+  counter, needs 8,192 stale trims in one slice, at least 16,400 cycles or
+  about 8 s, which the bench's 40 s cannot hold. In the top's draw the
+  second cycle of the core reset's stretch survives. By our reading of
+  `cre_reset_sync` it is margin: without it the ports still open a cycle
+  after every slice has left reset, and only the cycle in which `ntf_ready`
+  rises moves, which the specification leaves free. The owed flag's write
+  enable of two single flows (slice 0 flow 209, slice 1 flow 199) also
+  survives there. The drain run catches both on a model whose registers
+  start at zero, but not in sign-off's run, whose registers start at all
+  ones, and the register that makes the difference has not been found.
 - Sign-off's rtl check rests 161 of 20,143 compare points of the slice (the
   drop-count parts) on 20,000 random cycles rather than a full proof.
 - The DRC deck runs on sampled windows (45 of 224 in the slice, 240 of 1200 at
