@@ -1708,15 +1708,22 @@ module cre_tb;
     rx_rtx.hold = 1'b1;
     for (int i = 0; i < 150; i++)
       for (int s = 0; s < 4; s++) send_trim(1020 + s, 24'h100000 + 24'(i));
+    // Local flows 0 to 252 are anchored one below the sequence of their
+    // later trim, so that every memory word they read holds a pending count
+    // of 0. An idle slice keeps evaluating the last word its memory read,
+    // and a power-up word there looks like an owed flow at S4, which would
+    // hide a fault that lets S4 set the owed flag of the wrong flow.
+    for (int k = 0; k < 253; k++)
+      for (int s = 0; s < 4; s++) send(w_flow_write(4 * k + s, 24'h600000 + 24'(k) - 24'd1, 16'd64));
     idle(150);
 
     // An idle slice keeps evaluating the last words of its issue buffer. A
     // stale trim there looks like an owed flow at S4, which would hide a
     // fault that lets S4 set the owed flag of the wrong flow. So the buffer
-    // is filled with reads of an unanchored flow first: three flow writes
-    // back to back stall each slice for three cycles while the reads queue
-    // behind them. Local flows 253 and 254 are anchored one below the
-    // sequence of their later trim.
+    // is filled with reads of local flow 252, which owes nothing, first:
+    // three flow writes back to back stall each slice for three cycles while
+    // the reads queue behind them. Local flows 253 and 254 are anchored one
+    // below the sequence of their later trim.
     for (int s = 0; s < 4; s++) begin
       send(w_flow_write(1020 + s, 24'h100200, 16'd64));
       send(w_flow_write(1016 + s, 24'h6000FD, 16'd64));
@@ -1757,11 +1764,11 @@ module cre_tb;
 
   // The drain count restarts while nothing is owed. The request path is full
   // and nothing is owed when forty port credits return. Each slice in turn
-  // then issues ten reads with request slots free, and three trims take the
-  // free slots just before a fourth trim, of local flow 3, finds none. A
-  // read right behind it shows whether it owes. Six more operations keep
-  // the slice busy, so the drain is not yet due and a second read must find
-  // the flow still owing.
+  // then issues ten reads of local flow 252, which owes nothing, with
+  // request slots free, and three trims take the free slots just before a
+  // fourth trim, of local flow 3, finds none. A read right behind it shows
+  // whether it owes. Six more operations keep the slice busy, so the drain
+  // is not yet due and a second read must find the flow still owing.
   task automatic drain_count();
     rx_rtx.hold = 1'b0;
     idle(40);
