@@ -773,8 +773,9 @@ level.
 Measured
 --------
 
-These come from the whole sign-off runs of the slice (commit 8507be7) and
-the top (commit 046a826), both SIGNOFF PASS on the same RTL and GDS
+These come from the whole sign-off runs of the slice (commit 17d6b57) and
+the top (commit 5e09f56), both SIGNOFF PASS on the same RTL and GDS, with
+every figure equal to that of the earlier runs on 8507be7 and 046a826
 (runs/signoff.csv, runs/signoff_excerpts.txt and runs/signoff_whole.rst),
 from our own checks on that build and from the testbench. Memory figures rest on abstract and
 typical-only views, so the drop and the memory read times are estimates.

@@ -52,3 +52,7 @@ top_clock_balance,cre_top,final,-6.0,-10.8,17.9,,,,"five head buffers: flat cloc
 top_clock_balance,cre_top,final,2.7,0.0,17.9,,0,,"routed repair on the top: sign-off timing passes; DRC deck finds no M4.W.3 on 240 windows"
 slice_signoff,cre_slice,signoff,21.5,0.0,19.0,,0,8202,"whole sign-off of commit 8507be7: SIGNOFF PASS; IR 0.378% VDD 0.370% VSS; mutants 28 of 30"
 top_signoff,cre_top,signoff,2.7,0.0,17.9,,0,5844,"whole sign-off of commit 046a826: SIGNOFF PASS; IR 1.19% VDD 0.84% VSS; levels pass on the slice's run"
+slice_signoff,cre_slice,signoff,21.5,0.0,19.0,,0,8202,"whole sign-off of commit 17d6b57: SIGNOFF PASS; figures equal to 8507be7's; mutants 28 of 30 and 18 of 20"
+top_signoff,cre_top,signoff,2.7,0.0,17.9,,0,5844,"whole sign-off of commit 5e09f56: SIGNOFF PASS; mutants 29 of 30 and 18 of 20; 20 of 20 control on 5a23f06 (mutation check alone)"
+drc_review,cre_slice,signoff,,,,,0,,"DRC alone on two further window draws (seeds 2 and 3): PASS"
+drc_review,cre_top,signoff,,,,,0,,"DRC alone on a further window draw (seed 2): PASS"

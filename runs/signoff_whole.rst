@@ -35,13 +35,41 @@ Only the testbench changed, to answer the surviving mutants:
   which catches the find-network survivor.
 - The lone owed flows of the drain run are preceded by reads that leave the
   slices' S4 stage owing nothing. This catches the owed-flag survivors on a
-  model started from zeros, but not in sign-off's run, which starts every
-  register and memory word from random values: there the reads hit flows
-  that were never written, whose random state makes S4 owe, so survivors
-  105 and 107 still stand in the top's draw.
+  model started from zeros, but not in sign-off's run, whose registers and
+  memories start at all ones, so survivors 105 and 107 still stood in the
+  top's whole run.
 
 The top's mutants went from 27 to 29 of 30 (all) and from 17 to 18 of 20
 (control). The slice's draw keeps its four survivors (see the README).
+
+Owed-flag survivors after the whole runs
+----------------------------------------
+
+A trace of survivor 105 from an all-ones start showed the cause. A lone
+flow's first trim takes the fresh-entry path but still reads its flow's
+memory word, which was never written and holds all ones. The slice then
+idles, and S1 keeps evaluating the last word in its issue buffer, a read of
+an anchored flow, whose pending count comes from the memory's read
+register. That register still holds the power-up word, so the idle S4 shows
+a pending count of 1023 and owes. With the write enable inverted, the
+lone flow's owed flag follows that idle S4, the flow is drained, and
+nothing differs at the ports. Power-up contents are allowed here, since a
+flow's state only counts once it is anchored, so this is a gap in the test
+and not in the design.
+
+The drain run now anchors local flows 0 to 252 of every slice by flow
+writes before their lone trims (commit 71065f6), so every word that a lone
+trim reads holds a pending count of 0. The mutation check alone on commit
+5a23f06 (``signoff run signoff/cre_top.toml --only bench,mutants``) then
+caught both:
+
+==========================  ==================  ==================
+Top's draw                  Whole run, 5e09f56  5a23f06
+==========================  ==================  ==================
+All                         29 of 30            29 of 30
+Control                     18 of 20            20 of 20
+Survivors                   23, 105, 107        23
+==========================  ==================  ==================
 
 Figures
 -------

@@ -50,7 +50,7 @@ abstract and typical-only memory views, so they are estimates.
 | Router DRC, opens, shorts, antennas | none | none | none |
 | DRC deck, LVS | no error beyond a stock block's | pass (45 of 224 windows), LVS pass | pass (240 of 1200 windows), LVS pass |
 | Coverage, lines and branches | 90% | 98.7%, 97.7% | 99.2%, 98.5% |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 29 of 30, 18 of 20 |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 29 of 30, 18 of 20 (20 of 20 on 5a23f06) |
 | Gate-level runs | all pass | pass | pass |
 | Equivalence of the routed netlist to the RTL | proved | proved | proved |
 
@@ -79,11 +79,11 @@ failing test. The frozen slice outline, for the limits:
   second cycle of the core reset's stretch survives. By our reading of
   `cre_reset_sync` it is margin: without it the ports still open a cycle
   after every slice has left reset, and only the cycle in which `ntf_ready`
-  rises moves, which the specification leaves free. The owed flag's write
-  enable of two single flows (slice 0 flow 209, slice 1 flow 199) also
-  survives there. The drain run catches both on a model whose registers
-  start at zero, but not in sign-off's run, whose registers start at all
-  ones, and the register that makes the difference has not been found.
+  rises moves, which the specification leaves free. In the top's whole run
+  the owed flag's write enable of two single flows survived as well. A
+  later bench change catches both, and the mutation check alone on commit
+  5a23f06 leaves only the reset stretch (29 of 30 and 20 of 20), but that
+  commit has had no whole run (runs/signoff_whole.rst).
 - Sign-off's rtl check rests 161 of 20,143 compare points of the slice (the
   drop-count parts) on 20,000 random cycles rather than a full proof.
 - The DRC deck runs on sampled windows (45 of 224 in the slice, 240 of 1200 at
@@ -120,10 +120,11 @@ failing test. The frozen slice outline, for the limits:
 | `make scan-flush`, `make xcheck` | the scan flush through every chain, and the four-state reset check on the routed netlists |
 
 A check of CI (`.ci/run` in a fresh clone, empty HOME) passed on commit
-daef558 in 40 minutes, with the layout already built in that clone by an
-earlier check, which had taken it from an empty build to the routed stage
-gate in about 16 minutes. The top's mutants are the longest step. The whole sign-off at each level, flat timing and the clock balance
-do not fit there and run in `make signoff`.
+1cc06a1 in about 33 minutes from an empty build, layout included. The top's
+mutants are the longest step. The whole sign-off at each level, flat timing
+and the clock balance do not fit there and run in `make signoff`. The twelve
+bench runs took 38.6 s in all on commit 71065f6, on a machine that was
+running other jobs (`make bench` prints each run's time).
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the
 committed files, and a stage runs again only when the content of its inputs
