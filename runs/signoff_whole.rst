@@ -71,6 +71,9 @@ Control                     18 of 20            20 of 20
 Survivors                   23, 105, 107        23
 ==========================  ==================  ==================
 
+The slice's mutation check alone on 5a23f06 keeps the same four survivors
+as its whole run (28 of 30 and 18 of 20).
+
 Figures
 -------
 
