@@ -72,7 +72,10 @@ Survivors                   23, 105, 107        23
 ==========================  ==================  ==================
 
 The slice's mutation check alone on 5a23f06 keeps the same four survivors
-as its whole run (28 of 30 and 18 of 20).
+as its whole run (28 of 30 and 18 of 20). A second whole run of the slice,
+on commit 2d75b42 with the final testbench and without ``--record``, gave
+SIGNOFF PASS again (28 passed), with the same mutants and coverage. The top
+has had no whole run on the final testbench.
 
 Figures
 -------

@@ -15,7 +15,8 @@ fc9392e. Both levels route to GDS with no router violation. The whole
 sign-off runs give SIGNOFF PASS for `cre_slice` on commit 17d6b57 and for
 `cre_top` on commit 5e09f56, which differs from the first only in the
 testbench and a run record, so both runs judge the same RTL and GDS. Later
-commits change only the testbench and documents. Our own scripts for what
+commits change only the testbench and documents. The slice also passes a
+whole run on 2d75b42, which has the final testbench. Our own scripts for what
 the command does not measure (flat timing, clock balance across the
 hierarchy, the aged derate, the floorplan and scan check, the trunk layers,
 the scan flush and the four-state reset check) pass on the same layouts.
