@@ -32,3 +32,8 @@ macro_mw.fakeram_256x128 = 4.0
 macro_mw.fakeram_256x64 = 2.5
 macro_mw.fakeram7_256x32 = 1.8
 macro_mw.fakeregfile_64x64 = 1.5
+
+# outline at RTL freeze, sized for 62% utilization (139.59 x 150.66 um)
+[[goal]]
+figure = "die_area_um2"
+max = 21100

@@ -71,3 +71,8 @@ min = 333
 [[goal]]
 figure = "bench_max_idle_latency_cycles"
 max = 18
+
+# outline at RTL freeze, four slices in one row over the south strip (596.5 x 197.9 um)
+[[goal]]
+figure = "die_area_um2"
+max = 118100
