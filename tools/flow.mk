@@ -46,7 +46,7 @@ KEYS_place := PLACE_DENSITY PLACE_DENSITY_CAPS PRE_GLOBAL_PLACE_TCL POST_GLOBAL_
 KEYS_cts := PRE_CTS_TCL POST_CTS_TCL SKIP_CTS_REPAIR_TIMING CTS_[A-Z_]* CLOCK_[A-Z_]*
 KEYS_grt := PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL GLOBAL_ROUTE_ARGS ROUTING_LAYER_ADJUSTMENT \
     SKIP_INCREMENTAL_REPAIR MAX_REPAIR_ANTENNAS_ITER_GRT
-KEYS_route := DETAILED_ROUTE_[A-Z_]* PRE_DETAIL_ROUTE_TCL POST_DETAIL_ROUTE_TCL MAX_REPAIR_ANTENNAS_ITER_DRT
+KEYS_route := ROUTED_HOLD_MARGIN DETAILED_ROUTE_[A-Z_]* PRE_DETAIL_ROUTE_TCL POST_DETAIL_ROUTE_TCL MAX_REPAIR_ANTENNAS_ITER_DRT
 KEYS_final := PRE_FINAL_REPORT_TCL GDS_[A-Z_]* IR_[A-Z_]*
 FLOORPLAN_SCRIPTS_cre_slice := util.tcl pins_slice.tcl floorplan.tcl scan_swap.tcl macro_place_slice.tcl pdn_slice.tcl
 FLOORPLAN_SCRIPTS_cre_top := util.tcl slices_top.tcl pins_top.tcl floorplan.tcl scan_swap.tcl macro_place_top.tcl pdn_top.tcl
@@ -58,9 +58,9 @@ SCRIPTS_grt := trunk_routing.tcl global_route_top.tcl
 SCRIPTS_route :=
 SCRIPTS_final := write_def.tcl ir_report.tcl final_layers.tcl
 # Hooks and commands of the layout tool itself, kept in tools/
-TOOL_SCRIPTS_cts := layout_commands.tcl
-TOOL_SCRIPTS_grt := layout_commands.tcl
-TOOL_SCRIPTS_route := route_eco.tcl
+TOOL_SCRIPTS_cts := layout_commands.tcl corner_modes.tcl
+TOOL_SCRIPTS_grt := layout_commands.tcl corner_modes.tcl
+TOOL_SCRIPTS_route := route_eco.tcl corner_modes.tcl
 VIEW_SCRIPTS := views.tcl
 SLICE_VIEWS := $(FLOW_BUILD)/cre_slice/views
 
@@ -139,6 +139,7 @@ $(call flow_stamps,$(1))/route.done: $(call flow_stamps,$(1))/route.hash
 # Final report, GDS, the DEF for sign-off and the static IR estimate
 $(call flow_stamps,$(1))/final.done: $(call flow_stamps,$(1))/final.hash
 	$(call orfs_make,$(1),do-finish do-gds)
+	$(call stage_report,$(1),6_final)
 	$(call stage_def,$(1),6_final,final)
 	$(call orfs_make,$(1),run RUN_SCRIPT=$(SCRIPT_DIR)/ir_report.tcl REPORT_STAGE=6_final \
 	    RUN_LOG_NAME_STEM=ir_final) > /dev/null

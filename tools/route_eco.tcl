@@ -4,5 +4,8 @@
 # buffers what misses, routes the touched nets again and is undone if it
 # leaves the level worse. Fill comes after this stage, and its share of the
 # period is kept in hand.
-repair_routed_timing -setup_margin 0 -hold_margin 0 \
+# Each corner is timed in a mode of its own, from latencies on extracted wires.
+source [file join [file dirname [info script]] corner_modes.tcl]
+time_corners_apart [list extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)]
+repair_routed_timing -setup_margin 0 -hold_margin $::env(ROUTED_HOLD_MARGIN) \
     -extract_args [list -ext_model_file $::env(RCX_RULES)]
