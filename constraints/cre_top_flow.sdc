@@ -14,13 +14,3 @@ source [file join [file dirname [info script]] cre_top_func.sdc]
 set scan_inputs [get_ports {scan_en scan_in[*]}]
 set_multicycle_path -setup 8 -from $scan_inputs
 set_multicycle_path -hold 7 -from $scan_inputs
-
-# Output hold
-# The layout times both corners in one session, where vclk_core takes the
-# fast corner's mean arrival as early latency and the slow corner's (150 ps
-# later) as late. A hold check at the fast corner then captures every output
-# that much too late, and hold repair would pad each output bit with about
-# 300 ps of buffers, which setup at the slow corner can't afford. Sign-off
-# times one corner a session, where clock-to-output alone meets hold at 0 ps,
-# so the layout leaves output hold to it.
-set_false_path -hold -to [all_outputs]

@@ -1,11 +1,14 @@
 # On-chip variation and aging derates
 
-# Corner role: sign-off passes SIGNOFF_ROLE, a flow may pass the kit's corner
-# name in CORNER (WC, TC, BC). With neither, the slow role is assumed, which is
-# the pessimistic choice for setup.
+# Corner role: sign-off passes SIGNOFF_ROLE, the layout names the corner of
+# each timing mode in FLOW_CORNER, and a flow may pass the kit's corner name in
+# CORNER (WC, TC, BC). With none, the slow role is assumed, which is the
+# pessimistic choice for setup.
 set corner_role slow
 if {[info exists ::SIGNOFF_ROLE]} {
     set corner_role $::SIGNOFF_ROLE
+} elseif {[info exists ::FLOW_CORNER]} {
+    set corner_role $::FLOW_CORNER
 } elseif {[info exists ::env(SIGNOFF_ROLE)]} {
     set corner_role $::env(SIGNOFF_ROLE)
 } elseif {[info exists ::env(CORNER)]} {

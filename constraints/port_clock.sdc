@@ -2,20 +2,17 @@
 
 # Once the tree is built, vclk_core takes the mean clk_core arrival at the
 # registers as its source latency, so every port budget counts from the mean
-# clock edge inside. With several corners in one session its early and late
-# latency take the least and the greatest mean. Before the tree it stays at 0.
+# clock edge inside. Before the tree it stays at 0. The mean is one corner's:
+# sign-off times one corner a session, and the layout reads these constraints
+# into one mode a corner and names the mode's corner in FLOW_CORNER. A single
+# latency can't serve two corners, whose means lie about 170 ps apart, so a
+# session with several corners and no corner named stops here.
 source /opt/signoff/sdc.tcl
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-    if {[catch {mean_clock_arrival clk_core} core_arrival]} {
-        set core_arrival {}
-        foreach scene [sta::scenes] {
-            # Some timers list scenes as objects, others by name.
-            if {[catch {$scene name} corner]} {
-                set corner $scene
-            }
-            lappend core_arrival [mean_clock_arrival clk_core $corner]
-        }
+    if {[info exists ::FLOW_CORNER]} {
+        set core_arrival [mean_clock_arrival clk_core $::FLOW_CORNER]
+    } else {
+        set core_arrival [mean_clock_arrival clk_core]
     }
-    set_clock_latency -source -early [tcl::mathfunc::min {*}$core_arrival] [get_clocks vclk_core]
-    set_clock_latency -source -late [tcl::mathfunc::max {*}$core_arrival] [get_clocks vclk_core]
+    set_clock_latency -source $core_arrival [get_clocks vclk_core]
 }

@@ -45,10 +45,12 @@ ci-netlists: ci-layout
 # slice first, since the top's run reads the slice's verdict), then our own
 # scripts for what the command does not measure
 .PHONY: signoff
+# SIGNOFF_ARGS passes options to each level's run, such as -j 8 --record.
+SIGNOFF_ARGS ?=
 signoff: layout
 	@failed=0; \
 	for level in $(SIGNOFF_LEVELS); do \
-	    signoff run signoff/$$level.toml || failed=1; \
+	    signoff run signoff/$$level.toml $(SIGNOFF_ARGS) || failed=1; \
 	done; \
 	python3 scripts/check_aging.py $(foreach level,$(SIGNOFF_LEVELS),$(BUILD)/signoff/$(level)) || failed=1; \
 	$(MAKE) --no-print-directory check-floorplan check-trunk flat-timing scan-flush xcheck || failed=1; \

@@ -14,7 +14,12 @@ export SDC_FILE = $(CRE_SDC)
 # LVT comes first, so taps, fill and clock buffers are LVT.
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
-export CORNERS = slow fast
+# The stock stage reports time one scene, and stop once there are two; our
+# own stage reports stand in (flow/scripts/report_stage.tcl).
+export SKIP_REPORT_METRICS = 1
+# The flow opens with the slow corner's libraries (CORNER, no CORNERS). From
+# the tree on, each corner is timed in a mode of its own, as sign-off times
+# them (tools/corner_modes.tcl).
 SLICE_MACROS = fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeregfile_64x64
 export ADDITIONAL_LEFS = $(foreach m,$(SLICE_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
 export ADDITIONAL_LIBS = $(foreach m,$(SLICE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
@@ -77,7 +82,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_pre_slice.tcl
 
 # Detailed route
 # Slew or timing that misses once the wires are extracted is mended on the
-# routed slice, before fill.
+# routed slice, before fill. Hold is mended to the margin that the slice's
+# registers lose in the top's flat timing (plan: Hold margin).
+export ROUTED_HOLD_MARGIN = 10
 export POST_DETAIL_ROUTE_TCL = $(CRE_ROOT)/tools/route_eco.tcl
 
 # Final

@@ -15,13 +15,18 @@ export SDC_FILE = $(CRE_SDC)
 # slice.
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
-export CORNERS = slow fast
+# The stock stage reports time one scene, and stop once there are two; our
+# own stage reports stand in (flow/scripts/report_stage.tcl).
+export SKIP_REPORT_METRICS = 1
+# The flow opens with the slow corner's libraries (CORNER, no CORNERS). From
+# the tree on, each corner is timed in a mode of its own, as sign-off times
+# them (tools/corner_modes.tcl).
 TOP_MACROS = fakeregfile_128x64
 export ADDITIONAL_LEFS = $(foreach m,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(m).lef) $(CRE_SLICE_VIEWS)/cre_slice.lef
-export ADDITIONAL_LIBS = $(foreach m,$(TOP_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(CRE_SLICE_VIEWS)/cre_slice_slow.lib
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(CRE_SLICE_VIEWS)/cre_slice_fast.lib
-export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(CRE_SLICE_VIEWS)/cre_slice_typical.lib
+export ADDITIONAL_LIBS = $(foreach m,$(TOP_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib) $(CRE_SLICE_VIEWS)/cre_slice_slow.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(subst _slow.lib,_fast.lib,$(ADDITIONAL_LIBS))
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(subst _slow.lib,_typical.lib,$(ADDITIONAL_LIBS))
 # The routed slice's GDS is merged in once it exists. Until then the slices'
 # cells stay empty in the top's GDS, as the memories' always do.
 SLICE_GDS := $(wildcard $(CRE_ROOT)/build/flow/cre_slice/results/asap7/cre_slice/base/6_final.gds)
@@ -97,11 +102,10 @@ export CLOCK_BLOCK_INSERTION = $(CRE_SLICE_VIEWS)/cre_slice_slow.insertion
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_top.tcl
 
 # Detailed route
-# The layout times both corners in one session, where vclk_core's early
-# latency is the fast corner's mean arrival. Hold repair at the slow corner
-# then pads the static inputs with about 260 ps of buffers that sign-off,
-# one corner a session, does not ask for, and the strap paths came out 6 ps
-# short at SS. The routed repair mends such misses on extracted wires.
+# Slew or timing that misses once the wires are extracted is mended on the
+# routed level, before fill. Hold is mended to the margin that the top's
+# registers lose in flat timing (plan: Hold margin).
+export ROUTED_HOLD_MARGIN = 3
 export POST_DETAIL_ROUTE_TCL = $(CRE_ROOT)/tools/route_eco.tcl
 
 # Final

@@ -1,6 +1,7 @@
 # After the tree: memory clocks, constraints again, repair
 
 source [file join [file dirname [info script]] .. .. tools layout_commands.tcl]
+source [file join [file dirname [info script]] .. .. tools corner_modes.tcl]
 
 set block [ord::get_db_block]
 
@@ -96,15 +97,9 @@ foreach held $::clock_trunk_memory_pins {
 }
 detailed_placement
 
-# Port budgets now follow the tree, so the constraints are read again.
-set ::clock_tree_built 1
-read_sdc $::env(CRE_SDC)
-foreach clock [all_clocks] {
-    if {[llength [get_property $clock sources]]} {
-        set_propagated_clock $clock
-    }
-}
-estimate_parasitics -placement
+# Port budgets now follow the tree, so the constraints are read again, into
+# one timing mode for each corner.
+time_corners_apart {estimate_parasitics -placement}
 
 # Tap balance
 # The tree builder builds the taps' trees one by one, and their latencies
@@ -257,10 +252,11 @@ if {[info exists ::env(CLOCK_BLOCK_INSERTION)] && $::env(CLOCK_BLOCK_INSERTION) 
             }
         }
     }
-    # A head buffer moves our registers by a fixed step. Once the step is
-    # known, one more goes in while it brings the latest block nearer without
-    # making any block early by more than the limit, because the block's pin
-    # reads 8 to 13 ps later once extracted than in this estimate.
+    # A head buffer moves our registers by a fixed step of about 18 ps, more
+    # than half the limit, so a balance held to the limit alone leaves every
+    # block up to 15 ps late. Once the step is known, one more goes in while it
+    # brings the latest block nearer without making any block early by more
+    # than the limit.
     set step 0.0
     set last_worst {}
     for {set round 0} {$round < 16} {incr round} {
@@ -325,13 +321,7 @@ foreach net [$block getNets] {
 
 # The balance buffers moved the registers' mean arrival, which the port
 # budgets count from, so the constraints are read once more.
-read_sdc $::env(CRE_SDC)
-foreach clock [all_clocks] {
-    if {[llength [get_property $clock sources]]} {
-        set_propagated_clock $clock
-    }
-}
-estimate_parasitics -placement
+time_corners_apart {estimate_parasitics -placement}
 
 repair_timing_helper
 detailed_placement

@@ -201,9 +201,12 @@ if {[llength $block_pins]} {
 detailed_placement
 
 # Trunk wires
-# The trunk keeps to its own layers at double width and spacing, and its
-# buffers stay as placed through every repair.
-create_ndr -name clock_trunk -width *2 -spacing *2
+# The trunk keeps to its own layers at double spacing, and its buffers stay
+# as placed through every repair. Double width was asked for once, but the
+# router lays wide wires on M2-M7 at the least width, as taper, and the
+# estimate then priced the trunk at half its resistance: the slices' clock
+# pins read 12 ps early at SS and 15 ps at FF against extraction.
+create_ndr -name clock_trunk -spacing *2
 foreach net $::trunk_nets {
     route_on_layers $trunk_layers [get_nets [$net getName]]
     assign_ndr -ndr clock_trunk -net [$net getName]

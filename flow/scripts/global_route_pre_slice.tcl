@@ -2,6 +2,10 @@
 
 source [file join $::env(CRE_ROOT) flow scripts trunk_routing.tcl]
 
+# Each corner in a timing mode of its own, for the repair after the route
+source [file join $::env(CRE_ROOT) tools corner_modes.tcl]
+time_corners_apart {estimate_parasitics -placement}
+
 # Layer adjustments
 # The datapath's long nets crowd M4 and M6, which carry no cell pins, while
 # the router needs its room on M2 and M3 to reach them. The placer keeps the

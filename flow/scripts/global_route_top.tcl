@@ -2,6 +2,10 @@
 
 source [file join $::env(CRE_ROOT) flow scripts trunk_routing.tcl]
 
+# Each corner in a timing mode of its own, for the repair after the route
+source [file join $::env(CRE_ROOT) tools corner_modes.tcl]
+time_corners_apart {estimate_parasitics -placement}
+
 # M6 capacity
 # The spill queues block M1-M4, so every horizontal wire between the logic on
 # either side of one crosses it on M6, and the edge of the queue for slices 0
