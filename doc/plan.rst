@@ -691,6 +691,56 @@ back from sign-off.
 The last row is why the clock trunks keep the common path long and the
 branches to each register group short.
 
+Hold margin
+~~~~~~~~~~~
+
+Hold is repaired twice in the layout. After the tree and after global
+routing the repair pads every end to ``HOLD_SLACK_MARGIN`` on estimated
+wires. On the routed level it mends hold again on extracted wires, to
+``ROUTED_HOLD_MARGIN``. Since the layout now times each corner in a mode of
+its own, the fast corner's hold is read with the same port clock latency
+and the same unaged derates as sign-off reads it, and the margins only have
+to cover what the layout cannot yet see when it repairs.
+
+We measured three candidates on the previous routed build (the one signed
+off on 17d6b57 and 5e09f56), at FF with sign-off's extracted parasitics:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - Slice
+     - Top
+   * - Hold lost from a global-route estimate to extraction, worst of the
+       ends estimated under 40 ps
+     - 11.8 ps
+     - 12.8 ps
+   * - The same, 1st percentile
+     - 4.6 ps
+     - 6.9 ps
+   * - Hold lost by a slice's internal ends in flat timing against the
+       slice alone
+     - 0.0 ps
+     - 0.0 ps
+   * - Worst hold at sign-off against the layout's last repair target
+     - 1.0 ps
+     - 2.1 ps
+
+The flat loss is zero because the top's tree adds the same latency to
+launch and capture inside a slice, and the common path's pessimism is given
+back. The 8 ps that flat timing used to show on the scan heads from
+``scan_in`` came from our own flat script, which read the constraints
+before the parasitics, so that ``vclk_core`` took its latency from unloaded
+wires. The estimate margin therefore covers the worst loss to extraction
+near the margin, 12 ps in the slice and 13 ps at the top, and the routed
+margin covers the small difference between the layout's extraction and
+sign-off's, 2 ps at both levels. The scan links and the memory inputs need
+their padding whatever the margin (the memories ask 50 ps of hold in the
+kit's view, and a scan link has no logic), so they set the buffer count
+more than the margin does. The hold buffers by class are in the closure
+run record (runs/closure_by_corner.rst).
+
 Ageing interval
 ~~~~~~~~~~~~~~~
 

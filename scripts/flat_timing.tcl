@@ -26,13 +26,31 @@ read_verilog $slice_dir/6_final.v
 read_verilog $top_dir/6_final.v
 link_design cre_top
 
-# Constraints and parasitics
-read_sdc $::env(FLAT_SDC)
-set_propagated_clock [all_clocks]
+# Parasitics, then constraints
+# The port clock's latency is measured when the constraints are read, so the
+# wires must be loaded first. Read the other way round, it was taken on bare
+# wires, 83 ps early, and every port path moved by that much.
 read_spef $top_dir/6_final.spef
 foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
     read_spef -path $slice $slice_dir/6_final.spef
 }
+read_sdc $::env(FLAT_SDC)
+set_propagated_clock [all_clocks]
+
+# Port clock as the top's sign-off sets it
+# There the slices are blocks, and vclk_core follows the mean arrival at the
+# top's own registers. Flat, the slices' registers would join that mean and
+# move it about 60 ps later.
+set arrivals [::clock_arrival::sinks clk_core]
+set own {}
+dict for {pin latency} [dict get $arrivals [lindex [dict keys $arrivals] 0]] {
+    if {![string match u_slice* [get_full_name $pin]]} {
+        lappend own $latency
+    }
+}
+set port_latency [expr {[tcl::mathop::+ {*}$own] / [llength $own]}]
+set_clock_latency -source $port_latency [get_clocks vclk_core]
+puts [format "vclk_core latency %.1f ps, the mean of %d top registers" $port_latency [llength $own]]
 
 # Paths through the slice boundary and the worst overall
 set check [dict get {SS max FF min} $corner]

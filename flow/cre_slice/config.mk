@@ -58,7 +58,9 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_post_slice.tcl
 export SCAN_CHAINS = clk_core {0 1 2 3}
 
 # Repair
-export HOLD_SLACK_MARGIN = 20
+# Hold is padded on estimated wires by the most that extraction later took
+# from an end near the margin (plan: Hold margin).
+export HOLD_SLACK_MARGIN = 12
 export SETUP_SLACK_MARGIN = 0
 
 # Clock tree
@@ -82,9 +84,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_pre_slice.tcl
 
 # Detailed route
 # Slew or timing that misses once the wires are extracted is mended on the
-# routed slice, before fill. Hold is mended to the margin that the slice's
-# registers lose in the top's flat timing (plan: Hold margin).
-export ROUTED_HOLD_MARGIN = 10
+# routed slice, before fill. There hold is mended to 2 ps, for the
+# difference between the flow's extraction and sign-off's.
+export ROUTED_HOLD_MARGIN = 2
 export POST_DETAIL_ROUTE_TCL = $(CRE_ROOT)/tools/route_eco.tcl
 
 # Final

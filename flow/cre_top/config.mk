@@ -69,7 +69,9 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export SCAN_CHAINS = clk_core {16 17 18} clk_ts {19}
 
 # Repair
-export HOLD_SLACK_MARGIN = 20
+# Hold is padded on estimated wires by the most that extraction later took
+# from an end near the margin (plan: Hold margin).
+export HOLD_SLACK_MARGIN = 13
 export SETUP_SLACK_MARGIN = 0
 
 # Clock tree
@@ -103,9 +105,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_top.tcl
 
 # Detailed route
 # Slew or timing that misses once the wires are extracted is mended on the
-# routed level, before fill. Hold is mended to the margin that the top's
-# registers lose in flat timing (plan: Hold margin).
-export ROUTED_HOLD_MARGIN = 3
+# routed level, before fill. There hold is mended to 2 ps, for the
+# difference between the flow's extraction and sign-off's.
+export ROUTED_HOLD_MARGIN = 2
 export POST_DETAIL_ROUTE_TCL = $(CRE_ROOT)/tools/route_eco.tcl
 
 # Final
