@@ -5,6 +5,7 @@
 #   make model      protocol and pipeline models (outside CI)
 #   make synth      both levels through synthesis
 #   make place      both levels through placement
+#   make pin-table  the top's outline and pin table for the integration notes
 #   make signoff    the sign-off command at every level
 
 SHELL := /bin/bash
