@@ -5,9 +5,9 @@ Forsterite-CRE (``cre_top``) is the congestion reaction engine of the 800G
 NIC. It takes trimmed-packet notifications and in-band configuration words
 from the receive pipeline on ``ntf_*``, sends retransmit requests on
 ``rtx_*``, and sends window updates and read responses on ``wnd_*``. It has no
-separate register port. The block is about 550 by 185 um (estimate) and
-contains four placed ``cre_slice`` macros. Port behaviour and word formats are
-in Forsterite-CRE interface.
+separate register port. The block is 596.5 by 197.9 um and contains four
+placed ``cre_slice`` macros. Port behaviour and word formats are in
+Forsterite-CRE interface.
 
 Clocks
 ------
@@ -116,6 +116,21 @@ the receive pipeline's order, and each bus ascends from bit 0 in the west:
 
 The exact positions and layers of all pins, including the resets, straps and
 scan pins, are in the hand-off LEF.
+
+Outline and pins
+----------------
+
+The figures in this section come from the routed top of the build signed off
+on commit 5e09f56. The die is 596.5 by 197.9 um, with its origin at the lower
+left corner. The tables list the pins of each side in order along it, west to
+east or south to north, with the adjacent bits of a bus in one row. A position
+is the centre of the pin along its side.
+
+.. include:: generated/cre_top_pins.rst
+
+After the top is routed again, ``make pin-table`` writes the table anew from
+the built DEF, and ``make check-pin-table`` fails while the committed table
+differs from it.
 
 Power
 -----
