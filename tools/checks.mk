@@ -65,3 +65,27 @@ flat-timing: cre_slice-final cre_slice-views cre_top-final
 	    fi; \
 	done; done; \
 	test $$failed -eq 0
+
+# The top's Liberty views against flat timing of its functional ports, one
+# session a corner: setup and hold arcs of the inputs and the clock-to-output
+# arcs (late at slow, early at fast) of the outputs, each within the
+# tolerance that scripts/check_views.tcl states. The scan ports, the resets
+# and the clocks are left out. VIEW_CHECK_DIR points the check at other views.
+VIEW_CHECK_DIR ?= $(BUILD)/handoff
+VIEW_CHECK_THREADS ?= 4
+.PHONY: check-views
+check-views: handoff
+	@mkdir -p $(BUILD)/views
+	@failed=0; \
+	for corner in slow fast; do \
+	    log=$(BUILD)/views/check_$$corner.log; \
+	    VIEW_CORNER=$$corner VIEW_LIB=$(VIEW_CHECK_DIR)/cre_top_$$corner.lib VIEW_SDC=$(ROOT)/flow/cre_top/views.sdc \
+	    PLATFORM_DIR=$(CHECK_PLATFORM) FLAT_TOP=$(call FLAT_RESULTS,cre_top) FLAT_SLICE=$(call FLAT_RESULTS,cre_slice) \
+	        /usr/local/bin/laypnr -exit -no_splash -threads $(VIEW_CHECK_THREADS) $(ROOT)/scripts/check_views.tcl > $$log 2>&1 || { echo "FAIL view check $$corner: the run stopped, see $$log"; failed=1; continue; }; \
+	    grep -E '^(pass|FAIL) view |^view problem ' $$log; \
+	    verdict=$$(sed -n 's/^view_check_failed //p' $$log); \
+	    if [ -z "$$verdict" ]; then echo "FAIL view check $$corner: no verdict in $$log"; failed=1; \
+	    elif [ "$$verdict" != 0 ]; then failed=1; fi; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "PASS check-views"; else echo "FAIL check-views"; fi; \
+	test $$failed -eq 0
