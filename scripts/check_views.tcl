@@ -195,9 +195,9 @@ foreach clock [all_clocks] {
 # Figures of the flat session (ps)
 # A view's arcs start at its pins, so every figure here starts at a port pin,
 # after the driving cell that the constraints put on each input, clocks
-# included. Counted from the clock edge, the figures were off by those cells'
-# delays (3 to 7 ps at slow). Each figure is what the view's writer takes for
-# the same port:
+# included. Counted from the clock edge, the figures were 3 to 4 ps off the
+# views, by the delays of those cells. Each figure is what the view's writer
+# takes for the same port:
 #   setup  the most, over the capture registers, of the data delay from the
 #          input pin to the register, less the clock delay from the clk_core
 #          pin to the register's clock pin, plus the register's setup time

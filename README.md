@@ -117,6 +117,7 @@ failing test. The frozen slice outline, for the limits:
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels under `build/handoff` |
 | `make signoff` | every level from a clean checkout, then the sign-off command at each and our own checks |
 | `make flat-timing` | both levels' final netlists and parasitics timed flat, with the clock balance across the hierarchy |
+| `make check-views` | the top's slow and fast Liberty views against flat timing of its functional ports |
 | `make check-floorplan`, `make check-trunk` | floorplan, scan, utilization, SLVT and channel checks; the trunk layer report |
 | `make scan-flush`, `make xcheck` | the scan flush through every chain, and the four-state reset check on the routed netlists |
 
