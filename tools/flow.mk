@@ -243,11 +243,13 @@ check-trunk: cre_slice-final cre_top-final
 # Utilization is the specification's as placed, with the tree and hold
 # buffers in, so the check reads the final database.
 check-floorplan: cre_slice-final cre_top-final
+	@failed=0; \
 	for level in cre_slice cre_top; do \
 	    CHECK_LEVEL=$$level CHECK_CONFIG=$(ROOT)/flow/$$level/config.mk \
 	    CHECK_DATABASE=$(FLOW_BUILD)/$$level/results/asap7/$$level/base/6_final.odb \
-	    $(PNR_EXE) -exit -no_splash $(ROOT)/scripts/check_floorplan.tcl || exit 1; \
-	done
+	    $(PNR_EXE) -exit -no_splash $(ROOT)/scripts/check_floorplan.tcl || failed=1; \
+	done; \
+	test $$failed -eq 0
 
 # Pictures
 # The layout program draws no picture, so openroad draws them from the DEF.
