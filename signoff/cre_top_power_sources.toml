@@ -1,4 +1,4 @@
-# Written by make bumps from 3_place.odb of a die of 596.538 x 197.910 um
+# Written by make bumps from 3_place.odb of a die of 596.538 x 193.860 um
 [power]
 # VDD: 48 bumps, 288 points
 sources.VDD = [["M9", 28.080, 19.000], ["M9", 28.080, 25.000], ["M9", 28.080, 31.000], ["M9", 18.080, 19.000], ["M9", 18.080, 25.000], ["M9", 18.080, 31.000], ["M9", 78.080, 19.000], ["M9", 78.080, 25.000], ["M9", 78.080, 31.000], ["M9", 68.080, 19.000], ["M9", 68.080, 25.000], ["M9", 68.080, 31.000], ["M9", 128.080, 19.000], ["M9", 128.080, 25.000], ["M9", 128.080, 31.000], ["M9", 118.080, 19.000], ["M9", 118.080, 25.000], ["M9", 118.080, 31.000], ["M9", 178.080, 19.000], ["M9", 178.080, 25.000], ["M9", 178.080, 31.000], ["M9", 168.080, 19.000], ["M9", 168.080, 25.000], ["M9", 168.080, 31.000], ["M9", 228.080, 19.000], ["M9", 228.080, 25.000], ["M9", 228.080, 31.000], ["M9", 218.080, 19.000], ["M9", 218.080, 25.000], ["M9", 218.080, 31.000], ["M9", 278.080, 19.000], ["M9", 278.080, 25.000], ["M9", 278.080, 31.000], ["M9", 268.080, 19.000], ["M9", 268.080, 25.000], ["M9", 268.080, 31.000], ["M9", 328.080, 19.000], ["M9", 328.080, 25.000], ["M9", 328.080, 31.000], ["M9", 318.080, 19.000], ["M9", 318.080, 25.000], ["M9", 318.080, 31.000], ["M9", 378.080, 19.000], ["M9", 378.080, 25.000], ["M9", 378.080, 31.000], ["M9", 368.080, 19.000], ["M9", 368.080, 25.000], ["M9", 368.080, 31.000], ["M9", 428.080, 19.000], ["M9", 428.080, 25.000], ["M9", 428.080, 31.000], ["M9", 418.080, 19.000], ["M9", 418.080, 25.000], ["M9", 418.080, 31.000], ["M9", 478.080, 19.000], ["M9", 478.080, 25.000], ["M9", 478.080, 31.000], ["M9", 468.080, 19.000], ["M9", 468.080, 25.000], ["M9", 468.080, 31.000], ["M9", 528.080, 19.000], ["M9", 528.080, 25.000], ["M9", 528.080, 31.000], ["M9", 518.080, 19.000], ["M9", 518.080, 25.000], ["M9", 518.080, 31.000], ["M9", 578.080, 19.000], ["M9", 578.080, 25.000], ["M9", 578.080, 31.000], ["M9", 568.080, 19.000], ["M9", 568.080, 25.000], ["M9", 568.080, 31.000], ["M9", 28.080, 69.000], ["M9", 28.080, 75.000], ["M9", 28.080, 81.000], ["M9", 18.080, 69.000], ["M9", 18.080, 75.000], ["M9", 18.080, 81.000], ["M9", 78.080, 69.000], ["M9", 78.080, 75.000], ["M9", 78.080, 81.000], ["M9", 68.080, 69.000], ["M9", 68.080, 75.000], ["M9", 68.080, 81.000], ["M9", 128.080, 69.000], ["M9", 128.080, 75.000], ["M9", 128.080, 81.000], ["M9", 118.080, 69.000], ["M9", 118.080, 75.000], ["M9", 118.080, 81.000], ["M9", 178.080, 69.000], ["M9", 178.080, 75.000], ["M9", 178.080, 81.000], ["M9", 168.080, 69.000], ["M9", 168.080, 75.000], ["M9", 168.080, 81.000], ["M9", 228.080, 69.000], ["M9", 228.080, 75.000], ["M9", 228.080, 81.000], ["M9", 218.080, 69.000], ["M9", 218.080, 75.000], ["M9", 218.080, 81.000], ["M9", 278.080, 69.000], ["M9", 278.080, 75.000], ["M9", 278.080, 81.000], ["M9", 268.080, 69.000], ["M9", 268.080, 75.000], ["M9", 268.080, 81.000], ["M9", 328.080, 69.000], ["M9", 328.080, 75.000], ["M9", 328.080, 81.000], ["M9", 318.080, 69.000], ["M9", 318.080, 75.000], ["M9", 318.080, 81.000], ["M9", 378.080, 69.000], ["M9", 378.080, 75.000], ["M9", 378.080, 81.000], ["M9", 368.080, 69.000], ["M9", 368.080, 75.000], ["M9", 368.080, 81.000], ["M9", 428.080, 69.000], ["M9", 428.080, 75.000], ["M9", 428.080, 81.000], ["M9", 418.080, 69.000], ["M9", 418.080, 75.000], ["M9", 418.080, 81.000], ["M9", 478.080, 69.000], ["M9", 478.080, 75.000], ["M9", 478.080, 81.000], ["M9", 468.080, 69.000], ["M9", 468.080, 75.000], ["M9", 468.080, 81.000], ["M9", 528.080, 69.000], ["M9", 528.080, 75.000], ["M9", 528.080, 81.000], ["M9", 518.080, 69.000], ["M9", 518.080, 75.000], ["M9", 518.080, 81.000], ["M9", 578.080, 69.000], ["M9", 578.080, 75.000], ["M9", 578.080, 81.000], ["M9", 568.080, 69.000], ["M9", 568.080, 75.000], ["M9", 568.080, 81.000], ["M9", 28.080, 119.000], ["M9", 28.080, 125.000], ["M9", 28.080, 131.000], ["M9", 18.080, 119.000], ["M9", 18.080, 125.000], ["M9", 18.080, 131.000], ["M9", 78.080, 119.000], ["M9", 78.080, 125.000], ["M9", 78.080, 131.000], ["M9", 68.080, 119.000], ["M9", 68.080, 125.000], ["M9", 68.080, 131.000], ["M9", 128.080, 119.000], ["M9", 128.080, 125.000], ["M9", 128.080, 131.000], ["M9", 118.080, 119.000], ["M9", 118.080, 125.000], ["M9", 118.080, 131.000], ["M9", 178.080, 119.000], ["M9", 178.080, 125.000], ["M9", 178.080, 131.000], ["M9", 168.080, 119.000], ["M9", 168.080, 125.000], ["M9", 168.080, 131.000], ["M9", 228.080, 119.000], ["M9", 228.080, 125.000], ["M9", 228.080, 131.000], ["M9", 218.080, 119.000], ["M9", 218.080, 125.000], ["M9", 218.080, 131.000], ["M9", 278.080, 119.000], ["M9", 278.080, 125.000], ["M9", 278.080, 131.000], ["M9", 268.080, 119.000], ["M9", 268.080, 125.000], ["M9", 268.080, 131.000], ["M9", 328.080, 119.000], ["M9", 328.080, 125.000], ["M9", 328.080, 131.000], ["M9", 318.080, 119.000], ["M9", 318.080, 125.000], ["M9", 318.080, 131.000], ["M9", 378.080, 119.000], ["M9", 378.080, 125.000], ["M9", 378.080, 131.000], ["M9", 368.080, 119.000], ["M9", 368.080, 125.000], ["M9", 368.080, 131.000], ["M9", 428.080, 119.000], ["M9", 428.080, 125.000], ["M9", 428.080, 131.000], ["M9", 418.080, 119.000], ["M9", 418.080, 125.000], ["M9", 418.080, 131.000], ["M9", 478.080, 119.000], ["M9", 478.080, 125.000], ["M9", 478.080, 131.000], ["M9", 468.080, 119.000], ["M9", 468.080, 125.000], ["M9", 468.080, 131.000], ["M9", 528.080, 119.000], ["M9", 528.080, 125.000], ["M9", 528.080, 131.000], ["M9", 518.080, 119.000], ["M9", 518.080, 125.000], ["M9", 518.080, 131.000], ["M9", 578.080, 119.000], ["M9", 578.080, 125.000], ["M9", 578.080, 131.000], ["M9", 568.080, 119.000], ["M9", 568.080, 125.000], ["M9", 568.080, 131.000], ["M9", 28.080, 169.000], ["M9", 28.080, 175.000], ["M9", 28.080, 181.000], ["M9", 18.080, 169.000], ["M9", 18.080, 175.000], ["M9", 18.080, 181.000], ["M9", 78.080, 169.000], ["M9", 78.080, 175.000], ["M9", 78.080, 181.000], ["M9", 68.080, 169.000], ["M9", 68.080, 175.000], ["M9", 68.080, 181.000], ["M9", 128.080, 169.000], ["M9", 128.080, 175.000], ["M9", 128.080, 181.000], ["M9", 118.080, 169.000], ["M9", 118.080, 175.000], ["M9", 118.080, 181.000], ["M9", 178.080, 169.000], ["M9", 178.080, 175.000], ["M9", 178.080, 181.000], ["M9", 168.080, 169.000], ["M9", 168.080, 175.000], ["M9", 168.080, 181.000], ["M9", 228.080, 169.000], ["M9", 228.080, 175.000], ["M9", 228.080, 181.000], ["M9", 218.080, 169.000], ["M9", 218.080, 175.000], ["M9", 218.080, 181.000], ["M9", 278.080, 169.000], ["M9", 278.080, 175.000], ["M9", 278.080, 181.000], ["M9", 268.080, 169.000], ["M9", 268.080, 175.000], ["M9", 268.080, 181.000], ["M9", 328.080, 169.000], ["M9", 328.080, 175.000], ["M9", 328.080, 181.000], ["M9", 318.080, 169.000], ["M9", 318.080, 175.000], ["M9", 318.080, 181.000], ["M9", 378.080, 169.000], ["M9", 378.080, 175.000], ["M9", 378.080, 181.000], ["M9", 368.080, 169.000], ["M9", 368.080, 175.000], ["M9", 368.080, 181.000], ["M9", 428.080, 169.000], ["M9", 428.080, 175.000], ["M9", 428.080, 181.000], ["M9", 418.080, 169.000], ["M9", 418.080, 175.000], ["M9", 418.080, 181.000], ["M9", 478.080, 169.000], ["M9", 478.080, 175.000], ["M9", 478.080, 181.000], ["M9", 468.080, 169.000], ["M9", 468.080, 175.000], ["M9", 468.080, 181.000], ["M9", 528.080, 169.000], ["M9", 528.080, 175.000], ["M9", 528.080, 181.000], ["M9", 518.080, 169.000], ["M9", 518.080, 175.000], ["M9", 518.080, 181.000], ["M9", 578.080, 169.000], ["M9", 578.080, 175.000], ["M9", 578.080, 181.000], ["M9", 568.080, 169.000], ["M9", 568.080, 175.000], ["M9", 568.080, 181.000]]

@@ -29,10 +29,12 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 
 # Floorplan
-# Core of 2545 sites by 550 rows inside a margin of 1.08 um, sized for 62%
-# with the clock tree and hold buffers in (run record: Slice routing).
-export DIE_AREA = 0 0 139.59 150.66
-export CORE_AREA = 1.08 1.08 138.51 149.58
+# Core of 2545 sites by 535 rows inside a margin of 1.08 um, sized for 62%
+# with the clock tree and hold buffers in (run records: Slice routing, and
+# the one-commit sign-off, where the derived hold margins left 550 rows at
+# 59.5%).
+export DIE_AREA = 0 0 139.59 146.61
+export CORE_AREA = 1.08 1.08 138.51 145.53
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pins_slice.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macro_place_slice.tcl
