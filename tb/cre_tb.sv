@@ -16,6 +16,9 @@ module cre_tb;
   logic         wnd_valid;
   logic [63:0]  wnd_data;
   logic         wnd_credit;
+  logic         rtx_credit_receiver;
+  logic         wnd_credit_receiver;
+  logic         bench_credit = 1'b0;
   logic [7:0]   strap_rtx_credits = 8'd16;
   logic [7:0]   strap_wnd_credits = 8'd16;
   logic         scan_en = 1'b0;
@@ -49,7 +52,7 @@ module cre_tb;
     .rst_core_n (rst_core_n),
     .valid      (rtx_valid === 1'b1),
     .strap      (strap_rtx_credits),
-    .credit     (rtx_credit)
+    .credit     (rtx_credit_receiver)
   );
 
   cre_receiver #(.NAME("wnd")) rx_wnd (
@@ -57,8 +60,12 @@ module cre_tb;
     .rst_core_n (rst_core_n),
     .valid      (wnd_valid === 1'b1),
     .strap      (strap_wnd_credits),
-    .credit     (wnd_credit)
+    .credit     (wnd_credit_receiver)
   );
+
+  // Credit pulses of the bench's own, on top of the receivers'
+  assign rtx_credit = rtx_credit_receiver || bench_credit;
+  assign wnd_credit = wnd_credit_receiver || bench_credit;
 
   cre_scoreboard sb (
     .clk_core   (clk_core),
@@ -258,7 +265,10 @@ module cre_tb;
 
   // Ports around core resets. From the third clk_core edge after rst_core_n
   // falls, where the datapath enters reset, until ntf_ready first rises
-  // again, every port must stay closed.
+  // again, every port must stay closed. Edge 1 is the first edge that samples
+  // rst_core_n high, and the first word is taken at edge OPEN_EDGE.
+  localparam int OPEN_EDGE = 9;
+  localparam int CREDIT_EDGE = 7;
   bit     watch_ports = 1'b0;
   bit     closed = 1'b0;
   int     fall_edges = 0;
@@ -290,6 +300,9 @@ module cre_tb;
       open_cycle = sb.cycle;
       open_taken = ntf_valid === 1'b1;
       opened_words = 0;
+      if (open_edges != OPEN_EDGE)
+        fail($sformatf("first word can be taken at edge %0d after the core reset's release, specified %0d",
+                       open_edges, OPEN_EDGE));
     end else if (closed && watch_ports && (ntf_ready !== 1'b0 || rtx_valid !== 1'b0 || wnd_valid !== 1'b0)) begin
       fail($sformatf("port open in core reset (%0d edges after the fall, %0d after the release): ntf_ready %b rtx_valid %b wnd_valid %b",
                      fall_edges, release_edges, ntf_ready, rtx_valid, wnd_valid));
@@ -364,11 +377,31 @@ module cre_tb;
     end
   endtask
 
+  // Called between edges just after rst_core_n rises, so that the next edge
+  // is edge 1. After a pulse low at one edge only, ntf_ready falls after
+  // edge 1. It must rise again just after edge OPEN_EDGE - 1.
+  task automatic expect_open(string where);
+    int edges;
+    bit was_low;
+    edges = 0;
+    was_low = ntf_ready !== 1'b1;
+    while (!(was_low && ntf_ready === 1'b1) && edges < 200) begin
+      @(posedge clk_core);
+      edges++;
+      @(negedge clk_core);
+      if (ntf_ready !== 1'b1) was_low = 1'b1;
+    end
+    if (edges + 1 != OPEN_EDGE)
+      fail($sformatf("%s: first word can be taken at edge %0d after the release, specified %0d",
+                     where, edges + 1, OPEN_EDGE));
+  endtask
+
   task automatic core_reset(int cycles_low);
     #(($urandom % 1000) * period_ns / 1000.0);
     rst_core_n = 1'b0;
     repeat (cycles_low) @(posedge clk_core);
-    #(($urandom % 1000) * period_ns / 1000.0);
+    // Never on an edge, where the count of edges after the release is a race
+    #((($urandom % 1000) + 1) * period_ns / 1002.0);
     rst_core_n = 1'b1;
   endtask
 
@@ -1610,10 +1643,59 @@ module cre_tb;
       rst_core_n = 1'b0;
       @(negedge clk_core);
       rst_core_n = 1'b1;
-      wait_ready(200);
+      expect_open($sformatf("one-edge reset %0d", k));
       @(posedge clk_core);
       for (int s = 0; s < 4; s++) send(w_counter_read(new_tag(), s));
       idle(20);
+    end
+  endtask
+
+  // Straps of zero and one bench credit pulse on each port, sampled at edge
+  // 'pulse_edge' after the release. Before CREDIT_EDGE the counters still
+  // load the straps and the pulse is lost, so a cutting trim sends nothing
+  // until a second pulse. From CREDIT_EDGE on the pulse counts.
+  task automatic credit_from_edge(int pulse_edge);
+    int flow;
+    int updates;
+    longint requests;
+    bit counted;
+    counted = pulse_edge >= CREDIT_EDGE;
+    flow = 900 + pulse_edge;
+    strap_rtx_credits = 8'd0;
+    strap_wnd_credits = 8'd0;
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    repeat (5) @(posedge clk_core);
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    repeat (pulse_edge - 1) @(posedge clk_core);
+    @(negedge clk_core);
+    bench_credit = 1'b1;
+    @(negedge clk_core);
+    bench_credit = 1'b0;
+    if (counted) begin
+      rx_rtx.limit = 1;
+      rx_wnd.limit = 1;
+    end
+    wait_ready(200);
+    updates = updates_of[flow];
+    requests = sb.requests_of[flow];
+    send_trim(flow, 24'h0A0000);
+    idle(60);
+    if (counted && (updates_of[flow] != updates + 1 || sb.requests_of[flow] != requests + 1))
+      fail($sformatf("a credit pulse at edge %0d after the release was not counted", pulse_edge));
+    if (!counted && (updates_of[flow] != updates || sb.requests_of[flow] != requests))
+      fail($sformatf("a credit pulse at edge %0d after the release was counted", pulse_edge));
+    if (!counted) begin
+      rx_rtx.limit = 1;
+      rx_wnd.limit = 1;
+      @(negedge clk_core);
+      bench_credit = 1'b1;
+      @(negedge clk_core);
+      bench_credit = 1'b0;
+      idle(20);
+      if (updates_of[flow] != updates + 1 || sb.requests_of[flow] != requests + 1)
+        fail("a credit pulse after the ports opened was not counted");
     end
   endtask
 
@@ -1627,9 +1709,70 @@ module cre_tb;
     drain_limit = 20000;
     reset_phases();
     traffic_with_resets(1'b1, 3);
+    credit_from_edge(CREDIT_EDGE - 1);
+    credit_from_edge(CREDIT_EDGE);
     short_resets();
     if (sb.resets < 4) fail($sformatf("only %0d core resets seen", sb.resets));
     finish_test();
+  endtask
+
+  // A time-base reset alone closes no port. Trims of fresh flows, one in
+  // every cycle from 20 cycles before the fall to 40 after the release, are
+  // each taken at once, and their requests and updates leave meanwhile.
+  task automatic ts_reset_alone();
+    longint taken;
+    longint out;
+    int low_cycles;
+    bit done;
+    taken = sb.accepted;
+    out = sb.words_out;
+    low_cycles = 0;
+    done = 1'b0;
+    fork
+      begin
+        for (int i = 0; i < 96; i++) send_trim(300 + i, 24'h300000 + 24'(i));
+        done = 1'b1;
+      end
+      begin
+        idle(20);
+        rst_ts_n = 1'b0;
+        repeat (4) @(posedge clk_ts);
+        rst_ts_n = 1'b1;
+      end
+      begin
+        while (!done) begin
+          @(negedge clk_core);
+          if (ntf_ready !== 1'b1) low_cycles++;
+        end
+      end
+    join
+    if (low_cycles != 0 || sb.accepted != taken + 96)
+      fail($sformatf("time-base reset alone: ntf_ready low in %0d cycles, %0d of 96 words taken",
+                     low_cycles, sb.accepted - taken));
+    if (sb.words_out < out + 96)
+      fail($sformatf("time-base reset alone: only %0d words left the engine meanwhile", sb.words_out - out));
+    quiesce("time-base reset alone");
+  endtask
+
+  // Both resets, the core's released first and the time base's 30 cycles
+  // later: the ports open at edge OPEN_EDGE of the core reset all the same
+  task automatic both_resets();
+    @(negedge clk_core);
+    rst_ts_n = 1'b0;
+    rst_core_n = 1'b0;
+    repeat (6) @(posedge clk_core);
+    #(period_ns / 3.0);
+    rst_core_n = 1'b1;
+    fork
+      expect_open("core reset with the time base still in reset");
+      begin
+        repeat (30) @(posedge clk_core);
+        rst_ts_n = 1'b1;
+      end
+    join
+    for (int f = 0; f < 1024; f++) used[f] = 1'b0;
+    send_trim(301, 24'h310000);
+    quiesce("after both resets");
   endtask
 
   task automatic test_ts_reset();
@@ -1682,6 +1825,9 @@ module cre_tb;
     if (sb.jumps < 6) fail($sformatf("only %0d time jumps seen", sb.jumps));
     idle(40);
     send(w_global_write(REG_SWEEP_BIT, 32'd19));
+    quiesce("time-base resets after toggles");
+    ts_reset_alone();
+    both_resets();
 
     // time_now past 8,192 ticks. The core clock runs at 64 ns while the time
     // base counts there, to save simulation time. The core's filter accepts
