@@ -1088,6 +1088,13 @@ module cre_tb;
     for (int i = 0; i < 520; i++) send_trim(58 + 4 * (i % 4), 24'h03F000);
     send(w_counter_read(new_tag(), 2));
 
+    // Slice 0's stale count past 2^13. Each stale trim still writes its entry
+    // back, so the slice takes one every two cycles, over eight flows to stay
+    // clear of the same-flow interlock.
+    for (int f = 0; f < 32; f += 4) send_trim(f, 24'h040000);
+    for (int i = 0; i < 8200; i++) send_trim(4 * (i % 8), 24'h03F000);
+    send(w_counter_read(new_tag(), 0));
+
     // Serial order near 2^24 and at half the range
     send(w_flow_write(41, 24'hFFFF00, 16'd64));
     send_trim(41, 24'hFFFFFF);
