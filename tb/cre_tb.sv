@@ -1771,7 +1771,27 @@ module cre_tb;
     #(period_ns / 3.0);
     rst_core_n = 1'b1;
     fork
-      expect_open("core reset with the time base still in reset");
+      begin
+        int edges;
+        expect_open("core reset with the time base still in reset");
+
+        // A global read taken at edge OPEN_EDGE is answered at edge
+        // OPEN_EDGE + 6
+        driving = 1'b1;
+        ntf_data = w_global_read(new_tag(), REG_INIT_WINDOW);
+        ntf_valid = 1'b1;
+        @(posedge clk_core);
+        driving = 1'b0;
+        edges = OPEN_EDGE;
+        @(negedge clk_core);
+        while (wnd_valid !== 1'b1 && edges < OPEN_EDGE + 40) begin
+          @(negedge clk_core);
+          edges++;
+        end
+        if (edges + 1 != OPEN_EDGE + 6)
+          fail($sformatf("a global read taken at edge %0d was answered at edge %0d, expected %0d",
+                         OPEN_EDGE, edges + 1, OPEN_EDGE + 6));
+      end
       begin
         repeat (30) @(posedge clk_core);
         rst_ts_n = 1'b1;
