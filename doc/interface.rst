@@ -327,6 +327,10 @@ A flow write or read against a notification       Arrival order on ``ntf_*``.
 A global write against queued traffic             Every earlier word finishes with the old value
                                                   and every later one sees the new value.
 A global read against window updates              Order free.
+A toggle of the sweep bit against operations of   Order free within the pipeline's depth. A
+its flow still in the pipeline                    flow that an operation in flight leaves
+                                                  quiet and owing nothing may be unanchored at
+                                                  that toggle or at the next one.
 Two slices at one merge in one cycle              Order free between slices (round robin); the
                                                   words of one slice, and so of one flow, keep
                                                   their order.
@@ -363,6 +367,32 @@ At power-up every flop starts at an unknown value, so the ports are unknown
 until both reset pins have been low for three edges of their clocks. The
 clocks must run while the reset pins are low.
 
+Edges after a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cycles below are counted in rising edges of ``clk_core``, where edge 1 is
+the first edge at which ``rst_core_n`` is sampled high. A pin that rises
+within the setup and hold window of an edge may be taken at that edge or at
+the next one. The count is the same after a pulse low at a single edge, and
+it does not depend on ``rst_ts_n``.
+
+==========================================  =====================================
+Event                                       Edge
+==========================================  =====================================
+``rtx_credit`` and ``wnd_credit`` counted   7 and later; a pulse at an earlier
+                                            edge is lost, because the counters
+                                            still load the straps
+``ntf_ready`` first high                    rises just after edge 8, so the first
+                                            word is taken at edge 9
+``rtx_valid`` and ``wnd_valid``             low through edge 8, and free from
+                                            then on
+==========================================  =====================================
+
+Every queue is empty when the ports open, so the first output word answers a
+word taken at edge 9 or later. In this design a global read taken at edge 9
+is answered on ``wnd_*`` at edge 15, and a trim taken at edge 9 sends its first
+request at edge 25 (the 16 cycles of the latency above).
+
 Core reset alone (``rst_core_n``):
 
 * ``ntf_ready``, ``rtx_valid`` and ``wnd_valid`` go low one cycle before any
@@ -381,7 +411,9 @@ Time-base reset alone (``rst_ts_n``):
   the core accepts a clean jump to zero. Cut times stamped afterwards count
   from zero.
 * The core keeps working and no flow is unanchored by the jump (see
-  Anchoring and ageing).
+  Anchoring and ageing). No port closes, so ``ntf_ready`` stays high
+  through the reset unless back-pressure lowers it, and credits and
+  output words move as before.
 
 Time base
 ---------
@@ -439,6 +471,18 @@ flow        ``[52:45]``  local flow index, ``flow[9:2]``
 window      ``[39:24]``  flow write
 seq         ``[23:0]``   trim and flow write
 ==========  ===========  ======================================================
+
+Memory enables
+--------------
+
+Each slice holds six flow memories (four for the bitmap, one for the
+window and cut state, one for the base and pending count). Every one of them is
+enabled in a cycle in which S0 issues an operation or a drain, which reads all
+six at the operation's flow, and in a cycle in which S4 writes an entry back.
+In every other cycle their enables are low, and the power figures assume so.
+A counter read also reads a flow word, which it does not use. The notification
+queue and the spill queues are enabled only for the reads and writes they
+make.
 
 Scan
 ----
