@@ -184,7 +184,9 @@ check, flow run or sign-off step.
      - The ports stay closed until the top and every slice have left reset.
        The core_reset run also showed them closing a cycle late on assertion;
        they are now gated straight by the synchronizer's last stage.
-     - core_reset (eight reset phases, a word in the first open cycle)
+     - core_reset (eight reset phases, a word in the first open cycle);
+       every run checks that the first word is taken at edge 9 after the
+       release, as the specification now gives
    * - M1
      - Protocol model: with the request port blocked, an owed flow stays
        anchored while its sender moves on, and after about 2^23 sequences its

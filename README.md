@@ -69,22 +69,18 @@ failing test. The frozen slice outline, for the limits:
 
 ## Known weaknesses
 
-- Mutants survive within the bars. In the slice's draw four survive. Three
-  cannot be seen at the ports: the fresh base's bit 0 in S1 (the
-  base-advance path writes the same entry), the S1 write term of the sweep
-  guard (it only delays by one toggle an unanchoring whose toggle the
-  specification leaves open) and an idle-cycle memory enable (power only,
-  since no stage takes an idle read). The fourth, bit 13 of the stale
-  counter, needs 8,192 stale trims in one slice, at least 16,400 cycles or
-  about 8 s, which the bench's 40 s cannot hold. In the top's draw the
-  second cycle of the core reset's stretch survives. By our reading of
-  `cre_reset_sync` it is margin: without it the ports still open a cycle
-  after every slice has left reset, and only the cycle in which `ntf_ready`
-  rises moves, which the specification leaves free. In the top's whole run
-  the owed flag's write enable of two single flows survived as well. A
-  later bench change catches both, and the mutation check alone on commit
-  5a23f06 leaves only the reset stretch (29 of 30 and 20 of 20), but that
-  commit has had no whole run (runs/signoff_whole.rst).
+- Mutants survive within the bars. The mutation check alone on the final
+  testbench leaves three in the slice's draw (28 of 30, 19 of 20) and
+  none at the top (30 of 30, 20 of 20). None of the three can be seen at
+  the ports: the fresh base's bit 0 in S1 (the base-advance path writes the same
+  entry), the S1 write term of the sweep guard (the specification leaves the
+  order of a toggle and an operation in flight free) and an idle-cycle
+  memory enable (power only). `make check-memory-enables` catches the last
+  outside the bench, which may not look inside the design. The stale
+  counter's bit 13 and the core reset's stretch are now caught, by a long
+  stale phase in the limits run and by the edges after a core reset, which
+  the specification now gives. The record is runs/bench_survivors.rst.
+  These testbench changes have had no whole sign-off run.
 - Sign-off's rtl check rests 161 of 20,143 compare points of the slice (the
   drop-count parts) on 20,000 random cycles rather than a full proof.
 - The DRC deck runs on sampled windows (45 of 224 in the slice, 240 of 1200 at
@@ -120,13 +116,15 @@ failing test. The frozen slice outline, for the limits:
 | `make check-views` | the top's slow and fast Liberty views against flat timing of its functional ports |
 | `make check-floorplan`, `make check-trunk` | floorplan, scan, utilization, SLVT and channel checks; the trunk layer report |
 | `make scan-flush`, `make xcheck` | the scan flush through every chain, and the four-state reset check on the routed netlists |
+| `make check-memory-enables` | the flow memories' enables against issue and write-back cycles, in the simulator |
 
 A check of CI (`.ci/run` in a fresh clone, empty HOME) passed on commit
 1cc06a1 in about 33 minutes from an empty build, layout included. The top's
 mutants are the longest step. The whole sign-off at each level, flat timing
-and the clock balance do not fit there and run in `make signoff`. The twelve
-bench runs took 38.6 s in all on commit 71065f6, on a machine that was
-running other jobs (`make bench` prints each run's time).
+and the clock balance do not fit there and run in `make signoff`. In sign-off's
+own build the twelve bench runs take 28.6 s in all, the limits run 9.6 s of
+it, and 36.7 s on a machine fully loaded by another sign-off
+(runs/bench_survivors.rst; `make bench` prints each run's time).
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the
 committed files, and a stage runs again only when the content of its inputs
