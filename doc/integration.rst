@@ -5,7 +5,7 @@ Forsterite-CRE (``cre_top``) is the congestion reaction engine of the 800G
 NIC. It takes trimmed-packet notifications and in-band configuration words
 from the receive pipeline on ``ntf_*``, sends retransmit requests on
 ``rtx_*``, and sends window updates and read responses on ``wnd_*``. It has no
-separate register port. The block is 596.5 by 197.9 um and contains four
+separate register port. The block is 596.5 by 193.9 um and contains four
 placed ``cre_slice`` macros. Port behaviour and word formats are in
 Forsterite-CRE interface.
 
@@ -34,14 +34,54 @@ Our constraints carry 30 ps setup and 8 ps hold uncertainty on both clocks.
 Both clocks must run while their resets are asserted, because the resets act
 synchronously inside.
 
+The block has its own clock trees from its pins. The table gives the mean
+arrival of each clock at the block's registers, counted from the pin, at
+each corner of the sign-off run on commit 07c7d4f. The ports are timed against that
+mean (see Port timing), so the chip's tree must bring the clock edge to the
+registers that face our ports at the same time, within the uncertainty
+above: its insertion to those registers must exceed its insertion to our
+``clk_core`` pin by the figure in the table. The slices' registers inside
+the block are balanced to the top's own within 15 ps, which the chip does
+not see.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Mean arrival at the registers
+     - SS, aged
+     - TT
+     - FF
+   * - ``clk_core``, top registers
+     - 396.8 ps
+     - 287.3 ps
+     - 233.0 ps
+   * - ``clk_core`` inside a slice, from the slice's pin (published by the slice)
+     - 210.7 (flat 213.0) ps
+     - 155.7 ps
+     - 124.7 (flat 125.6) ps
+   * - ``clk_ts``
+     - 78.5 ps
+     - 56.2 ps
+     - 44.8 ps
+
+``clk_ts`` needs no alignment, since only the Gray-coded count crosses to
+``clk_core``.
+
 Resets
 ------
 
 ``rst_core_n`` and ``rst_ts_n`` are asserted low and can be asserted and
 released asynchronously. Each is synchronized in its own domain and takes
 effect two to three cycles after the pin falls. Either can be applied alone
-while the other domain runs. The ports close before the logic behind them
-enters reset and open only when all of it has left reset.
+while the other domain runs, and they need no order of release. The ports
+close before the logic behind them enters reset and open only when all of it
+has left reset. Counted in rising edges of ``clk_core`` from the first edge that samples
+``rst_core_n`` high, the port credits count from edge 7, ``ntf_ready`` first
+rises just after edge 8, so the first word is taken at edge 9, and
+``rtx_valid`` and ``wnd_valid`` stay low through edge 8 (Forsterite-CRE
+interface, Edges after a core reset). A time-base reset alone closes no
+port.
 
 The receivers of ``rtx_*`` and ``wnd_*`` must be reset with ``rst_core_n``
 and drop the words they hold. The block reloads its port credits from the
@@ -56,6 +96,12 @@ Straps
 receiver can hold, from 0 to 255. They must be static. They are loaded when the
 core reset ends, and a change while the core runs has no effect until the next
 core reset. A strap of zero keeps its port silent.
+
+Each receiver must return a credit within 3 ms of taking a word. A flow that
+owes requests stays anchored while its port is blocked, and serial order
+holds only while every trim is handled within 2^23 - 1024 sequences of its
+flow's newest (the protocol model's limit M1 in Forsterite-CRE design
+review). The block itself cannot tell a slow receiver from a stopped one.
 
 Port timing
 -----------
@@ -92,7 +138,11 @@ is zero on every port.
      - 477 ps
 
 For an input the budget is the input delay, and for an output it is the time
-the receiver needs after the pin.
+the receiver needs after the pin. Each budget counts from the rising edge of
+``vclk_core``, which is the registers' mean ``clk_core`` edge. The block
+assumed every input driven by a ``BUFx4_ASAP7_75t_L`` and every output
+loaded with 5 fF. The scan ports have a budget of a fifth of the 10 ns shift
+period each side, counted from the mean edge of their chain's clock.
 
 Pin placement
 -------------
@@ -120,8 +170,8 @@ scan pins, are in the hand-off LEF.
 Outline and pins
 ----------------
 
-The figures in this section come from the routed top of the build signed off
-on commit 5e09f56. The die is 596.5 by 197.9 um, with its origin at the lower
+The figures in this section come from the routed top of the whole run on
+commit 07c7d4f. The die is 596.5 by 193.9 um, with its origin at the lower
 left corner. The tables list the pins of each side in order along it, west to
 east or south to north, with the adjacent bits of a bus in one row. A position
 is the centre of the pin along its side.
@@ -136,49 +186,115 @@ Power
 -----
 
 The block's grid runs on M8 and M9, and the chip's supply connects to its M9
-straps. M8 and M9 carry only power, and M1 to M7 are used by the block, so no
-layer is free for chip routing over it. Inside, the top grid feeds the slices
-through their supply pins on M7, which needs nothing from the chip.
+straps (``VDD`` and ``VSS``). M8 and M9 carry only power, and M1 to M7 are
+used by the block, so no layer is free for chip routing over it. Inside, the
+top grid feeds the slices through their supply pins on M7, which needs
+nothing from the chip.
 
-The static IR limit of 3% per rail is shared as 2.4% in the top grid and 0.6%
-in the slices. It is analysed with bumps at 50 um pitch for each rail, each a
-16 um pad over the M9 straps, and with ideal sources at the pads. A sparser
-bump pattern, or drop in the package, is not covered by that figure.
+The static IR limit of 3% per rail is shared as 2.4% in the top grid and
+0.6% in the slices. Sign-off feeds the top's grid at bumps 50 um apart for
+each rail, the ground bumps half a pitch east of the supply bumps, each a
+16 um pad that meets the M9 straps under it at three points
+(signoff/cre_top_power_sources.toml, written by ``make bumps``). A sparser
+bump pattern, or drop in the package, is not covered.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure, sign-off run on commit 07c7d4f
+     - Slice
+     - Top
+   * - Static IR drop, worst rail
+     - 0.38% (limit 0.6%)
+     - 1.19% (limit 2.4%)
+   * - Power in the bench's workload, SS
+     - 62.7 mW
+     - 291.6 mW, slices included
+
+The memories have typical-only views, and their power is what the
+configuration states for them, so the power and the drop are estimates.
 
 Scan
 ----
 
 The block has 20 scan chains. ``scan_in[4k+j]`` and ``scan_out[4k+j]`` are
 chain ``j`` of slice ``k``, chains 16 to 18 hold the top's ``clk_core`` flops
-and chain 19 its ``clk_ts`` flops. Shift runs at 100 MHz on both clocks with
-``scan_en`` high, and ``scan_en`` must be low in functional mode. A chain can
-invert the pattern it shifts, because ASAP7's scan flop has only an inverted
-output. Chain lengths and inversion are given in Forsterite-CRE plan once the
-chains are stitched.
+and chain 19 its ``clk_ts`` flops. A chain inverts the pattern it shifts when
+it holds an odd count of inverting links, because ASAP7's scan flop has only
+an inverted output. Our scan flush (``make scan-flush``) shifts 96 bits
+through every chain of the routed netlists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 24 22 30
+
+   * - Chains
+     - Flops each
+     - Clock
+     - Pattern
+   * - 0, 1 of each slice
+     - 1,599
+     - ``clk_core``
+     - inverted
+   * - 2, 3 of each slice
+     - 1,600
+     - ``clk_core``
+     - as shifted
+   * - 16, 17
+     - 2,131
+     - ``clk_core``
+     - inverted
+   * - 18
+     - 2,132
+     - ``clk_core``
+     - as shifted
+   * - 19
+     - 42
+     - ``clk_ts``
+     - as shifted
+
+The test controller must:
+
+* shift at 100 MHz on both clocks, with ``scan_en`` high, and hold
+  ``scan_en`` low in functional mode;
+* drive ``scan_en`` and every ``scan_in`` within 2 ns of the clock's mean
+  edge, and sample ``scan_out`` with at most 2 ns of setup before the next
+  edge (a fifth of the 10 ns period each side);
+* give the longest chain 2,132 shift cycles to load or unload.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views under ``build/handoff``.
+``make handoff`` rebuilds both levels if they are not built and writes their
+views under ``build/handoff``. ``make signoff`` runs the sign-off command at
+each level, with its reports under ``build/signoff/LEVEL`` (the aged setup
+at SS in ``timing/func/SS``), and the trunk-layer report
+(``make check-trunk``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 34 66
 
-   * - View
+   * - File
      - Contents
-   * - GDS
-     - ``cre_top`` with the four slices merged in
-   * - LEF
-     - Abstract of ``cre_top`` with pins, obstructions and supply straps
-   * - Liberty
-     - Timing model of the ports of ``cre_top``
-   * - Netlist
-     - Verilog of ``cre_top`` and ``cre_slice``
-   * - SPEF
-     - Parasitics of ``cre_top`` and ``cre_slice``
-   * - SDC
-     - Constraints for the ``func`` and ``shift`` modes, with ``vclk_core``
+   * - ``cre_top.gds``, ``cre_slice.gds``
+     - Layout, the top's with the four slices merged in
+   * - ``cre_top.lef``, ``cre_slice.lef``
+     - Abstract with pins, obstructions and supply straps
+   * - ``cre_top_slow.lib``, ``_typical.lib``, ``_fast.lib`` (and the
+       slice's)
+     - Timing models of the ports, one corner a file, without derates;
+       ``make check-views`` holds the top's slow and fast models to flat
+       timing within 5 ps
+   * - ``cre_top.v``, ``cre_slice.v``
+     - Routed netlists
+   * - ``cre_top.spef``, ``cre_slice.spef``
+     - Extracted parasitics; ASAP7 has one set of extraction rules, which
+       serves every corner
+   * - ``cre_top.sdc``, ``cre_slice.sdc``
+     - The layout's final constraints; the sign-off constraints by mode are
+       ``constraints/cre_top_func.sdc`` and ``cre_top_shift.sdc``
 
 Status
 ------

@@ -823,12 +823,12 @@ level.
 Measured
 --------
 
-These come from the whole sign-off runs of the slice (commit 17d6b57) and
-the top (commit 5e09f56), both SIGNOFF PASS on the same RTL and GDS, with
-every figure equal to that of the earlier runs on 8507be7 and 046a826
-(runs/signoff.csv, runs/signoff_excerpts.txt and runs/signoff_whole.rst),
-from our own checks on that build and from the testbench. Memory figures rest on abstract and
-typical-only views, so the drop and the memory read times are estimates.
+These come from the whole run on commit 07c7d4f (``make signoff`` from a
+clean checkout, runs/signoff_one_commit.rst and runs/signoff.csv), from our
+own scripts in that run and from the testbench. That run passed every check
+but one tool crash in the slice's rtl check, which passes alone on the same
+commit. Memory figures rest on abstract and typical-only views, so the drop
+and the memory read times are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -845,44 +845,44 @@ typical-only views, so the drop and the memory read times are estimates.
      - 23,371
    * - Slice instances as placed (no fill, decap or tap)
      - 62,000
-     - 68,620
+     - 67,267
    * - Top instances as placed
      - 26,000
-     - 43,070
-   * - Engine instances as placed
-     - 274,000
-     - 317,550
+     - 37,914
    * - Slice cell and tap area
      - 6,850 um2
-     - 8,288 um2 (61.4% of the core less the macros)
+     - 8,065 um2 (62.3% of the core less the macros)
    * - Slice outline
      - 128 x 139 um
-     - 139.59 x 150.66 um
+     - 139.59 x 146.61 um
    * - Die
      - 550 x 185 um
-     - 596.5 x 197.9 um (3.0:1), channels 8.0 um
+     - 596.5 x 193.9 um (3.1:1), channels 8.0 um
    * - Setup slack, SS aged
      - 0 or more
-     - slice +21.5 ps, top +2.7 ps, flat +9.5 ps
+     - slice +18.8 ps, top +58.6 ps, flat +5.7 ps
    * - Hold slack, FF
      - 0 or more
-     - slice +19.0 ps, top +17.9 ps, flat +11.0 ps
+     - slice +11.0 ps, top +10.5 ps, flat +11.3 ps
+   * - Hold buffers
+     - 810 memory inputs x 5 in the slice
+     - slice about 1,800, top about 3,000 (runs/closure_by_corner.rst)
    * - SLVT share
      - 28% at most
-     - slice 9.6%, top 7.8%
+     - slice 14.5%, top 3.5%
    * - Static IR drop
      - 0.6% slice, 2.4% top
-     - slice 0.378% VDD, 0.370% VSS; top 1.19% VDD, 0.84% VSS
+     - slice 0.378%, top 1.19%
    * - Scan chains
      - one domain a chain
      - slice 4 of 1599 to 1600 flops; top 16 through the slices, 16 to
        18 of 2131 to 2132 clk_core flops, 19 of 42 clk_ts flops
    * - Slice clock insertion, SS / FF
      - published by the slice
-     - 223.2 / 133.8 ps published, 225.5 / 134.7 ps flat
+     - 210.7 / 124.7 ps published, 213.0 / 125.6 ps flat
    * - Slice registers against their top neighbours
      - within 15 ps
-     - +2.9 to +5.4 ps SS, +7.4 to +8.7 ps FF
+     - +7.9 to +10.3 ps SS, +8.1 to +9.5 ps FF
    * - Idle latency
      - 16 cycles
      - 16 cycles
@@ -893,10 +893,17 @@ typical-only views, so the drop and the memory read times are estimates.
 The instance count came out above the plan. Synthesis gives fewer cells
 than estimated (46,410 a slice), but the 75 ps transition limit on the
 512-bit row, the forwarding selects and the memory hold buffers add about
-22,000 buffers to each placed slice. ``TRACK_WINDOW`` stays at 512, the
+20,000 buffers to each placed slice. ``TRACK_WINDOW`` stays at 512, the
 nearest setting to the planned slice (256 would take a third off it), and
-the planned size is corrected to about 69,000 instances a slice and 43,000
-at the top, 318,000 in all.
+the planned size is corrected to about 67,000 instances a slice and 38,000
+at the top, 307,000 in all.
+
+Against the earlier whole runs (slice on 17d6b57, top on 5e09f56) the top's
+setup rose from +2.7 to +58.6 ps and hold fell from +19.0 / +17.9 ps to
++11.0 / +10.5 ps, for the reasons in the closure run record: the layout now
+times each corner in a mode of its own, and the hold margins are derived
+(Hold margin). The slice's outline lost 15 rows to keep 62% utilization
+with the fewer hold buffers.
 
 RTL freeze
 ----------
@@ -904,14 +911,17 @@ RTL freeze
 The RTL is frozen at commit fc9392e, the last commit that changed rtl/.
 The bench passes on it, and sign-off's coverage check on commit 0acecb7
 (same RTL) reads 98.7% of lines and 97.7% of branches in the slice, and
-99.2% and 98.5% at the top, against 90%. The slice's outline is fixed with
-it.
+99.2% and 98.5% at the top, against 90%. The slice's outline was fixed
+with it. Once the hold margins were derived, the slice carried about 3,450
+fewer hold buffers and read 59.5% in the outline below, so the core lost
+15 rows, to 139.59 x 146.61 um (20,465 um2), which keeps 62% and stays inside
+the locked die-area goal.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
-   * - Frozen slice figure
+   * - Slice figure at the freeze
      - Value
    * - Outline (die), width x height
      - 139.59 x 150.66 um

@@ -56,3 +56,9 @@ slice_signoff,cre_slice,signoff,21.5,0.0,19.0,,0,8202,"whole sign-off of commit 
 top_signoff,cre_top,signoff,2.7,0.0,17.9,,0,5844,"whole sign-off of commit 5e09f56: SIGNOFF PASS; mutants 29 of 30 and 18 of 20; 20 of 20 control on 5a23f06 (mutation check alone)"
 drc_review,cre_slice,signoff,,,,,0,,"DRC alone on two further window draws (seeds 2 and 3): PASS"
 drc_review,cre_top,signoff,,,,,0,,"DRC alone on a further window draw (seed 2): PASS"
+closure_by_corner,cre_slice,final,6.0,0.0,18.7,,0,,"layout's final report: each corner in a mode of its own, trunk rule at double spacing, hold margin 20 / routed 10; 3,548 hold buffers; sign-off timing alone +20.5 / +18.1 ps"
+closure_by_corner,cre_top,final,54.6,0.0,16.4,,0,,"layout's final report on the slice above, output hold now timed; 4,508 hold buffers; flat FF -24.1 ps from the flat script reading constraints before parasitics (fixed)"
+signoff_one_commit,cre_slice,final,21.2,0.0,10.3,,0,7944,"whole run on 7dc7ec0, SIGNOFF PASS; hold margin 12 / routed 2; 1,839 hold buffers; own floorplan check FAIL at 59.5% utilization"
+signoff_one_commit,cre_top,final,43.0,0.0,11.5,,0,5543,"whole run on 7dc7ec0, SIGNOFF PASS; hold margin 13 / routed 2; 3,046 hold buffers; flat +4.1 / +10.7 ps"
+signoff_one_commit,cre_slice,final,18.8,0.0,11.0,,0,7981,"whole run on 07c7d4f, 535 rows, 62.3% utilization; SIGNOFF FAIL from a tool crash in the rtl check, which passes alone"
+signoff_one_commit,cre_top,final,58.6,0.0,10.5,,0,5444,"whole run on 07c7d4f, 596.5 x 193.9 um; SIGNOFF FAIL only in levels (the slice's verdict); own scripts pass, flat +5.7 / +11.3 ps"

@@ -69,5 +69,77 @@ Two faults, by class:
   top, since its make rule left the loop at the first failing level. Both
   levels are now checked and the rule fails at the end.
 
-Every other figure of this run is in runs/closure_by_corner.rst. The second
-run follows below.
+Every other figure of this run is in runs/closure_by_corner.rst.
+
+Second run, commit 07c7d4f: not signed off, a tool crash
+--------------------------------------------------------
+
+=========  ===========================================================  ===========
+Level      Sign-off command                                             Own scripts
+=========  ===========================================================  ===========
+cre_slice  SIGNOFF FAIL: 27 passed; failed: rtl; not applicable:        pass
+           frozen, antenna, rebuilt, levels, faults, record
+cre_top    SIGNOFF FAIL: 28 passed; failed: levels; not applicable:     pass
+           frozen, antenna, rebuilt, faults, record
+=========  ===========================================================  ===========
+
+The run took 108 minutes. The slice's rtl check failed before it compared
+anything, because its first step, the RTL read into Yosys (read_slang), was
+killed by signal 11 and wrote nothing::
+
+    ERROR rtl          0 of 1 items passed, 164 s
+            error run: read_slang: yosys exited with -11: no output; ...
+
+The top's levels check then failed only because it reads the slice's
+verdict (``fail cre_slice: build/signoff/cre_slice/report.json says
+FAIL``). Every other check passed at both levels, and so did every own
+script, the new view check included. The same read, run again by hand with
+the command line that the check wrote, finished in 2.5 minutes, and the rtl
+check alone on the same commit and build (``signoff run
+signoff/cre_slice.toml --only rtl``) gave ``PASS rtl 7 of 7 items passed``
+(160 of 20,143 compare points on random cycles, as before). The crash is the
+tool's and did not repeat, so signoff/pending lists the slice's rtl check as
+a 'tool:' row, and the design is not signed off until a whole run passes.
+The machine was heavily loaded while the slice's run read the RTL.
+
+Figures lines, as reported::
+
+    cre_slice: synth_cells=46410 die_area_um2=20465 core_area_um2=19852 cell_area_um2=7980.8
+      wire_length_um=4.211e+05 power_mw=62.703 period_ns=0.952 setup_slack_ns=0.018756
+      hold_slack_ns=0.011044 timed_endpoints=27292 exceptions=2 excepted_endpoints=0
+    cre_top: synth_cells=23371 die_area_um2=1.1564e+05 core_area_um2=26159 cell_area_um2=5444.4
+      wire_length_um=3.1417e+05 power_mw=291.63 period_ns=0.952 setup_slack_ns=0.05855
+      hold_slack_ns=0.010458 timed_endpoints=27582 exceptions=14 excepted_endpoints=88 max_delays_ns=1.428
+
+Worst items: the slice's setup path runs from ``u_bitmap.s4_position[0]``
+to the write data of bitmap memory 1 (+18.8 ps at SS aged, an estimate,
+since it ends on a memory with a typical-only view); its hold path is +11.0
+ps at FF. The top's worst setup is +58.6 ps and its worst hold +10.5 ps. The
+goals check passed at both levels (the die area, and at the top the
+throughput and latency goals too). Mutants: the slice's known four survive
+(28 of 30, 18 of 20), the top's reset stretch (29 of 30, 20 of 20); this
+commit has the earlier testbench.
+
+Own scripts::
+
+    check_aging: pass, late cell derate 1.1235 on data and clock (both levels, both modes)
+    XCHECK PASS at both levels; scan flush: chains 0 to 19, 0 of 96 bits wrong
+    pass utilization 62.3% (8065 um2 of cells and taps over 12946 um2)
+    check_floorplan cre_slice: pass; check_floorplan cre_top: pass
+    PASS: 5 trunk nets on M5-M6 / PASS: 26 trunk nets on M6-M7
+    pass flat timing func SS: 0.0057 ns      pass flat timing func FF: 0.0113 ns
+    pass flat timing shift SS: 0.2674 ns     pass flat timing shift FF: 0.0113 ns
+    pass clock balance u_slice0..3 SS: +7.9 to +10.3 ps from their top neighbours (limit 15.0)
+    pass clock balance u_slice0..3 FF: +8.1 to +9.5 ps from their top neighbours (limit 15.0)
+    PASS check-views (worst view against flat: +0.72 ps slow, -0.37 ps fast)
+
+What moved from the first run: the slice's outline lost 15 rows, so its
+utilization rose to 62.3%, its setup fell from +21.2 to +18.8 ps and its
+published insertion from 221.9 to 210.7 ps at SS (a shorter tree over the
+shorter core). The top lost the same 4.05 um of height (596.5 x 193.9 um).
+Its strap paths gained (+43.0 to +58.6 ps worst setup). The balance of the
+slices against their top neighbours came out at +8 to +10 ps, against -3 to
++3 ps in the first run: one head buffer moves the top's registers by about
+18 ps, so the balance can only land within half a step of the centre, and
+the shorter slice tree put it near the edge of that half step. It stays
+inside the 15 ps limit at both corners.

@@ -8,52 +8,64 @@ requests, and cuts the flow's window at most once per round trip. It tracks
 level (`cre_top`) that classifies, dispatches, merges and spills. It is built
 on ASAP7 for 1.05 GHz at SS (0.63 V, 100 C) with a 7% late aging derate.
 
-![Routed top level of commit 0acecb7: four slices along the north, top logic and spill queues in the south strip](runs/cre_top_final.png)
+![Routed top level of commit 07c7d4f: four slices along the north, top logic and spill queues in the south strip](runs/cre_top_final.png)
 
-**Status: signed off at both levels.** The RTL is frozen at commit
-fc9392e. Both levels route to GDS with no router violation. The whole
-sign-off runs give SIGNOFF PASS for `cre_slice` on commit 17d6b57 and for
-`cre_top` on commit 5e09f56, which differs from the first only in the
-testbench and a run record, so both runs judge the same RTL and GDS. Later
-commits change only the testbench and documents. The slice also passes a
-whole run on 2d75b42, which has the final testbench. Our own scripts for what
-the command does not measure (flat timing, clock balance across the
-hierarchy, the aged derate, the floorplan and scan check, the trunk layers,
-the scan flush and the four-state reset check) pass on the same layouts.
-The record is runs/signoff_whole.rst.
+**Status: not signed off.** The RTL is frozen at commit fc9392e. The
+whole sign-off is one `make signoff` from a clean checkout of one commit
+(runs/signoff_one_commit.rst). Its last run, on commit 07c7d4f, gave
+SIGNOFF FAIL at both levels from one crash of a tool inside the command:
+the slice's rtl check lost its RTL read (Yosys, signal 11), and the top's
+levels check failed only because it reads the slice's verdict. Every other
+check passed at both levels, every own script passed, and the rtl check
+alone on the same commit passes. signoff/pending lists that check as a
+'tool:' row until a whole run passes. The run before, on 7dc7ec0, gave
+SIGNOFF PASS at both levels, but our floorplan check read the slice at
+59.5% utilization; the slice's outline was then corrected to 62%.
 
 ## Targets and results
 
-Figures come from the whole sign-off runs named above (runs/signoff.csv,
-excerpts in runs/signoff_excerpts.txt), from our own checks on the same
-build (`make flat-timing check-floorplan check-trunk`), and from the
-testbench. Memory timing and the IR drop at the memories rest on the kit's
-abstract and typical-only memory views, so they are estimates.
+Figures come from the whole run on commit 07c7d4f (runs/signoff.csv,
+runs/signoff_one_commit.rst, excerpts in runs/signoff_excerpts.txt), from
+our own scripts in that run, and from the testbench. Memory timing, power
+and the IR drop at the memories rest on the kit's abstract and typical-only
+memory views, so they are estimates.
 
 | Target (hand-off sheet) | Limit | Slice | Top |
 |---|---|---|---|
-| Setup at 0.952 ns, SS, aged 1.05 x 1.07 | 0 ps or more | +21.5 ps | +2.7 ps (flat: +9.5 ps) |
-| Hold at FF, unaged | 0 ps or more | +19.0 ps | +17.9 ps (flat: +11.0 ps) |
-| Transition, data / clock; fanout | 75 / 45 ps; 24 | pass (63.5 ps, 25.4 ps, 24) | pass |
+| Setup at 0.952 ns, SS, aged 1.05 x 1.07 | 0 ps or more | +18.8 ps | +58.6 ps (flat: +5.7 ps) |
+| Hold at FF, unaged | 0 ps or more | +11.0 ps | +10.5 ps (flat: +11.3 ps) |
+| Transition, data / clock; fanout | 75 / 45 ps; 24 | pass (72.4 ps, 24.6 ps) | pass (clock 22.9 ps) |
 | Spread throughput (bench) | 1000 per 1000 cycles | 1000 | |
 | Single-flow throughput (bench) | 333 per 1000 cycles | 333 | |
 | Idle latency, trim to request (bench) | 18 cycles at most | 16 | |
-| Instances as placed | about 62,000 / 26,000 | 68,620 | 43,070 (engine 317,550) |
+| Instances as placed | about 62,000 / 26,000 | 67,267 | 37,914 |
 | SRAMs | 31 | 7 a slice | 3 (31 in all) |
-| Slice utilization (cells and taps over the core less the macros) | 62% | 61.4% | |
+| Slice utilization (cells and taps over the core less the macros) | 62% | 62.3% | |
 | Channels between slices | 10 um at most | | 8.0 um |
-| Outline | about 3:1 | 139.59 x 150.66 um | 596.5 x 197.9 um (3.0:1) |
-| SLVT share | 28% at most | 9.6% | 7.8% |
-| Clock trunk layers | M5-M6 slice, M6-M7 top | pass (5 nets) | pass (27 nets) |
-| Slice clock insertion (published, SS / FF) | | 223.2 / 133.8 ps | flat 225.5 / 134.7 ps |
-| Clock balance, slice registers against their top neighbours (our limit) | 15 ps | | +2.9 to +5.4 ps SS, +7.4 to +8.7 ps FF |
-| Static IR drop | 0.6% slice, 2.4% top | 0.378% VDD, 0.370% VSS | 1.19% VDD, 0.84% VSS |
+| Outline | about 3:1 | 139.59 x 146.61 um | 596.5 x 193.9 um (3.1:1) |
+| SLVT share | 28% at most | 14.5% | 3.5% |
+| Clock trunk layers | M5-M6 slice, M6-M7 top | pass (5 nets) | pass (26 nets) |
+| Slice clock insertion (published, SS / FF) | | 210.7 / 124.7 ps | flat 213.0 / 125.6 ps |
+| Clock balance, slice registers against their top neighbours (our limit) | 15 ps | | +7.9 to +10.3 ps SS, +8.1 to +9.5 ps FF |
+| Static IR drop | 0.6% slice, 2.4% top | 0.378% | 1.19% |
 | Router DRC, opens, shorts, antennas | none | none | none |
-| DRC deck, LVS | no error beyond a stock block's | pass (45 of 224 windows), LVS pass | pass (240 of 1200 windows), LVS pass |
+| DRC deck, LVS | no error beyond a stock block's | pass (42 of 210 windows), LVS pass | pass (240 of 1200 windows), LVS pass |
 | Coverage, lines and branches | 90% | 98.7%, 97.7% | 99.2%, 98.5% |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 29 of 30, 18 of 20 (20 of 20 on 5a23f06) |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 29 of 30, 20 of 20 |
 | Gate-level runs | all pass | pass | pass |
-| Equivalence of the routed netlist to the RTL | proved | proved | proved |
+| Equivalence of the routed netlist to the RTL | proved | proved (rtl check alone) | proved |
+
+Against the earlier whole runs (slice 17d6b57, top 5e09f56) the top's setup
+rose from +2.7 to +58.6 ps, because the layout now times each corner in a
+mode of its own and no longer pads the static inputs for a launch that
+sign-off never sees. Hold fell from +19.0 / +17.9 ps to +11.0 / +10.5 ps, and
+the hold buffers from 5,289 / 7,836 to about 1,800 / 3,000, because the
+margins are now derived from measured figures (doc/plan.rst, Hold margin;
+runs/closure_by_corner.rst). The slice lost 4.05 um of height to keep 62%
+with fewer buffers. The mutant figures are those of the whole run; the
+testbench after it catches the top's last survivor and the slice's stale
+counter bit (28 of 30, 19 of 20 and 30 of 30, 20 of 20 in the mutation check
+alone, runs/bench_survivors.rst), which no whole run has seen yet.
 
 ## RTL freeze
 
@@ -63,9 +75,14 @@ failing test. The frozen slice outline, for the limits:
 
 | Figure | Value |
 |---|---|
-| Width x height | 139.59 x 150.66 um |
-| Die area | 21,031 um2 |
-| Core | 137.43 x 148.50 um, 1.08 um inside the die |
+| Width x height | 139.59 x 146.61 um |
+| Die area | 20,465 um2 |
+| Core | 137.43 x 144.45 um, 1.08 um inside the die |
+
+The outline was frozen with the RTL at 139.59 x 150.66 um. It lost 15 rows
+once the derived hold margins had taken 3,450 buffers out of a core sized
+with them in, to keep the 62% utilization (runs/signoff_one_commit.rst).
+Both outlines stay inside the locked die-area goals.
 
 ## Known weaknesses
 
@@ -88,15 +105,11 @@ failing test. The frozen slice outline, for the limits:
   windows had missed. Further draws of the same layouts pass too (two more in
   the slice, one more at the top, runs/drc_review.rst), but at most 135 of the
   slice's windows and 480 of the top's have been checked.
-- The layout times both corners in one session, where vclk_core takes the
-  fast corner's mean arrival as early latency. Hold repair then pads static
-  inputs for the slow corner, which cost the top its setup margin on the
-  strap paths (+2.7 ps after the routed repair). Output hold is left to
-  sign-off for the same reason (see the top's flow constraints).
-- The top's tree is balanced on placement estimates that read the slices'
-  clock pins 8 to 13 ps early. The flat check shows the result (run record
-  runs/top_clock_balance.rst), and a layout where the estimate moves can
-  fail it.
+- The balance of the slices against their top neighbours moves in steps of
+  one head buffer, about 18 ps, so it can only land within half a step of
+  the centre. The last run reads +8 to +10 ps against the 15 ps limit.
+- The slice's rtl check crashed once inside the command (a tool fault,
+  listed in signoff/pending); a whole run has to pass it again.
 - The protocol model's limit M1 (credits must come back within 3 ms) is an
   integration rule. The bench shows the behaviour at the limit, not the
   integration.
