@@ -15,9 +15,13 @@ ci-function:
 	done
 	$(MAKE) --no-print-directory cases
 
-# Mutants at each level: long, so CI runs them beside the layout (make -j)
+# Mutants at each level: long, so CI runs them beside the layout (make -j).
+# The top's draw is the longest step of CI, so it gets more jobs than the
+# slice's, which ends well before it.
+MUTANT_JOBS_cre_slice := 2
+MUTANT_JOBS_cre_top := 5
 ci-mutants-%:
-	signoff run signoff/$*.toml --only mutants -j 3 --out $(BUILD)/signoff/$*.mutants
+	signoff run signoff/$*.toml --only mutants -j $(MUTANT_JOBS_$*) --out $(BUILD)/signoff/$*.mutants
 
 # The flow at full size through detailed routing, with the stage gate on
 # every level, the floorplan and trunk checks
