@@ -100,11 +100,11 @@ Both outlines stay inside the locked die-area goals.
   These testbench changes have had no whole sign-off run.
 - Sign-off's rtl check rests 161 of 20,143 compare points of the slice (the
   drop-count parts) on 20,000 random cycles rather than a full proof.
-- The DRC deck runs on sampled windows (45 of 224 in the slice, 240 of 1200 at
-  the top). An earlier top run found M4.W.3 markers that the slice's own
-  windows had missed. Further draws of the same layouts pass too (two more in
-  the slice, one more at the top, runs/drc_review.rst), but at most 135 of the
-  slice's windows and 480 of the top's have been checked.
+- The DRC deck runs on sampled windows (42 of 210 in the slice, 240 of 1200 at
+  the top in the last run). An earlier top run found M4.W.3 markers that the
+  slice's own windows had missed. Further draws passed on the layouts before
+  the corrections of this round (runs/drc_review.rst), but the current
+  layouts have been checked only on the run's own draw.
 - The balance of the slices against their top neighbours moves in steps of
   one head buffer, about 18 ps, so it can only land within half a step of
   the centre. The last run reads +8 to +10 ps against the 15 ps limit.
