@@ -2,8 +2,8 @@
 
 SIGNOFF_LEVELS := cre_slice cre_top
 
-.PHONY: ci ci-function ci-layout ci-early ci-aging ci-netlists
-ci: ci-function $(foreach level,$(SIGNOFF_LEVELS),ci-mutants-$(level)) ci-layout ci-early ci-aging ci-netlists
+.PHONY: ci ci-function ci-layout ci-early ci-aging ci-xcheck ci-netlists
+ci: ci-function $(foreach level,$(SIGNOFF_LEVELS),ci-mutants-$(level)) ci-layout ci-early ci-aging ci-xcheck ci-netlists
 	@echo "ci: every step passed"
 
 # Lock, design, bench and coverage (since the RTL freeze) at both levels,
@@ -39,11 +39,14 @@ ci-early: ci-layout
 ci-aging: ci-early
 	python3 scripts/check_aging.py $(foreach level,$(SIGNOFF_LEVELS),$(BUILD)/signoff/$(level).early)
 
-# Equivalence of the synthesized and routed netlists, scan flush and the
-# four-state reset check on the routed netlists
+# Equivalence of the synthesized and routed netlists, and the scan flush
+# through the routed netlists, side by side
 ci-netlists: ci-layout
-	$(MAKE) --no-print-directory equivalence equivalence-final
-	$(MAKE) --no-print-directory scan-flush xcheck
+	$(MAKE) --no-print-directory equivalence equivalence-final scan-flush
+
+# The four-state reset check reads the synthesized netlists, so it runs
+# beside the layout rather than after it.
+ci-xcheck: xcheck
 
 # The whole sign-off: every level rebuilt, the command at each level (the
 # slice first, since the top's run reads the slice's verdict), then our own
