@@ -1,0 +1,47 @@
+CI time
+=======
+
+CI aims at 30 minutes. Each check below is ``.ci/run`` in a fresh clone with
+an empty HOME and an empty build folder, alone on the machine, which runs
+``make -j4 ci``: lock, design, bench and coverage at both levels, the
+reference-model cases, the mutants of each level beside the layout, the
+layout of both levels to GDS with the stage gates, the floorplan and trunk
+checks, the early sign-off and the aging check, equivalence of both
+netlists, the scan flush and the four-state reset check.
+
+Where the time goes
+-------------------
+
+On 1cc06a1 CI took about 33 minutes. The top's mutation check was its
+longest step, at 1,712 s with three jobs, against 687 s for the slice's,
+which also had three. Both start at once, beside the layout.
+
+With five jobs for the top's mutants and two for the slice's (1ce71cf), the
+top's check took 1,226 s and the slice's 955 s, but CI still took 32 min
+17 s. The end of the run was then the chain behind the layout: the
+equivalence proofs of both levels finished about 21 minutes in, and the scan
+flush and the four-state reset check ran after them, one after the other,
+for the last 11 minutes. The reset check reads only the synthesized
+netlists, so it now runs beside the layout, and the scan flush runs beside
+the equivalence proofs.
+
+=======  ==================================================  ===========
+Commit   Change                                              CI time
+=======  ==================================================  ===========
+1cc06a1  three jobs for each level's mutants                 about 33 min
+1ce71cf  five jobs for the top's mutants, two for the        32 min 17 s
+         slice's
+adf6511  the reset check beside the layout, the scan flush  over 33 min
+         beside the equivalence proofs                      (see below)
+=======  ==================================================  ===========
+
+No check was dropped or shortened.
+
+On adf6511 the mutants ended at 899 s (slice) and 1,197 s (top), the
+equivalence proofs about 17 minutes in and the scan flush beside them, but
+the run was still going after 33 minutes: the new tail is the directed
+cases (``make cases``), whose Verilator build of the whole bench at -O2 ran
+as one compiler process for over 16 minutes. That build grew with the
+testbench's new phases. Building the cases' model with the other simulator,
+which compiles in seconds, or at Verilator's default optimization, is the
+next step; CI is not yet within its 30 minutes.

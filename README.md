@@ -128,12 +128,15 @@ Both outlines stay inside the locked die-area goals.
 | `make flat-timing` | both levels' final netlists and parasitics timed flat, with the clock balance across the hierarchy |
 | `make check-views` | the top's slow and fast Liberty views against flat timing of its functional ports |
 | `make check-floorplan`, `make check-trunk` | floorplan, scan, utilization, SLVT and channel checks; the trunk layer report |
-| `make scan-flush`, `make xcheck` | the scan flush through every chain, and the four-state reset check on the routed netlists |
+| `make scan-flush`, `make xcheck` | the scan flush through every chain of the routed netlists, and the four-state reset check on the synthesized netlists |
 | `make check-memory-enables` | the flow memories' enables against issue and write-back cycles, in the simulator |
 
 A check of CI (`.ci/run` in a fresh clone, empty HOME) passed on commit
-1cc06a1 in about 33 minutes from an empty build, layout included. The top's
-mutants are the longest step. The whole sign-off at each level, flat timing
+1ce71cf in 32 minutes 17 seconds from an empty build, layout included, with
+five jobs for the top's mutants (their longest step fell from 1,712 to
+1,226 s). On adf6511, which moves the reset check and the scan flush off the
+tail, the directed cases' bench build became the tail and CI still ran over
+30 minutes (runs/ci_time.rst). The whole sign-off at each level, flat timing
 and the clock balance do not fit there and run in `make signoff`. In sign-off's
 own build the twelve bench runs take 28.6 s in all, the limits run 9.6 s of
 it, and 36.7 s on a machine fully loaded by another sign-off
