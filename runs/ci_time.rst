@@ -31,15 +31,15 @@ Commit   Change                                              CI time
 1cc06a1  three jobs for each level's mutants                 about 33 min
 1ce71cf  five jobs for the top's mutants, two for the        32 min 17 s
          slice's
-adf6511  the reset check beside the layout, the scan flush  over 33 min
-         beside the equivalence proofs                      (see below)
+adf6511  the reset check beside the layout, the scan flush  33 min 8 s
+         beside the equivalence proofs
 =======  ==================================================  ===========
 
 No check was dropped or shortened.
 
 On adf6511 the mutants ended at 899 s (slice) and 1,197 s (top), the
-equivalence proofs about 17 minutes in and the scan flush beside them, but
-the run was still going after 33 minutes: the new tail is the directed
+equivalence proofs about 17 minutes in and the scan flush beside them, and
+CI passed in 33 minutes 8 seconds: the new tail is the directed
 cases (``make cases``), whose Verilator build of the whole bench at -O2 ran
 as one compiler process for over 16 minutes. That build grew with the
 testbench's new phases. Building the cases' model with the other simulator,

@@ -135,8 +135,8 @@ A check of CI (`.ci/run` in a fresh clone, empty HOME) passed on commit
 1ce71cf in 32 minutes 17 seconds from an empty build, layout included, with
 five jobs for the top's mutants (their longest step fell from 1,712 to
 1,226 s). On adf6511, which moves the reset check and the scan flush off the
-tail, the directed cases' bench build became the tail and CI still ran over
-30 minutes (runs/ci_time.rst). The whole sign-off at each level, flat timing
+tail, CI passed in 33 minutes 8 seconds, with the directed cases' bench
+build as the new tail (runs/ci_time.rst). The whole sign-off at each level, flat timing
 and the clock balance do not fit there and run in `make signoff`. In sign-off's
 own build the twelve bench runs take 28.6 s in all, the limits run 9.6 s of
 it, and 36.7 s on a machine fully loaded by another sign-off
