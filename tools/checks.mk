@@ -67,7 +67,8 @@ flat-timing: cre_slice-final cre_slice-views cre_top-final
 	test $$failed -eq 0
 
 # The top's Liberty views against flat timing of its functional ports, one
-# session a corner: setup and hold arcs of the inputs and the clock-to-output
+# session a corner, the aged slow view against flat timing with every cell
+# delay derated by the aging: setup and hold arcs of the inputs and the clock-to-output
 # arcs (late at slow, early at fast) of the outputs, each within the
 # tolerance that scripts/check_views.tcl states. The scan ports, the resets
 # and the clocks are left out. VIEW_CHECK_DIR points the check at other views.
@@ -77,9 +78,10 @@ VIEW_CHECK_THREADS ?= 4
 check-views: handoff
 	@mkdir -p $(BUILD)/views
 	@failed=0; \
-	for corner in slow fast; do \
+	for corner in slow slow_aged fast; do \
 	    log=$(BUILD)/views/check_$$corner.log; \
-	    VIEW_CORNER=$$corner VIEW_LIB=$(VIEW_CHECK_DIR)/cre_top_$$corner.lib VIEW_SDC=$(ROOT)/flow/cre_top/views.sdc \
+	    aging=; if [ $$corner = slow_aged ]; then aging=$(AGING); fi; \
+	    VIEW_CORNER=$$corner VIEW_AGING=$$aging VIEW_LIB=$(VIEW_CHECK_DIR)/cre_top_$$corner.lib VIEW_SDC=$(ROOT)/flow/cre_top/views.sdc \
 	    PLATFORM_DIR=$(CHECK_PLATFORM) FLAT_TOP=$(call FLAT_RESULTS,cre_top) FLAT_SLICE=$(call FLAT_RESULTS,cre_slice) \
 	        /usr/local/bin/laypnr -exit -no_splash -threads $(VIEW_CHECK_THREADS) $(ROOT)/scripts/check_views.tcl > $$log 2>&1 || { echo "FAIL view check $$corner: the run stopped, see $$log"; failed=1; continue; }; \
 	    grep -E '^(pass|FAIL) view |^view problem ' $$log; \

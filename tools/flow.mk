@@ -209,6 +209,11 @@ layout: slice top
 
 # Hand-off views of both levels
 HANDOFF := $(BUILD)/handoff
+# Seven years' aging slows every cell delay by 7% at the slow corner
+# (Forsterite-CRE partition hand-off sheet, timing targets); the aged views
+# carry it alone, and the level above adds its own OCV.
+AGING := 1.07
+AGED_LIBS := $(BUILD)/aged_libs
 .PHONY: handoff
 handoff: layout
 	mkdir -p $(HANDOFF)
@@ -224,6 +229,20 @@ handoff: layout
 	$(call orfs_make,cre_top,run RUN_SCRIPT=$(SCRIPT_DIR)/views.tcl RUN_LOG_NAME_STEM=views_slow CORNERS=slow VIEW_DIR=$(HANDOFF))
 	$(call orfs_make,cre_top,run RUN_SCRIPT=$(SCRIPT_DIR)/views.tcl RUN_LOG_NAME_STEM=views_typical CORNERS=typical VIEW_DIR=$(HANDOFF))
 	$(call orfs_make,cre_top,run RUN_SCRIPT=$(SCRIPT_DIR)/views.tcl RUN_LOG_NAME_STEM=views_fast CORNERS=fast VIEW_DIR=$(HANDOFF))
+	# The aged slow view of each level, in a session of its own: the slow
+	# corner's libraries with every cell delay scaled by the aging, since the
+	# view writer leaves set_timing_derate out of its views. The top's session
+	# reads the slice's aged view.
+	for level in cre_slice cre_top; do \
+	    libs=$$($(MAKE) -s --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/$$level/config.mk \
+	        WORK_HOME=$(FLOW_BUILD)/$$level CRE_ROOT=$(ROOT) CRE_SLICE_VIEWS=$(SLICE_VIEWS) print-SLOW_LIB_FILES \
+	        | sed -n 's/^SLOW_LIB_FILES: //p' | tr ' ' '\n' | grep -v '/cre_slice_slow.lib$$'); \
+	    test -n "$$libs" || { echo "no slow libraries for $$level"; exit 1; }; \
+	    rm -rf $(AGED_LIBS)/$$level; \
+	    python3 $(ROOT)/scripts/age_liberty.py $(AGING) $(AGED_LIBS)/$$level $$libs || exit 1; \
+	done
+	$(call orfs_make,cre_slice,run RUN_SCRIPT=$(SCRIPT_DIR)/views.tcl RUN_LOG_NAME_STEM=views_slow_aged CORNERS=slow VIEW_NAME=slow_aged VIEW_DIR=$(HANDOFF) "SLOW_LIB_FILES=$$(echo $(AGED_LIBS)/cre_slice/*.lib)")
+	$(call orfs_make,cre_top,run RUN_SCRIPT=$(SCRIPT_DIR)/views.tcl RUN_LOG_NAME_STEM=views_slow_aged CORNERS=slow VIEW_NAME=slow_aged VIEW_DIR=$(HANDOFF) "SLOW_LIB_FILES=$$(echo $(AGED_LIBS)/cre_top/*.lib) $(HANDOFF)/cre_slice_slow_aged.lib")
 
 .PHONY: floorplan place
 floorplan: cre_slice-floorplan cre_top-floorplan
