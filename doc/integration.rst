@@ -287,6 +287,12 @@ at SS in ``timing/func/SS``), and the trunk-layer report
      - Timing models of the ports, one corner a file, without derates;
        ``make check-views`` holds the top's slow and fast models to flat
        timing within 5 ps
+   * - ``cre_top_slow_aged.lib``, ``cre_slice_slow_aged.lib``
+     - The slow corner after seven years' aging: every cell delay 7% longer,
+       no OCV, so the chip adds its own derates on top. Written from aged
+       copies of the slow libraries (``scripts/age_liberty.py``), since the
+       view writer leaves derates out; ``make check-views`` holds the top's
+       to flat timing with the same aging within 5 ps
    * - ``cre_top.v``, ``cre_slice.v``
      - Routed netlists
    * - ``cre_top.spef``, ``cre_slice.spef``

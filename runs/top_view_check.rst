@@ -3,7 +3,7 @@ Top views against flat timing
 
 The chip team times the top through its LEF and Liberty views, so we check
 that those views say what flat timing of the same ports says. ``make
-check-views`` reads the top's slow and fast Liberty and builds a flat session
+check-views`` reads the top's slow, aged slow and fast Liberty and builds a flat session
 for each corner, as ``make flat-timing`` does (both final netlists, the top's
 SPEF and each slice's SPEF on its instance, parasitics before constraints).
 The session reads the same constraints as the views (flow/cre_top/views.sdc),
@@ -81,6 +81,52 @@ The setup tables of that port lie near zero, so scaling moved them by less
 than a picosecond. The hold tables, near 80 ps, moved by 15 ps. A copy with a
 line that does not parse, an empty file, a missing file and a copy without the
 hold arc of ``ntf_valid`` each failed too.
+
+Aged slow view
+--------------
+
+The hand-off carries an aged slow view of each level, ``cre_slice_slow_aged``
+and ``cre_top_slow_aged``, with the 7% aging of the hand-off sheet's timing
+targets on every cell delay and no OCV, so that the level above adds its own
+derates as it does for the other views.
+
+The first aged view was written from the slow libraries with the aging as a
+late cell-delay derate. The view writer leaves set_timing_derate out of what
+it writes (an upstream report says so), and on the 86d9979 layout the check
+caught it: the constraint arcs of the inputs moved, but every clock-to-output
+arc kept its unaged value, 42 to 43 ps below flat aged timing::
+
+    FAIL view slow_aged ntf: 129 inputs (41 drive nothing and have no arc), 1 outputs, 354 figures, worst -42.50 ps at ntf_ready late rise, tolerance 5.0 ps
+    FAIL view slow_aged rtx: 1 inputs, 65 outputs, 134 figures, worst -43.38 ps at rtx_data[63] late rise, tolerance 5.0 ps
+    FAIL view slow_aged wnd: 1 inputs, 65 outputs, 134 figures, worst -42.35 ps at wnd_valid late rise, tolerance 5.0 ps
+    pass view slow_aged strap: 16 inputs, 0 outputs, 64 figures, worst +0.19 ps at strap_wnd_credits[0] setup fall, tolerance 5.0 ps
+    FAIL check-views
+
+The aged views are now written from aged copies of the slow libraries, made
+at build time by ``scripts/age_liberty.py`` (every cell_rise and cell_fall
+table times 1.07, transitions and constraint tables left as they are, as a
+cell-delay derate leaves them), the top's session reading the slice's aged
+view. The check times the aged view against a flat session at SS with every
+cell delay derated by 1.07, early and late. On the same layout::
+
+    cell delays derated by 1.07
+    pass view slow_aged ntf: 129 inputs (41 drive nothing and have no arc), 1 outputs, 354 figures, worst +2.00 ps at ntf_ready late fall, tolerance 5.0 ps
+    pass view slow_aged rtx: 1 inputs, 65 outputs, 134 figures, worst +1.90 ps at rtx_valid late rise, tolerance 5.0 ps
+    pass view slow_aged wnd: 1 inputs, 65 outputs, 134 figures, worst +2.03 ps at wnd_data[63] late fall, tolerance 5.0 ps
+    pass view slow_aged strap: 16 inputs, 0 outputs, 64 figures, worst +1.00 ps at strap_rtx_credits[6] hold fall, tolerance 5.0 ps
+    PASS check-views
+
+The aged view's clock-to-output of ``ntf_ready`` reads 541.4 ps at the least
+slew and load, against 506.9 ps in the slow view; the slice's aged mean
+insertion is 224.8 ps and the top's 407.4 ps. The scaler stops on a value
+that is not a number, a statement or group left open and a file with no
+delay table; it failed on a copy whose table held a word.
+
+The aged view's worst difference, 2.0 ps, is larger than the slow view's
+(0.72 ps in the 07c7d4f run); where the extra comes from was not traced. The
+aged view runs in ``make check-views``, and so
+in ``make signoff``, beside the slow and fast ones, from the next whole run
+on; the run on 86d9979 wrote no aged view.
 
 Not checked
 -----------

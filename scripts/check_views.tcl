@@ -5,8 +5,10 @@ set view_lib $::env(VIEW_LIB)
 set platform $::env(PLATFORM_DIR)
 set top_dir $::env(FLAT_TOP)
 set slice_dir $::env(FLAT_SLICE)
-set library_corner [dict get {slow SS fast FF} $corner]
-set ::SIGNOFF_ROLE $corner
+# A view variant such as slow_aged is timed at its corner, slow here.
+set base_corner [lindex [split $corner _] 0]
+set library_corner [dict get {slow SS fast FF} $base_corner]
+set ::SIGNOFF_ROLE $base_corner
 
 # Each figure of a view must lie within 5 ps of the flat one. That is below
 # the 8 ps hold uncertainty, so an error in a view can't eat the margin that
@@ -186,6 +188,22 @@ foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
     read_spef -path $slice $slice_dir/6_final.spef
 }
 read_sdc $::env(VIEW_SDC)
+# VIEW_AGING, for an aged view, derates every cell delay, early and late and
+# the memories' too, as the aged libraries that the view was written from
+# scale them.
+if {[info exists ::env(VIEW_AGING)] && $::env(VIEW_AGING) ne ""} {
+    set aging $::env(VIEW_AGING)
+    set_timing_derate -cell_delay -early $aging
+    set_timing_derate -cell_delay -late $aging
+    set typical_only [get_lib_cells -quiet {*/fakeram* */fakeregfile*}]
+    if {[llength $typical_only]} {
+        set_timing_derate -cell_delay -early $aging $typical_only
+        set_timing_derate -cell_delay -late $aging $typical_only
+    }
+    puts "cell delays derated by $aging"
+} elseif {$corner ne $base_corner} {
+    error "view $corner: no VIEW_AGING given"
+}
 foreach clock [all_clocks] {
     if {[llength [get_property $clock sources]]} {
         set_propagated_clock $clock
@@ -302,7 +320,7 @@ set slew_edge {setup max hold min}
 set clock_slew {setup slew_min_rise hold slew_max_rise}
 # A clocked output has two rising_edge groups in a view: the early times
 # stand in the one with an sdf_cond, the late ones in the other.
-lassign [dict get {slow {max late 0} fast {min early 1}} $corner] output_delay output_role output_early
+lassign [dict get {slow {max late 0} fast {min early 1}} $base_corner] output_delay output_role output_early
 foreach group $groups {
     if {![dict exists $checked $group]} {
         puts "FAIL view $corner $group: no ports"
