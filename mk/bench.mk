@@ -12,14 +12,25 @@ bench_runs = python3 -c 'import json; print("\n".join(json.load(open("design.jso
 # is BENCH PASS and it printed no BENCH FAIL.
 bench_verdict = ! grep -q 'BENCH FAIL' $1 && grep -v '^- \|^FIGURE ' $1 | tail -n 1 | grep -qx 'BENCH PASS'
 
-# The model is compiled at -O2, since the runs take about 15% less time than
-# at the default -Os for a minute more of building.
-$(BENCH_BIN): tb/files.f $(BENCH_SOURCES) mk/bench.mk
+# The bench's model is compiled at -O2, since its runs take about 15% less
+# time than at the default -Os for a minute more of building.
+# $(1) model folder, $(2) C++ optimization
+define build_model
 	@mkdir -p $(BENCH_DIR)
-	@echo "verilator cre_tb"
+	@echo "verilator cre_tb ($(2))"
 	@verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module cre_tb \
-	  -f tb/files.f -Mdir $(BENCH_DIR)/obj -o cre_tb -j 2 -CFLAGS -O2 > $(BENCH_DIR)/build.log 2>&1 \
-	  || { tail -n 30 $(BENCH_DIR)/build.log; exit 1; }
+	  -f tb/files.f -Mdir $(BENCH_DIR)/$(1) -o cre_tb -j 2 -CFLAGS $(2) > $(BENCH_DIR)/$(1).log 2>&1 \
+	  || { tail -n 30 $(BENCH_DIR)/$(1).log; exit 1; }
+endef
+$(BENCH_BIN): tb/files.f $(BENCH_SOURCES) mk/bench.mk
+	$(call build_model,obj,-O2)
+
+# The directed cases run for about 20 s, so their model is compiled at -O0:
+# beside a sign-off run it built in 98 s, where the -O2 model's one large
+# compile ran over 16 minutes in CI.
+CASES_BIN := $(BENCH_DIR)/cases_obj/cre_tb
+$(CASES_BIN): tb/files.f $(BENCH_SOURCES) mk/bench.mk
+	$(call build_model,cases_obj,-O0)
 
 .PHONY: bench cases
 bench: $(BENCH_BIN)
@@ -36,6 +47,6 @@ bench: $(BENCH_BIN)
 	echo "bench: $$failed failed, $$total_ms ms in all"; \
 	test $$failed -eq 0
 
-cases: $(BENCH_BIN)
-	@$(BENCH_BIN) +test=cases +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/cases.log 2>&1 || true
+cases: $(CASES_BIN)
+	@$(CASES_BIN) +test=cases +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/cases.log 2>&1 || true
 	@python3 tests/check_cases.py $(BENCH_DIR)/cases.log
