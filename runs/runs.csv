@@ -62,3 +62,5 @@ signoff_one_commit,cre_slice,final,21.2,0.0,10.3,,0,7944,"whole run on 7dc7ec0, 
 signoff_one_commit,cre_top,final,43.0,0.0,11.5,,0,5543,"whole run on 7dc7ec0, SIGNOFF PASS; hold margin 13 / routed 2; 3,046 hold buffers; flat +4.1 / +10.7 ps"
 signoff_one_commit,cre_slice,final,18.8,0.0,11.0,,0,7981,"whole run on 07c7d4f, 535 rows, 62.3% utilization; SIGNOFF FAIL from a tool crash in the rtl check, which passes alone"
 signoff_one_commit,cre_top,final,58.6,0.0,10.5,,0,5444,"whole run on 07c7d4f, 596.5 x 193.9 um; SIGNOFF FAIL only in levels (the slice's verdict); own scripts pass, flat +5.7 / +11.3 ps"
+signoff_one_commit,cre_slice,final,18.8,0.0,11.0,,0,7981,"whole run on 86d9979 with the release bars, SIGNOFF PASS; own scripts pass; every figure equals 07c7d4f's"
+signoff_one_commit,cre_top,final,58.6,0.0,10.5,,0,5444,"whole run on 86d9979 with the release bars, SIGNOFF PASS; own scripts pass, flat +5.7 / +11.3 ps"

@@ -143,3 +143,57 @@ slices against their top neighbours came out at +8 to +10 ps, against -3 to
 18 ps, so the balance can only land within half a step of the centre, and
 the shorter slice tree put it near the edge of that half step. It stays
 inside the 15 ps limit at both corners.
+
+Third run, commit 86d9979: signed off
+-------------------------------------
+
+``make -j4 signoff SIGNOFF_ARGS="-j 10 --release"`` from a clean checkout
+of 86d9979 with an empty build folder, with the release bars and nothing in
+signoff/pending (the 'tool:' row of the second run was taken out to try the
+rtl check again). It took 42 minutes 25 seconds and make ended with exit 0.
+
+=========  ===========================================================  ===========
+Level      Sign-off command                                             Own scripts
+=========  ===========================================================  ===========
+cre_slice  SIGNOFF PASS: 29 passed; not applicable: frozen, antenna,    pass
+           rebuilt, levels, faults
+cre_top    SIGNOFF PASS: 30 passed; not applicable: frozen, antenna,    pass
+           rebuilt, faults
+=========  ===========================================================  ===========
+
+The rtl check passed at both levels, and the record check (figures within
+2% of runs/signoff.csv) passed, 18 of 18 and 19 of 19 items. No layout input
+changed between 07c7d4f and 86d9979 (only the testbench, its make rules and
+the pending list), and every figure of the figures lines, of the worst items
+and of our own scripts equals the second run's, so the figures that the
+README, the plan and the integration notes give for 07c7d4f are this run's
+too.
+
+Figures lines, as reported::
+
+    cre_slice: synth_cells=46410 die_area_um2=20465 core_area_um2=19852 cell_area_um2=7980.8
+      wire_length_um=4.211e+05 power_mw=62.703 period_ns=0.952 setup_slack_ns=0.018756
+      hold_slack_ns=0.011044 timed_endpoints=27292 exceptions=2 excepted_endpoints=0
+    cre_top: synth_cells=23371 die_area_um2=1.1564e+05 core_area_um2=26159 cell_area_um2=5444.4
+      wire_length_um=3.1417e+05 power_mw=291.63 period_ns=0.952 setup_slack_ns=0.05855
+      hold_slack_ns=0.010458 timed_endpoints=27582 exceptions=14 excepted_endpoints=88 max_delays_ns=1.428
+
+Mutants, with the final testbench and the design's own bench alone: slice
+28 of 30 (3 more proved equivalent), 19 of 20 in control logic; top 30 of
+30, 20 of 20. The slice's two survivors are 18 and 25, with written reasons
+in runs/bench_survivors.rst.
+
+Own scripts::
+
+    check_aging: pass, late cell derate 1.1235 on data and clock (both levels, both modes)
+    XCHECK PASS at both levels; scan flush: the slice's 4 chains and the top's chains 0 to 19, 0 of 96 bits wrong each
+    pass utilization 62.3% (8065 um2 of cells and taps over 12946 um2)
+    check_floorplan cre_slice: pass; check_floorplan cre_top: pass
+    PASS: 5 trunk nets on M5-M6 / PASS: 26 trunk nets on M6-M7
+    pass flat timing func SS: 0.0057 ns      pass flat timing func FF: 0.0113 ns
+    pass clock balance u_slice0..3 SS: +7.9 to +10.3 ps from their top neighbours (limit 15.0)
+    pass clock balance u_slice0..3 FF: +8.1 to +9.5 ps from their top neighbours (limit 15.0)
+    PASS check-views (worst view against flat: +0.72 ps slow, -0.37 ps fast)
+
+This commit wrote no aged slow view: that came after it
+(runs/top_view_check.rst) and is not part of this run.

@@ -10,17 +10,16 @@ on ASAP7 for 1.05 GHz at SS (0.63 V, 100 C) with a 7% late aging derate.
 
 ![Routed top level of commit 07c7d4f: four slices along the north, top logic and spill queues in the south strip](runs/cre_top_final.png)
 
-**Status: not signed off.** The RTL is frozen at commit fc9392e. The
-whole sign-off is one `make signoff` from a clean checkout of one commit
-(runs/signoff_one_commit.rst). Its last run, on commit 07c7d4f, gave
-SIGNOFF FAIL at both levels from one crash of a tool inside the command:
-the slice's rtl check lost its RTL read (Yosys, signal 11), and the top's
-levels check failed only because it reads the slice's verdict. Every other
-check passed at both levels, every own script passed, and the rtl check
-alone on the same commit passes. signoff/pending lists that check as a
-'tool:' row until a whole run passes. The run before, on 7dc7ec0, gave
-SIGNOFF PASS at both levels, but our floorplan check read the slice at
-59.5% utilization; the slice's outline was then corrected to 62%.
+**Status: signed off on commit 86d9979, not yet released.** The RTL is
+frozen at commit fc9392e. The whole sign-off is one `make signoff` from a
+clean checkout of one commit (runs/signoff_one_commit.rst). Its run on
+86d9979, with the sign-off command's release bars and nothing in
+signoff/pending, gave SIGNOFF PASS at both levels, and every own script
+passed. No layout input changed from 07c7d4f to 86d9979, and every figure of
+that run equals the 07c7d4f run's, so the figures below that name 07c7d4f
+are 86d9979's as well. The aged slow hand-off views and the faster build of
+the directed cases came after 86d9979; no whole run has them yet, so there
+is no release 1.0 yet.
 
 ## Targets and results
 
