@@ -197,3 +197,14 @@ Own scripts::
 
 This commit wrote no aged slow view: that came after it
 (runs/top_view_check.rst) and is not part of this run.
+
+Fourth run, commit 0dcd681: release candidate
+---------------------------------------------
+
+The same command with the release bars on 0dcd681, which adds the aged slow
+views of both levels and the directed cases' own model: SIGNOFF PASS at
+cre_slice (29 passed) and at cre_top (30 passed), every own script passing,
+make exit 0 after 49 minutes 33 seconds. The aged view check passed within
+2.03 ps (worst at ``wnd_data[63]``). CI time on this commit is not yet
+measured, and the README, the integration notes and the excerpts still name
+the earlier runs, so this commit is not yet called release 1.0.
