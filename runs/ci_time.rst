@@ -33,15 +33,28 @@ Commit   Change                                              CI time
          slice's
 adf6511  the reset check beside the layout, the scan flush  33 min 8 s
          beside the equivalence proofs
+0120f7c  the directed cases on their own model at -O0        12 min 29 s
 =======  ==================================================  ===========
-
-No check was dropped or shortened.
 
 On adf6511 the mutants ended at 899 s (slice) and 1,197 s (top), the
 equivalence proofs about 17 minutes in and the scan flush beside them, and
-CI passed in 33 minutes 8 seconds: the new tail is the directed
-cases (``make cases``), whose Verilator build of the whole bench at -O2 ran
-as one compiler process for over 16 minutes. That build grew with the
-testbench's new phases. Building the cases' model with the other simulator,
-which compiles in seconds, or at Verilator's default optimization, is the
-next step; CI is not yet within its 30 minutes.
+CI passed in 33 minutes 8 seconds. The tail had become the directed cases
+(``make cases``), whose build of the whole bench at -O2 ran as one compiler
+process for over 16 minutes. That build grew with the testbench's new
+phases.
+
+The cases now build their own model at -O0 (0dcd681): 98 s to build and
+18 s to run beside a sign-off run, while the bench and the mutants keep
+sign-off's -O2 build.
+
+On 0120f7c (the same build inputs as 0dcd681), CI passed in 12 minutes
+29 seconds, within its 30 minutes. Both levels reached GDS about 5 minutes
+in, the equivalence proofs ended at 9 minutes and the slice's mutants at
+483 s. The top's mutants, at 744 s with five jobs, are again the longest
+step and end the run.
+
+The top's mutants took 744 s here against 1,197 s on adf6511, with the same
+five jobs. We did not trace that difference. The earlier checks ran on
+other machines, and their load was not recorded.
+
+No check was dropped or shortened.
