@@ -36,13 +36,13 @@ synchronously inside.
 
 The block has its own clock trees from its pins. The table gives the mean
 arrival of each clock at the block's registers, counted from the pin, at
-each corner of the sign-off run on commit 07c7d4f. The ports are timed against that
-mean (see Port timing), so the chip's tree must bring the clock edge to the
-registers that face our ports at the same time, within the uncertainty
-above: its insertion to those registers must exceed its insertion to our
-``clk_core`` pin by the figure in the table. The slices' registers inside
-the block are balanced to the top's own within 15 ps, which the chip does
-not see.
+each corner of the release run (commit 0120f7c, release 1.0). The ports are
+timed against that mean (see Port timing), so the chip's tree must bring the
+clock edge to the registers that face our ports at the same time, within the
+uncertainty above: its insertion to those registers must exceed its
+insertion to our ``clk_core`` pin by the figure in the table. The slices'
+registers inside the block are balanced to the top's own within 15 ps, which
+the chip does not see.
 
 .. list-table::
    :header-rows: 1
@@ -170,11 +170,11 @@ scan pins, are in the hand-off LEF.
 Outline and pins
 ----------------
 
-The figures in this section come from the routed top of the whole run on
-commit 07c7d4f. The die is 596.5 by 193.9 um, with its origin at the lower
-left corner. The tables list the pins of each side in order along it, west to
-east or south to north, with the adjacent bits of a bus in one row. A position
-is the centre of the pin along its side.
+The figures in this section come from the routed top of the release run
+(commit 0120f7c, release 1.0). The die is 596.5 by 193.9 um, with its origin
+at the lower left corner. The tables list the pins of each side in order
+along it, west to east or south to north, with the adjacent bits of a bus in
+one row. A position is the centre of the pin along its side.
 
 .. include:: generated/cre_top_pins.rst
 
@@ -202,7 +202,7 @@ bump pattern, or drop in the package, is not covered.
    :header-rows: 1
    :widths: 46 27 27
 
-   * - Figure, sign-off run on commit 07c7d4f
+   * - Figure, release run on commit 0120f7c
      - Slice
      - Top
    * - Static IR drop, worst rail

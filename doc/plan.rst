@@ -823,12 +823,12 @@ level.
 Measured
 --------
 
-These come from the whole run on commit 07c7d4f (``make signoff`` from a
-clean checkout, runs/signoff_one_commit.rst and runs/signoff.csv), from our
-own scripts in that run and from the testbench. That run passed every check
-but one tool crash in the slice's rtl check, which passes alone on the same
-commit. Memory figures rest on abstract and typical-only views, so the drop
-and the memory read times are estimates.
+These come from the release run on commit 0120f7c, release 1.0 (``make
+signoff`` from a clean checkout with the sign-off command's release bars,
+runs/signoff_one_commit.rst and runs/signoff.csv), from our own scripts in
+that run and from the testbench. Both levels gave SIGNOFF PASS. Memory
+figures rest on abstract and typical-only views, so the drop and the memory
+read times are estimates.
 
 .. list-table::
    :header-rows: 1

@@ -128,3 +128,8 @@ Top, control                    none                    20 of 20
 The bars are 26 of 30 and 14 of 20. Only the design's bench took part. Not
 run here: gate-level runs, coverage and the other sign-off checks, which the
 next whole run takes.
+
+The whole runs on 86d9979 and 0dcd681, and the release run on 0120f7c
+(release 1.0, runs/signoff_one_commit.rst), gave the same mutant figures
+with the release bars: slice 28 of 30 (survivors 18 and 25, three more
+proved equivalent) and 19 of 20 (survivor 94), top 30 of 30 and 20 of 20.

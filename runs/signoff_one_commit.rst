@@ -205,6 +205,83 @@ The same command with the release bars on 0dcd681, which adds the aged slow
 views of both levels and the directed cases' own model: SIGNOFF PASS at
 cre_slice (29 passed) and at cre_top (30 passed), every own script passing,
 make exit 0 after 49 minutes 33 seconds. The aged view check passed within
-2.03 ps (worst at ``wnd_data[63]``). CI time on this commit is not yet
-measured, and the README, the integration notes and the excerpts still name
-the earlier runs, so this commit is not yet called release 1.0.
+2.03 ps (worst at ``wnd_data[63]``). Its build folder was not kept, so the
+excerpts come from the fifth run.
+
+Fifth run, commit 0120f7c: release 1.0
+--------------------------------------
+
+Commit 0120f7c has the build inputs of 0dcd681 (it adds only the fourth
+run's record). CI on it passed in 12 minutes 29 seconds (runs/ci_time.rst).
+``make -j4 signoff SIGNOFF_ARGS="-j 10 --release"`` from a clean checkout of
+0120f7c with an empty build folder, with the release bars and nothing in
+signoff/pending, took 47 minutes 12 seconds and make ended with exit 0.
+
+=========  ===========================================================  ===========
+Level      Sign-off command                                             Own scripts
+=========  ===========================================================  ===========
+cre_slice  SIGNOFF PASS: 29 passed; not applicable: frozen, antenna,    pass
+           rebuilt, levels, faults
+cre_top    SIGNOFF PASS: 30 passed; not applicable: frozen, antenna,    pass
+           rebuilt, faults
+=========  ===========================================================  ===========
+
+Commit 0120f7c is therefore release 1.0. The record check passed, 18 of 18
+and 19 of 19 items, so every figure lies within 2% of runs/signoff.csv, and
+each figures line below equals the second and third runs' to the last
+digit. The sign-off command's verdict lines are in runs/signoff_excerpts.txt,
+and the worst setup path at SS aged and hold path at FF of each level, the
+IR drop of each rail, the trunk layer report and the DRC and LVS lines are
+in runs/signoff_reports.txt and runs/trunk_layers_report.txt.
+
+Figures lines, as reported::
+
+    cre_slice: synth_cells=46410 die_area_um2=20465 core_area_um2=19852 cell_area_um2=7980.8
+      wire_length_um=4.211e+05 power_mw=62.703 period_ns=0.952 setup_slack_ns=0.018756
+      hold_slack_ns=0.011044 timed_endpoints=27292 exceptions=2 excepted_endpoints=0
+    cre_top: synth_cells=23371 die_area_um2=1.1564e+05 core_area_um2=26159 cell_area_um2=5444.4
+      wire_length_um=3.1417e+05 power_mw=291.63 period_ns=0.952 setup_slack_ns=0.05855
+      hold_slack_ns=0.010458 timed_endpoints=27582 exceptions=14 excepted_endpoints=88 max_delays_ns=1.428
+
+Release figures of the checks that the bars judge, with the design's own
+bench alone:
+
+=====================  ==========================  ==========================
+Check                  cre_slice                   cre_top
+=====================  ==========================  ==========================
+Mutants, whole draw    28 of 30 (3 more proved     30 of 30
+                       equivalent); survivors 18,
+                       25
+Mutants, control       19 of 20; survivor 94       20 of 20
+Coverage, lines        98.7% (466 of 472)          99.2% (712 of 718)
+Coverage, branches     97.7% (169 of 173)          98.5% (260 of 264)
+rtl check              7 of 7; 160 of 20,143       6 of 6
+                       compare points on 20,000
+                       random cycles
+DRC windows            42 of 210                   240 of 1,200
+=====================  ==========================  ==========================
+
+The survivors' reasons are in runs/bench_survivors.rst.
+
+Own scripts::
+
+    check_aging: pass, late cell derate 1.1235 on data and clock (both levels, both modes)
+    XCHECK PASS at both levels; scan flush: chains 0 to 19, 0 of 96 bits wrong each
+    pass utilization 62.3% (8065 um2 of cells and taps over 12946 um2)
+    check_floorplan cre_slice: pass; check_floorplan cre_top: pass
+    PASS: 5 trunk nets on M5-M6 / PASS: 26 trunk nets on M6-M7
+    pass flat timing func SS: 0.0057 ns      pass flat timing func FF: 0.0113 ns
+    pass flat timing shift SS: 0.2674 ns     pass flat timing shift FF: 0.0113 ns
+    pass clock insertion u_slice0..3 SS: 213.0 ps against the published 210.7 (limit 5.0)
+    pass clock insertion u_slice0..3 FF: 125.6 to 125.7 ps against the published 124.7 (limit 5.0)
+    pass clock balance u_slice0..3 SS: +7.9 to +10.3 ps from their top neighbours (limit 15.0)
+    pass clock balance u_slice0..3 FF: +8.1 to +9.5 ps from their top neighbours (limit 15.0)
+    pass view slow:      worst +0.72 ps at rtx_data[24] late rise (tolerance 5.0)
+    pass view slow_aged: worst +2.03 ps at wnd_data[63] late fall (tolerance 5.0)
+    pass view fast:      worst -0.37 ps at wnd_data[60] early fall (tolerance 5.0)
+    PASS check-views
+
+After the run, ``make check-pin-table`` on its build found the committed
+pin table equal to the routed top's DEF, and ``make pictures`` wrote
+pictures identical to the committed ones, so runs/cre_top_final.png shows
+the released layout.

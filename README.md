@@ -8,26 +8,22 @@ requests, and cuts the flow's window at most once per round trip. It tracks
 level (`cre_top`) that classifies, dispatches, merges and spills. It is built
 on ASAP7 for 1.05 GHz at SS (0.63 V, 100 C) with a 7% late aging derate.
 
-![Routed top level of commit 07c7d4f: four slices along the north, top logic and spill queues in the south strip](runs/cre_top_final.png)
+![Routed top level of release 1.0: four slices along the north, top logic and spill queues in the south strip](runs/cre_top_final.png)
 
-**Status: signed off on commit 86d9979, not yet released.** The RTL is
-frozen at commit fc9392e. The whole sign-off is one `make signoff` from a
-clean checkout of one commit (runs/signoff_one_commit.rst). Its run on
-86d9979, with the sign-off command's release bars and nothing in
-signoff/pending, gave SIGNOFF PASS at both levels, and every own script
-passed. No layout input changed from 07c7d4f to 86d9979, and every figure of
-that run equals the 07c7d4f run's, so the figures below that name 07c7d4f
-are 86d9979's as well. The aged slow hand-off views and the faster build of
-the directed cases came after 86d9979; no whole run has them yet, so there
-is no release 1.0 yet.
+**Release 1.0 is commit 0120f7c.** `make -j4 signoff SIGNOFF_ARGS="-j 10
+--release"` from a clean checkout of that commit, with an empty build
+folder and nothing in signoff/pending, gave SIGNOFF PASS at `cre_slice`
+(29 checks passed) and at `cre_top` (30 passed) with the sign-off command's
+release bars, and every own script passed (runs/signoff_one_commit.rst,
+release run). The chip team's entry point is doc/integration.rst.
 
 ## Targets and results
 
-Figures come from the whole run on commit 07c7d4f (runs/signoff.csv,
-runs/signoff_one_commit.rst, excerpts in runs/signoff_excerpts.txt), from
-our own scripts in that run, and from the testbench. Memory timing, power
-and the IR drop at the memories rest on the kit's abstract and typical-only
-memory views, so they are estimates.
+Figures come from the release run on commit 0120f7c (runs/signoff.csv,
+runs/signoff_one_commit.rst, excerpts in runs/signoff_excerpts.txt and
+runs/signoff_reports.txt), from our own scripts in that run, and from the
+testbench. Memory timing, power and the IR drop at the memories rest on the
+kit's abstract and typical-only memory views, so they are estimates.
 
 | Target (hand-off sheet) | Limit | Slice | Top |
 |---|---|---|---|
@@ -46,25 +42,25 @@ memory views, so they are estimates.
 | Clock trunk layers | M5-M6 slice, M6-M7 top | pass (5 nets) | pass (26 nets) |
 | Slice clock insertion (published, SS / FF) | | 210.7 / 124.7 ps | flat 213.0 / 125.6 ps |
 | Clock balance, slice registers against their top neighbours (our limit) | 15 ps | | +7.9 to +10.3 ps SS, +8.1 to +9.5 ps FF |
+| Top's views against flat timing (our limit) | 5 ps | | slow +0.72, aged slow +2.03, fast -0.37 ps |
 | Static IR drop | 0.6% slice, 2.4% top | 0.378% | 1.19% |
+| Power in the bench's workload, SS (estimate) | | 62.7 mW | 291.6 mW, slices included |
 | Router DRC, opens, shorts, antennas | none | none | none |
 | DRC deck, LVS | no error beyond a stock block's | pass (42 of 210 windows), LVS pass | pass (240 of 1200 windows), LVS pass |
 | Coverage, lines and branches | 90% | 98.7%, 97.7% | 99.2%, 98.5% |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 29 of 30, 20 of 20 |
+| Mutants caught, design's own bench | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | 30 of 30, 20 of 20 |
 | Gate-level runs | all pass | pass | pass |
-| Equivalence of the routed netlist to the RTL | proved | proved (rtl check alone) | proved |
+| Equivalence, routed netlist to RTL, scan_en at 0 | proved | proved (`make equivalence-final`, CI on 0120f7c) | proved |
+| CI, fresh clone (commit 0120f7c) | 30 minutes | 12 min 29 s | |
 
-Against the earlier whole runs (slice 17d6b57, top 5e09f56) the top's setup
+Against the first whole runs (slice 17d6b57, top 5e09f56) the top's setup
 rose from +2.7 to +58.6 ps, because the layout now times each corner in a
 mode of its own and no longer pads the static inputs for a launch that
-sign-off never sees. Hold fell from +19.0 / +17.9 ps to +11.0 / +10.5 ps, and
-the hold buffers from 5,289 / 7,836 to about 1,800 / 3,000, because the
+sign-off never sees. Hold fell from +19.0 / +17.9 ps to +11.0 / +10.5 ps,
+and the hold buffers from 5,289 / 7,836 to about 1,800 / 3,000, because the
 margins are now derived from measured figures (doc/plan.rst, Hold margin;
 runs/closure_by_corner.rst). The slice lost 4.05 um of height to keep 62%
-with fewer buffers. The mutant figures are those of the whole run; the
-testbench after it catches the top's last survivor and the slice's stale
-counter bit (28 of 30, 19 of 20 and 30 of 30, 20 of 20 in the mutation check
-alone, runs/bench_survivors.rst), which no whole run has seen yet.
+with fewer buffers.
 
 ## RTL freeze
 
@@ -83,32 +79,49 @@ once the derived hold margins had taken 3,450 buffers out of a core sized
 with them in, to keep the 62% utilization (runs/signoff_one_commit.rst).
 Both outlines stay inside the locked die-area goals.
 
-## Known weaknesses
+## What is closed and what stays open
 
-- Mutants survive within the bars. The mutation check alone on the final
-  testbench leaves three in the slice's draw (28 of 30, 19 of 20) and
-  none at the top (30 of 30, 20 of 20). None of the three can be seen at
-  the ports: the fresh base's bit 0 in S1 (the base-advance path writes the same
-  entry), the S1 write term of the sweep guard (the specification leaves the
-  order of a toggle and an operation in flight free) and an idle-cycle
-  memory enable (power only). `make check-memory-enables` catches the last
-  outside the bench, which may not look inside the design. The stale
-  counter's bit 13 and the core reset's stretch are now caught, by a long
-  stale phase in the limits run and by the edges after a core reset, which
-  the specification now gives. The record is runs/bench_survivors.rst.
-  These testbench changes have had no whole sign-off run.
-- Sign-off's rtl check rests 161 of 20,143 compare points of the slice (the
-  drop-count parts) on 20,000 random cycles rather than a full proof.
-- The DRC deck runs on sampled windows (42 of 210 in the slice, 240 of 1200 at
-  the top in the last run). An earlier top run found M4.W.3 markers that the
-  slice's own windows had missed. Further draws passed on the layouts before
-  the corrections of this round (runs/drc_review.rst), but the current
-  layouts have been checked only on the run's own draw.
+Closed at release 1.0: sign-off at both levels with the release bars, our
+own scripts (aging derate, four-state reset check, scan flush through all
+20 chains, floorplan and scan, trunk layers, flat timing with the clock
+balance, and the views of the top against flat timing), the hand-off views
+(`make handoff`, listed in doc/integration.rst), and CI within its 30
+minutes (runs/ci_time.rst).
+
+These stay open, and each is written down where it is measured:
+
+- DRC ran on sampled windows, 42 of 210 in the slice and 240 of 1200 at the
+  top. An earlier top run found M4.W.3 markers that the slice's own windows
+  had missed. Further draws passed on the layouts before the last round of
+  corrections (runs/drc_review.rst); the released layouts have been checked
+  only on the run's own draw.
+- Sign-off's rtl check rests 160 of the slice's 20,143 compare points (the
+  drop-count logic) on 20,000 random cycles rather than a full proof. Our
+  own equivalence run (`make equivalence-final`, in CI) proves the routed
+  netlist of each level equal to the RTL with `scan_en` held at 0, and
+  passed on 0120f7c.
+- Mutants survive within the bars: slice 18 and 25 of the whole draw and 94
+  of the control draw. None can be seen at the ports or in a specified
+  register. Mutant 25 (bit 0 of the fresh base in S1) takes the
+  base-advance path, which writes the same entry; no proof of that finished
+  within sign-off's minute. Mutant 18 (the S1 write term of the sweep guard)
+  orders a toggle after an operation in flight, an order that the
+  specification leaves free. Mutant 94 (an idle-cycle memory enable) costs
+  only power, and `make check-memory-enables` catches it outside the bench,
+  which may not look inside the design (runs/bench_survivors.rst).
+- The memories have typical-only views. Paths that end on a memory, the
+  power figures and the drop at the memories are estimates.
+- ASAP7 has no LVS deck, so sign-off's LVS traces the GDS's metal and vias
+  to the cells' pins and extracts no device, and the memories are black
+  boxes taken as their LEF pins.
+- The top's aged slow view agrees with flat aged timing within 2.03 ps,
+  against 0.72 ps for the unaged slow view. Where the extra comes from was
+  not traced (runs/top_view_check.rst).
 - The balance of the slices against their top neighbours moves in steps of
   one head buffer, about 18 ps, so it can only land within half a step of
-  the centre. The last run reads +8 to +10 ps against the 15 ps limit.
-- The slice's rtl check crashed once inside the command (a tool fault,
-  listed in signoff/pending); a whole run has to pass it again.
+  the centre. The release run reads +8 to +10 ps against our 15 ps limit.
+- The IR drop is read at bumps 50 um apart on each rail. A sparser bump
+  pattern, or drop in the package, is not covered.
 - The protocol model's limit M1 (credits must come back within 3 ms) is an
   integration rule. The bench shows the behaviour at the limit, not the
   integration.
@@ -125,20 +138,18 @@ Both outlines stay inside the locked die-area goals.
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels under `build/handoff` |
 | `make signoff` | every level from a clean checkout, then the sign-off command at each and our own checks |
 | `make flat-timing` | both levels' final netlists and parasitics timed flat, with the clock balance across the hierarchy |
-| `make check-views` | the top's slow and fast Liberty views against flat timing of its functional ports |
+| `make check-views` | the top's slow, aged slow and fast Liberty views against flat timing of its functional ports |
 | `make check-floorplan`, `make check-trunk` | floorplan, scan, utilization, SLVT and channel checks; the trunk layer report |
 | `make scan-flush`, `make xcheck` | the scan flush through every chain of the routed netlists, and the four-state reset check on the synthesized netlists |
 | `make check-memory-enables` | the flow memories' enables against issue and write-back cycles, in the simulator |
 
-A check of CI (`.ci/run` in a fresh clone, empty HOME) passed on commit
-1ce71cf in 32 minutes 17 seconds from an empty build, layout included, with
-five jobs for the top's mutants (their longest step fell from 1,712 to
-1,226 s). On adf6511, which moves the reset check and the scan flush off the
-tail, CI passed in 33 minutes 8 seconds, with the directed cases' bench
-build as the new tail (runs/ci_time.rst). The whole sign-off at each level, flat timing
-and the clock balance do not fit there and run in `make signoff`. In sign-off's
-own build the twelve bench runs take 28.6 s in all, the limits run 9.6 s of
-it, and 36.7 s on a machine fully loaded by another sign-off
+CI (`.ci/run` in a fresh clone, empty HOME, empty build folder) passed on
+0120f7c, the release's build inputs, in 12 minutes 29 seconds, with the
+top's mutants as its longest step (runs/ci_time.rst). The whole sign-off at
+each level, flat timing, the clock balance and the view check do not fit
+there and run in `make signoff`, which took 47 minutes for the release run. In
+sign-off's own build the twelve bench runs take 28.6 s in all, the limits
+run 9.6 s of it, and 36.7 s on a machine fully loaded by another sign-off
 (runs/bench_survivors.rst; `make bench` prints each run's time).
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the
@@ -159,7 +170,7 @@ versions in `tools/README.rst`. Verilator, Python 3, KLayout and OpenROAD
 | `tb/`, `tests/`, `model/` | testbench, directed cases, scan and reset checks, Python reference model, Murphi models |
 | `constraints/` | SDC by level and mode |
 | `flow/` | floorplan, pins, power grid, scan, clock trunk, routing and ECO scripts, by level |
-| `scripts/` | our own checks: floorplan and scan, trunk layers, aging derate, flow stage gate |
+| `scripts/` | our own checks (floorplan and scan, trunk layers, aging derate, flat timing and clock balance, views, scan flush, flow stage gate), the pin table and the library aging for the aged views |
 | `signoff/` | sign-off configurations, locked limits, pending items |
 | `doc/` | the plan, the interface, the design review, the models, integration notes |
 | `runs/` | run table, run records, pictures and sign-off excerpts |
