@@ -123,10 +123,35 @@ that is not a number, a statement or group left open and a file with no
 delay table; it failed on a copy whose table held a word.
 
 The aged view's worst difference, 2.0 ps, is larger than the slow view's
-(0.72 ps in the 07c7d4f run); where the extra comes from was not traced. The
-aged view runs in ``make check-views``, and so
-in ``make signoff``, beside the slow and fast ones, from the next whole run
-on; the run on 86d9979 wrote no aged view.
+(0.72 ps in the 07c7d4f run). The aged view runs in ``make check-views``,
+and so in ``make signoff``, beside the slow and fast ones, from the run on
+0dcd681 on; the run on 86d9979 wrote no aged view.
+
+Where the aged view's extra 1.3 ps comes from
+---------------------------------------------
+
+On the release build (commit 0120f7c) we ran scripts/check_views.tcl once
+more on the aged view, with one change made for the experiment and not
+committed: the flat session read the aged libraries of build/aged_libs,
+which the view was written from, in place of the kit's slow libraries, and
+set no derate. The view then agreed with flat timing as closely as the
+unaged slow view does::
+
+    pass view slow_aged ntf: ... worst +0.76 ps at ntf_ready late fall, tolerance 5.0 ps
+    pass view slow_aged rtx: ... worst +0.78 ps at rtx_data[24] late rise, tolerance 5.0 ps
+    pass view slow_aged wnd: ... worst +0.78 ps at wnd_data[53] late fall, tolerance 5.0 ps
+    pass view slow_aged strap: ... worst +0.17 ps at strap_wnd_credits[0] setup fall, tolerance 5.0 ps
+
+So the view writer adds nothing for the aging. The extra 1.3 ps lies between
+the two ways of aging the cells: scaled delay tables give clock-to- output
+times up to 1.3 ps later than the kit's tables with a 1.07 derate on each
+finished cell delay. The likely cause is the delay calculator, which fits
+each driver's model to its delay table, so a scaled table also changes the
+wire delay behind the driver, while a derate scales only the cell's own
+delay. We did not separate the two further. The difference is positive at
+the worst port of each group, so the aged view is the later, and for the
+chip's setup the safer, of the two. The committed check keeps the derated
+flat session, since sign-off ages its timing by derates.
 
 Not checked
 -----------

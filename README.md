@@ -115,8 +115,11 @@ These stay open, and each is written down where it is measured:
   to the cells' pins and extracts no device, and the memories are black
   boxes taken as their LEF pins.
 - The top's aged slow view agrees with flat aged timing within 2.03 ps,
-  against 0.72 ps for the unaged slow view. Where the extra comes from was
-  not traced (runs/top_view_check.rst).
+  against 0.72 ps for the unaged slow view. Flat timing read from the same
+  scaled libraries agrees with it within 0.78 ps, so the extra lies between
+  scaled tables and a derate, and the view is the later of the two
+  (runs/top_view_check.rst). The delay calculator's driver model is the
+  likely cause, but the two were not separated further.
 - The balance of the slices against their top neighbours moves in steps of
   one head buffer, about 18 ps, so it can only land within half a step of
   the centre. The release run reads +8 to +10 ps against our 15 ps limit.
