@@ -143,7 +143,7 @@ unaged slow view does::
     pass view slow_aged strap: ... worst +0.17 ps at strap_wnd_credits[0] setup fall, tolerance 5.0 ps
 
 So the view writer adds nothing for the aging. The extra 1.3 ps lies between
-the two ways of aging the cells: scaled delay tables give clock-to- output
+the two ways of aging the cells: scaled delay tables give clock-to-output
 times up to 1.3 ps later than the kit's tables with a 1.07 derate on each
 finished cell delay. The likely cause is the delay calculator, which fits
 each driver's model to its delay table, so a scaled table also changes the
