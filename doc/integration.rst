@@ -302,6 +302,13 @@ at SS in ``timing/func/SS``), and the trunk-layer report
      - The layout's final constraints; the sign-off constraints by mode are
        ``constraints/cre_top_func.sdc`` and ``cre_top_shift.sdc``
 
+The routed databases of both levels are not copied. ``make layout`` (which
+``make handoff`` and ``make signoff`` run first) rebuilds them as
+``build/flow/LEVEL/results/asap7/LEVEL/base/6_final.odb``, with a DEF of each
+at ``build/flow/LEVEL/LEVEL_final.def``. The top's database holds the slices
+as abstracts, so it is read with ``cre_slice.lef`` and the slice's own
+database beside it.
+
 Status
 ------
 
