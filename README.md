@@ -19,10 +19,12 @@ release run). The chip team's entry point is doc/integration.rst.
 
 ## Targets and results
 
-Figures come from the release run on commit 0120f7c (runs/signoff.csv,
-runs/signoff_one_commit.rst, excerpts in runs/signoff_excerpts.txt and
+Figures come from the release run on commit 0120f7c
+(runs/signoff_one_commit.rst, excerpts in runs/signoff_excerpts.txt and
 runs/signoff_reports.txt), from our own scripts in that run, and from the
-testbench. Memory timing, power and the IR drop at the memories rest on the
+testbench. Its record check found every figure within 2% of
+runs/signoff.csv, which the run on 07c7d4f wrote, and the figures lines
+are equal to the last digit. Memory timing, power and the IR drop at the memories rest on the
 kit's abstract and typical-only memory views, so they are estimates.
 
 | Target (hand-off sheet) | Limit | Slice | Top |
