@@ -66,3 +66,5 @@ signoff_one_commit,cre_slice,final,18.8,0.0,11.0,,0,7981,"whole run on 86d9979 w
 signoff_one_commit,cre_top,final,58.6,0.0,10.5,,0,5444,"whole run on 86d9979 with the release bars, SIGNOFF PASS; own scripts pass, flat +5.7 / +11.3 ps"
 signoff_one_commit,cre_slice,final,18.8,0.0,11.0,,0,7981,"release run on 0120f7c (release 1.0), release bars, SIGNOFF PASS; own scripts pass; mutants 28 of 30, 19 of 20"
 signoff_one_commit,cre_top,final,58.6,0.0,10.5,,0,5444,"release run on 0120f7c (release 1.0), release bars, SIGNOFF PASS; own scripts pass, flat +5.7 / +11.3 ps, views within 2.03 ps; mutants 30 of 30, 20 of 20"
+drc_review,cre_slice,signoff,,,,,0,,"DRC alone on the released layout (0120f7c), seeds 2 to 9, 42 of 210 windows each: PASS every draw"
+drc_review,cre_top,signoff,,,,,0,,"DRC alone on the released layout (0120f7c), seeds 2 to 5, 240 of 1200 windows each: PASS every draw"

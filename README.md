@@ -92,11 +92,13 @@ minutes (runs/ci_time.rst).
 
 These stay open, and each is written down where it is measured:
 
-- DRC ran on sampled windows, 42 of 210 in the slice and 240 of 1200 at the
-  top. An earlier top run found M4.W.3 markers that the slice's own windows
-  had missed. Further draws passed on the layouts before the last round of
-  corrections (runs/drc_review.rst); the released layouts have been checked
-  only on the run's own draw.
+- DRC runs on sampled windows, 42 of 210 in the slice and 240 of 1200 at
+  the top. An earlier top run found M4.W.3 markers that the slice's own
+  windows had missed. On the released layouts, eight further draws of the
+  slice and four of the top passed besides the release run's own
+  (runs/drc_review.rst). The draws may overlap; drawn at random they would
+  reach about 87% of the slice's windows and 67% of the top's, and the rest
+  is unchecked.
 - Sign-off's rtl check rests 160 of the slice's 20,143 compare points (the
   drop-count logic) on 20,000 random cycles rather than a full proof. Our
   own equivalence run (`make equivalence-final`, in CI) proves the routed
