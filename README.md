@@ -48,7 +48,7 @@ kit's abstract and typical-only memory views, so they are estimates.
 | Static IR drop | 0.6% slice, 2.4% top | 0.378% | 1.19% |
 | Power in the bench's workload, SS (estimate) | | 62.7 mW | 291.6 mW, slices included |
 | Router DRC, opens, shorts, antennas | none | none | none |
-| DRC deck, LVS | no error beyond a stock block's | pass (42 of 210 windows), LVS pass | pass (240 of 1200 windows), LVS pass |
+| DRC deck, LVS | no error beyond a stock block's | pass (42 of 210 windows, 9 draws), LVS pass | pass (240 of 1200 windows, 5 draws), LVS pass |
 | Coverage, lines and branches | 90% | 98.7%, 97.7% | 99.2%, 98.5% |
 | Mutants caught, design's own bench | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | 30 of 30, 20 of 20 |
 | Gate-level runs | all pass | pass | pass |
