@@ -37,3 +37,9 @@ macro_mw.fakeregfile_64x64 = 1.5
 [[goal]]
 figure = "die_area_um2"
 max = 21100
+
+# release 1.1: workload power at most 57.5 mW (62.7 mW at release 1.0,
+# of which 17.3 mW is standard cells and clock tree)
+[[goal]]
+figure = "power_mw"
+max = 57.5

@@ -76,3 +76,9 @@ max = 18
 [[goal]]
 figure = "die_area_um2"
 max = 118100
+
+# release 1.1: workload power, slices included, at most 266.0 mW (291.6 mW
+# at release 1.0: four slices of 62.7 mW and 40.8 mW of the top's own)
+[[goal]]
+figure = "power_mw"
+max = 266.0
