@@ -411,8 +411,8 @@ cycle with the ports open accepts a word. The straps are loaded into the port
 credit counters in the cycle in which the core reset ends. What a reset of one
 domain alone does is in the "Resets" section of Forsterite-CRE interface.
 
-Scan and clock gates
-~~~~~~~~~~~~~~~~~~~~
+Scan
+~~~~
 
 All flops are scan flops. Chains are stitched by location after global
 placement, one clock domain to a chain, and no chain ends on a synchronizer's
@@ -421,12 +421,195 @@ and one ``clk_ts`` chain, which makes 20 at the top ports. In ``shift`` both
 clocks run at 100 MHz and ``scan_en`` is held at 1 by case analysis. ASAP7's
 scan flop has only an inverted output, so a chain can invert its pattern.
 
-Clock gates are ``ICGx1`` cells behind ``cre_clock_gate``, with the test enable
-on ``scan_en`` so that shift clocks all flops. They gate the wide registers
-that load only with a valid operation or word (the 512-bit stage registers and
-the FIFO entries). An ``ICGx1`` meets the 45 ps clock transition only up to
-about seven flops, so wide groups use ``ICGx4`` or ``ICGx8DC``, and each gated
-net is handed to the clock tree builder.
+Clock gating
+~~~~~~~~~~~~
+
+Release 1.0 clocked every flop in every cycle, and a flop that keeps its value
+did so through a recirculating mux. In the workload (the testbench's sustained
+run, typical corner) the slice's 6,398 flops took 9.16 mW and its clock tree
+4.27 mW, of 17.3 mW of standard-cell power, and the top's flops and tree took
+9.49 and 5.17 mW of 17.5 mW. A flop costs about 1.4 uW whether it loads or
+not, and its share of the tree about 0.7 uW. Each slice sees about a quarter of
+the notifications, so the wide registers below load in a minority of cycles,
+and we gate their clocks.
+
+A gate is ``cre_clock_gate``, an ``ICGx1`` with its test enable on
+``scan_en``, so that shift clocks every flop. In capture the gates follow
+their functional enables. ``cre_gated_register`` holds a gate and the
+register behind it, for groups that load a plain word. The flag vectors and
+FIFO entries, which keep their own per-bit logic, use ``cre_clock_gate``
+directly. The memories' clocks stay ungated. The kit's memory views charge
+every clock edge whether the memory is enabled or not, which a real memory
+does not, so gating them would lower the figure through a modelling artefact,
+and their enables already follow the issue cycles.
+
+Two kinds of enable are used:
+
+- Exact enables. The register loads under the same condition as in release
+  1.0, which was its flop enable (the FIFO entries, the flags, the output
+  words and the issue slots). The gate replaces the recirculating mux and
+  nothing else changes.
+- Stage enables. A pipeline register that loaded in every cycle now loads
+  only when the stage before it holds an operation (``s1_valid`` for S2,
+  ``s2_valid`` for S3, ``s3_valid`` for S4). An empty stage then keeps the
+  last operation's data instead of taking whatever its inputs carried. This
+  is safe only because every reader of such a register is qualified by the
+  stage's valid or store bit: the forwarding select needs ``s3_store``, the
+  memories write only with ``s4_store``, the request and update words and
+  returned slots need ``s4_valid``, and the seen and in-flight terms need
+  ``s2_active``. A stage enable is never used for a register that has a
+  reset or drives a port.
+
+.. list-table:: Gated groups of a slice
+   :header-rows: 1
+   :widths: 30 10 9 27 10 14
+
+   * - Group
+     - Flops
+     - Gates
+     - Enable
+     - Duty (est.)
+     - Saving, mW (est.)
+   * - Bitmap S2: row, rotate copies and controls
+     - 960
+     - 5
+     - ``s1_valid``
+     - 0.3
+     - 1.4
+   * - Bitmap S3: marked and ordered rows, group counts, drop parts
+     - 1,450
+     - 5
+     - ``s2_valid``
+     - 0.3
+     - 2.1
+   * - Bitmap S4: marked row, positions and counts
+     - 560
+     - 5
+     - ``s3_valid``
+     - 0.3
+     - 0.8
+   * - Flow state S2, S3, S4 (sequence, base, window, last cut, cut time,
+       flow, tag and small fields)
+     - 430
+     - 3
+     - ``s1_valid``, ``s2_valid``, ``s3_valid``
+     - 0.3
+     - 0.6
+   * - Flags anchored, window set, seen and owed, 16 flows a gate
+     - 1,024
+     - 64
+     - the flag's own events for those 16 flows, reset and the sweep
+     - 0.05
+     - 2.0
+   * - Request FIFO, one gate an entry
+     - 512
+     - 16
+     - a push into that entry
+     - 0.05
+     - 1.0
+   * - Update FIFO, one gate an entry
+     - 512
+     - 8
+     - a push into that entry
+     - 0.05
+     - 1.0
+   * - Output words ``req_data``, ``upd_data``
+     - 128
+     - 2
+     - reset, a send, or the cycle after one
+     - 0.5
+     - 0.1
+   * - Issue slots and the S0 flow copies
+     - 225
+     - 3
+     - the slot's load or shift
+     - 0.4
+     - 0.3
+
+The bitmap groups are cut at the memory columns, one gate for each 128-bit
+quarter of a stage and one for its controls, so that each gated net spans a
+quarter of the datapath band. The flag enables are:
+
+- anchored, group k: reset, the sweep, or an anchoring operation in S1 whose
+  flow is in group k;
+- window set: reset, or an anchoring operation in group k;
+- seen: reset, the sweep, a time-base jump, or ``s2_active`` in group k;
+- owed: reset, or ``s4_store`` in group k.
+
+Each covers every way in which a flag of the group can change, so the per-flag
+logic stays as it was. Together these are 5,300 of the slice's 6,398 flops
+and about 9.3 mW (estimate), which would take the slice from 62.7 to about
+53.4 mW against the 57.5 mW goal. The gates themselves add about 0.2 mW.
+
+.. list-table:: Gated groups of the top
+   :header-rows: 1
+   :widths: 30 10 9 27 10 14
+
+   * - Group
+     - Flops
+     - Gates
+     - Enable
+     - Duty (est.)
+     - Saving, mW (est.)
+   * - Strip request and update FIFOs, one gate an entry
+     - 4,096
+     - 64
+     - a push into that entry
+     - 0.05
+     - 8.2
+   * - Notification input stage, one gate an entry
+     - 348
+     - 4
+     - the ready flop with the write pointer on that entry
+     - 0.25
+     - 0.5
+   * - Spill queue heads, one gate a word
+     - 384
+     - 6
+     - the head word's load
+     - 0.2
+     - 0.6
+
+With four slices at 53.4 mW the top would come to about 4 x 53.4 + 40.8 - 9.3
+= 245 mW against the 266.0 mW goal. The strip's ``slice_op_data`` and the
+slice's ``in_word`` stay ungated. Both load in every cycle, and a stage enable
+there would change what the slice's ports and the queue's write pins see in an
+idle cycle.
+
+The gated design is proved equivalent to release 1.0 with each gate read as
+the enable of its flops, over free registers from a reset, at the ports and at
+the memories' pins. A stage enable changes what an idle stage holds, and in
+release 1.0 that stale value reached a memory's write data in cycles with no
+write, so for this proof each memory wrapper passes its write data only with
+its write and its address only with its enable, in both designs. A memory
+reads neither in any other cycle.
+
+Gates in the layout
+~~~~~~~~~~~~~~~~~~~
+
+A gate is an ordinary standard cell to the placer, which puts it between its
+enable's driver and its registers. An ``ICGx1`` keeps the 45 ps clock
+transition only up to about seven flop clock pins, so every gated net is
+handed to the tree builder (the trunk script lists each gate's output net),
+which builds a subtree below the gate. The gate then drives the head of its
+subtree alone, and the flow may size it up. The trunk treats a gate's clock
+pin as one sink of its tap, and the trunk itself does not change. The tree
+builder balances the branches behind the gates against the ungated registers,
+so the gate's clock pin is reached earlier than the registers, by the gate's
+delay and its subtree (about 60 to 90 ps at SS with the derate, estimate).
+
+That is the time an enable loses against a register's data input. The stage
+enables and most flag enables leave flops through a few gates and have most
+of the cycle. The issue-slot enable holds ``s0_issue``, which comes through
+the issue choice and is the deepest, and the FIFO entry enables compare the
+write pointer with the push count. These are read first at placement, at SS
+with the aging derate. If the slot enable cannot meet the gate's setup there,
+the slots stay ungated, and the slice loses about 0.3 mW of the saving.
+
+The gates' hold is checked at FF like any other register input. The slice's
+clock insertion is published as the mean over all its registers, gated or
+not, and the top's balance against it and the flat balance check read the
+same mean, so gating moves both sides alike.
 
 Physical design
 ---------------
