@@ -6,6 +6,9 @@ before design work began. Each finding below was shown with a concrete case
 worked through the plan, and the plan was then fixed. R1 to R17 come from the
 first review. R18 to R23 come from a second review of the fixed plan, and their
 fixes are in the specification. M1 to M4 are the cases that the protocol and pipeline models found.
+G1 to G5 come from the review of the clock gating that release 1.1 adds
+(the plan's "Clock gating" and "Gates in the layout"), in the table at the
+end.
 
 Runs named in the last column are testbench runs unless they are named as a
 check, flow run or sign-off step.
@@ -220,3 +223,72 @@ check, flow run or sign-off step.
      - Minor
      - The same limit as M1, stated as an integration rule.
      - Protocol model
+
+Clock gating
+------------
+
+The reviewer worked a stall with a gate closed, same-flow forwarding across
+a gated stage, an update three cycles behind another, each reset alone with
+the gates closed and the first cycle after it, scan shift and capture, the
+flag enables against every way a flag changes, and the equivalence argument.
+Those cases held except as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 33 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - A bitmap S3 gate holds about 290 flops, so behind it stand a head
+       buffer and about 13 leaf buffers. Read literally, "from the root to
+       the last buffer above the leaves" makes the nets from the tap to the
+       gate and from the gate to the leaf buffers trunk, and they are not on
+       M5-M6.
+     - Serious
+     - None in 1.1. The trunk ends at the tap buffers as in release 1.0, and
+       the tap trees, which already had several levels, are built on the
+       signal layers. The gates sit inside those trees. The plan says so, and
+       the README lists the reading as a weakness.
+     - Trunk layer report (make check-trunk), which covers the trunk nets
+       alone
+   * - G2
+     - A gate and its subtree take 60 to 90 ps. Registers behind different
+       gates, and the slice's output words against the strip's gated FIFO
+       entries, get that much more unshared clock path, which the derates
+       price at about 17 ps for 100 ps, against +5.7 ps of flat setup slack
+       at release 1.0.
+     - Serious
+     - ``req_data`` and ``upd_data`` stay ungated (0.1 mW). The bitmap stage
+       paths and the boundary paths are read at placement and in sign-off at
+       SS with the aging derate.
+     - Layout runs and sign-off timing of both levels, flat timing
+       (runs/clock_gating.rst)
+   * - G3
+     - If ``s4_store`` were in the S4 group, an operation leaving S4 with S3
+       empty would leave it set. The next cycle would write its row again
+       and give the S0 address mux to S4, so an operation on another flow
+       would read the wrong entry.
+     - Serious
+     - The qualifying bits stay ungated with their reset, and the plan names
+       them.
+     - Equivalence with release 1.0 (make eqcheck-release), every testbench
+       run
+   * - G4
+     - Masking each memory's address with its enable, as the first plan put
+       it, would add a gate level and 48 loads on the S0 path.
+     - Minor
+     - The masking is done in the proof alone, and for the write data alone.
+       The address logic is unchanged and its pins are compared in every
+       cycle.
+     - Equivalence with release 1.0 (make eqcheck-release)
+   * - G5
+     - The slice's gated groups add up to 5,801 flops, not the 5,300 the plan
+       gave, and the top's estimate left out the gates' own power.
+     - Minor
+     - Fixed in the plan (5,673 flops once the output words stay ungated,
+       and the gates' power included).
+     - Power check of both levels in the 1.1 sign-off run

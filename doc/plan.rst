@@ -435,10 +435,8 @@ and we gate their clocks.
 
 A gate is ``cre_clock_gate``, an ``ICGx1`` with its test enable on
 ``scan_en``, so that shift clocks every flop. In capture the gates follow
-their functional enables. ``cre_gated_register`` holds a gate and the
-register behind it, for groups that load a plain word. The flag vectors and
-FIFO entries, which keep their own per-bit logic, use ``cre_clock_gate``
-directly. The memories' clocks stay ungated. The kit's memory views charge
+their functional enables. Each gated group keeps its own always block,
+clocked by the gate's output. The memories' clocks stay ungated. The kit's memory views charge
 every clock edge whether the memory is enabled or not, which a real memory
 does not, so gating them would lower the figure through a modelling artefact,
 and their enables already follow the issue cycles.
@@ -446,8 +444,8 @@ and their enables already follow the issue cycles.
 Two kinds of enable are used:
 
 - Exact enables. The register loads under the same condition as in release
-  1.0, which was its flop enable (the FIFO entries, the flags, the output
-  words and the issue slots). The gate replaces the recirculating mux and
+  1.0, which was its flop enable (the FIFO entries, the flags and the issue
+  slots). The gate replaces the recirculating mux and
   nothing else changes.
 - Stage enables. A pipeline register that loaded in every cycle now loads
   only when the stage before it holds an operation (``s1_valid`` for S2,
@@ -459,6 +457,13 @@ Two kinds of enable are used:
   returned slots need ``s4_valid``, and the seen and in-flight terms need
   ``s2_active``. A stage enable is never used for a register that has a
   reset or drives a port.
+
+The bits that qualify those readers stay ungated and keep their reset:
+``s1_valid``, ``s2_valid``, ``s2_store``, ``s3_valid``, ``s3_store``,
+``s3_stale_event``, ``s4_valid``, ``s4_store``, ``s4_dropped`` and
+``s4_stale_event``. If ``s4_store`` sat in the S4 group, an operation that
+left S4 with S3 empty would leave it set, and the next cycle would write its
+row again and take the write slot from S0.
 
 .. list-table:: Gated groups of a slice
    :header-rows: 1
@@ -513,12 +518,6 @@ Two kinds of enable are used:
      - a push into that entry
      - 0.05
      - 1.0
-   * - Output words ``req_data``, ``upd_data``
-     - 128
-     - 2
-     - reset, a send, or the cycle after one
-     - 0.5
-     - 0.1
    * - Issue slots and the S0 flow copies
      - 225
      - 3
@@ -537,9 +536,12 @@ quarter of the datapath band. The flag enables are:
 - owed: reset, or ``s4_store`` in group k.
 
 Each covers every way in which a flag of the group can change, so the per-flag
-logic stays as it was. Together these are 5,300 of the slice's 6,398 flops
-and about 9.3 mW (estimate), which would take the slice from 62.7 to about
-53.4 mW against the 57.5 mW goal. The gates themselves add about 0.2 mW.
+logic stays as it was. Together these are 5,673 of the slice's 6,398 flops
+and about 9.2 mW (estimate). The 109 gates themselves take about 0.2 mW, so
+the slice would go from 62.7 to about 53.7 mW against the 57.5 mW goal.
+The output words ``req_data`` and ``upd_data`` stay ungated. They would
+save about 0.1 mW, and they launch the paths to the strip below, which have
+the least margin in flat timing.
 
 .. list-table:: Gated groups of the top
    :header-rows: 1
@@ -570,8 +572,9 @@ and about 9.3 mW (estimate), which would take the slice from 62.7 to about
      - 0.2
      - 0.6
 
-With four slices at 53.4 mW the top would come to about 4 x 53.4 + 40.8 - 9.3
-= 245 mW against the 266.0 mW goal. The strip's ``slice_op_data`` and the
+With four slices at 53.7 mW and the top's 74 gates at about 0.2 mW, the top
+would come to about 4 x 53.7 + 40.8 - 9.3 + 0.2 = 246 mW against the
+266.0 mW goal. The strip's ``slice_op_data`` and the
 slice's ``in_word`` stay ungated. Both load in every cycle, and a stage enable
 there would change what the slice's ports and the queue's write pins see in an
 idle cycle.
@@ -581,8 +584,9 @@ the enable of its flops, over free registers from a reset, at the ports and at
 the memories' pins. A stage enable changes what an idle stage holds, and in
 release 1.0 that stale value reached a memory's write data in cycles with no
 write, so for this proof each memory wrapper passes its write data only with
-its write and its address only with its enable, in both designs. A memory
-reads neither in any other cycle.
+its write, in both designs. A memory does not read its write data in any
+other cycle. The address logic is unchanged, and the memories' addresses and
+enables are compared in every cycle.
 
 Gates in the layout
 ~~~~~~~~~~~~~~~~~~~
@@ -593,12 +597,18 @@ transition only up to about seven flop clock pins, so every gated net is
 handed to the tree builder (the trunk script lists each gate's output net),
 which builds a subtree below the gate. The gate then drives the head of its
 subtree alone, and the flow may size it up. The trunk treats a gate's clock
-pin as one sink of its tap, and the trunk itself does not change. The tree
+pin as one sink of its tap, and the trunk itself does not change. As in
+release 1.0, the trunk ends at the tap buffers, whose trees the tree builder
+makes on the signal layers. A gate now sits inside such a tree, and the nets
+behind it are tree nets too. The tree
 builder balances the branches behind the gates against the ungated registers,
 so the gate's clock pin is reached earlier than the registers, by the gate's
 delay and its subtree (about 60 to 90 ps at SS with the derate, estimate).
 
-That is the time an enable loses against a register's data input. The stage
+That is the time an enable loses against a register's data input. The
+gated branch is also a longer unshared clock path between registers behind
+different gates, which the OCV and aging derates price, at about 17 ps for
+100 ps unshared (Derate), so paths across the bitmap stages lose a few ps. The stage
 enables and most flag enables leave flops through a few gates and have most
 of the cycle. The issue-slot enable holds ``s0_issue``, which comes through
 the issue choice and is the deepest, and the FIFO entry enables compare the
