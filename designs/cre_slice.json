@@ -2,6 +2,7 @@
   "top": "cre_slice",
   "files": [
     "rtl/cre_pkg.sv",
+    "rtl/cre_clock_gate.sv",
     "rtl/cre_sram_256x128.sv",
     "rtl/cre_sram_256x64.sv",
     "rtl/cre_sram_256x32.sv",

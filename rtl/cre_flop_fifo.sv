@@ -9,6 +9,7 @@ module cre_flop_fifo #(
 ) (
   input  logic             clk,
   input  logic             reset,
+  input  logic             scan_en,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
   output logic             head_valid,
@@ -26,9 +27,19 @@ module cre_flop_fifo #(
 
   assign count_next = count + (POINTER_BITS+1)'(push) - (POINTER_BITS+1)'(pop);
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entries[write_pointer] <= push_data;
+  // One clock gate an entry, open when a push lands in it
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic entry_clock;
+
+    cre_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (push && (write_pointer == POINTER_BITS'(e))),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      entries[e] <= push_data;
     end
   end
 

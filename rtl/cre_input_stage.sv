@@ -10,6 +10,7 @@
 module cre_input_stage (
   input  logic         clk,
   input  logic         reset,
+  input  logic         scan_en,
   input  logic         released,
   input  logic         ports_open,
   input  logic         ntf_valid,
@@ -33,10 +34,20 @@ module cre_input_stage (
   assign push = ntf_valid && ntf_ready;
   assign count_after_write = count + {2'b00, push};
 
-  // Entries
-  always_ff @(posedge clk) begin
-    if (ready_flop) begin
-      entries[write_pointer] <= ntf_data;
+  // Entries, one clock gate each, open while ready is high and the write
+  // pointer is on the entry
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic entry_clock;
+
+    cre_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (ready_flop && (write_pointer == 2'(e))),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      entries[e] <= ntf_data;
     end
   end
 

@@ -82,6 +82,7 @@ module cre_slice
   ) u_ingress (
     .clk          (clk_core),
     .rst          (rst),
+    .scan_en      (scan_en),
     .op_valid     (op_valid),
     .op_data      (op_data),
     .op_credit    (op_credit),
@@ -93,6 +94,8 @@ module cre_slice
   );
 
   // Issue control
+  logic        s2_valid;
+  logic        s3_valid;
   logic [7:0]  s2_flow;
   logic        s2_active;
   logic        s2_update_return;
@@ -131,6 +134,7 @@ module cre_slice
   ) u_issue (
     .clk               (clk_core),
     .rst               (rst),
+    .scan_en           (scan_en),
     .s0_valid          (s0_valid),
     .s0_word           (s0_word),
     .s0_next_flow      (s0_next_flow),
@@ -243,6 +247,7 @@ module cre_slice
   cre_slice_flow u_flow (
     .clk               (clk_core),
     .rst               (rst),
+    .scan_en           (scan_en),
     .now_time          (time_now),
     .init_window       (init_window),
     .min_window        (min_window),
@@ -280,6 +285,8 @@ module cre_slice
     .s4_position       (s4_position),
     .s4_found          (s4_found),
     .s4_count          (s4_count),
+    .s2_valid          (s2_valid),
+    .s3_valid          (s3_valid),
     .s2_flow           (s2_flow),
     .s2_active         (s2_active),
     .s2_update_return  (s2_update_return),
@@ -307,6 +314,10 @@ module cre_slice
     .TWB (TWB)
   ) u_bitmap (
     .clk              (clk_core),
+    .scan_en          (scan_en),
+    .s1_valid         (s1_valid),
+    .s2_valid         (s2_valid),
+    .s3_valid         (s3_valid),
     .memory_row       (memory_row),
     .issue_forward    (issue_forward),
     .issue_anchored   (issue_anchored),
@@ -344,6 +355,7 @@ module cre_slice
   cre_slice_output u_output (
     .clk              (clk_core),
     .rst              (rst),
+    .scan_en          (scan_en),
     .slice_id         (slice_id),
     .s4_flow          (s4_flow),
     .s4_request_seq   (s4_request_seq),

@@ -11,6 +11,12 @@ module cre_slice_bitmap
   parameter int TWB = (TW == 512) ? 9 : 8
 ) (
   input  logic             clk,
+  input  logic             scan_en,
+
+  // Stage valids, which open the stage registers' clock gates
+  input  logic             s1_valid,
+  input  logic             s2_valid,
+  input  logic             s3_valid,
 
   // S1: memory row, forwarding and fresh-entry selects from S0
   input  logic [TW - 1:0]  memory_row,
@@ -46,6 +52,62 @@ module cre_slice_bitmap
   localparam int DROP_WIDTH = 16;
   localparam int DROP_BITS = 5;
   localparam int DROP_GROUPS = TW / DROP_WIDTH;
+  localparam int QUARTER = TW / 4;
+
+  // Stage clock gates
+  // A stage register loads only when the stage before it holds an operation.
+  // An empty stage keeps its last contents, which no reader takes without
+  // the stage's valid. The rows are gated by quarter, at the memory columns.
+  logic [3:0] s2_row_clock;
+  logic [3:0] s3_row_clock;
+  logic [3:0] s4_row_clock;
+  logic       s2_control_clock;
+  logic       s3_control_clock;
+  logic       s4_control_clock;
+
+  for (genvar q = 0; q < 4; q++) begin : g_row_gate
+    cre_clock_gate u_s2_gate (
+      .clk       (clk),
+      .enable    (s1_valid),
+      .scan_en   (scan_en),
+      .gated_clk (s2_row_clock[q])
+    );
+
+    cre_clock_gate u_s3_gate (
+      .clk       (clk),
+      .enable    (s2_valid),
+      .scan_en   (scan_en),
+      .gated_clk (s3_row_clock[q])
+    );
+
+    cre_clock_gate u_s4_gate (
+      .clk       (clk),
+      .enable    (s3_valid),
+      .scan_en   (scan_en),
+      .gated_clk (s4_row_clock[q])
+    );
+  end
+
+  cre_clock_gate u_s2_control_gate (
+    .clk       (clk),
+    .enable    (s1_valid),
+    .scan_en   (scan_en),
+    .gated_clk (s2_control_clock)
+  );
+
+  cre_clock_gate u_s3_control_gate (
+    .clk       (clk),
+    .enable    (s2_valid),
+    .scan_en   (scan_en),
+    .gated_clk (s3_control_clock)
+  );
+
+  cre_clock_gate u_s4_control_gate (
+    .clk       (clk),
+    .enable    (s3_valid),
+    .scan_en   (scan_en),
+    .gated_clk (s4_control_clock)
+  );
 
   // S1 select copies
   logic           select_memory [COPIES];
@@ -82,8 +144,21 @@ module cre_slice_bitmap
   logic [TWB - 1:0] s2_rotate;
   logic [2:0]       s2_slots;
 
-  always_ff @(posedge clk) begin
-    s2_row <= s1_row;
+  for (genvar q = 0; q < 4; q++) begin : g_s2_row
+    always_ff @(posedge s2_row_clock[q]) begin
+      s2_row[QUARTER * q +: QUARTER] <= s1_row[QUARTER * q +: QUARTER];
+    end
+  end
+
+  // Each rotate copy drives bits of one quarter, or of two at a boundary, and
+  // takes the gate of its first bit.
+  for (genvar c = 0; c < COPIES; c++) begin : g_rotate_copy
+    always_ff @(posedge s2_row_clock[(LOADS * c) / QUARTER]) begin
+      rotate_copy[c] <= s1_rotate;
+    end
+  end
+
+  always_ff @(posedge s2_control_clock) begin
     s2_leave <= s1_leave;
     s2_leave_all <= s1_leave_all;
     s2_leave_low <= s1_leave_low;
@@ -94,9 +169,6 @@ module cre_slice_bitmap
     s2_mark_offset <= s1_mark_offset;
     s2_rotate <= s1_rotate;
     s2_slots <= s1_slots;
-    for (int c = 0; c < COPIES; c++) begin
-      rotate_copy[c] <= s1_rotate;
-    end
   end
 
   // S2 leaving bits by absolute position: the circular range [low, high)
@@ -182,11 +254,26 @@ module cre_slice_bitmap
   logic [TWB - 1:0] s3_rotate;
   logic [2:0]       s3_slots;
 
-  always_ff @(posedge clk) begin
-    s3_marked <= s2_marked;
-    s3_ordered <= s2_ordered;
-    s3_group_count <= group_count;
-    s3_drop_part <= drop_part;
+  for (genvar q = 0; q < 4; q++) begin : g_s3_row
+    always_ff @(posedge s3_row_clock[q]) begin
+      s3_marked[QUARTER * q +: QUARTER] <= s2_marked[QUARTER * q +: QUARTER];
+      s3_ordered[QUARTER * q +: QUARTER] <= s2_ordered[QUARTER * q +: QUARTER];
+    end
+  end
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_s3_group
+    always_ff @(posedge s3_row_clock[(8 * g) / QUARTER]) begin
+      s3_group_count[g] <= group_count[g];
+    end
+  end
+
+  for (genvar g = 0; g < DROP_GROUPS; g++) begin : g_s3_drop
+    always_ff @(posedge s3_row_clock[(DROP_WIDTH * g) / QUARTER]) begin
+      s3_drop_part[g] <= drop_part[g];
+    end
+  end
+
+  always_ff @(posedge s3_control_clock) begin
     s3_mark_new <= s2_mark_new;
     s3_rotate <= s2_rotate;
     s3_slots <= s2_slots;
@@ -213,8 +300,13 @@ module cre_slice_bitmap
   logic [TW - 1:0]  s4_marked;
   logic [TWB - 1:0] s4_rotate;
 
-  always_ff @(posedge clk) begin
-    s4_marked <= s3_marked;
+  for (genvar q = 0; q < 4; q++) begin : g_s4_row
+    always_ff @(posedge s4_row_clock[q]) begin
+      s4_marked[QUARTER * q +: QUARTER] <= s3_marked[QUARTER * q +: QUARTER];
+    end
+  end
+
+  always_ff @(posedge s4_control_clock) begin
     s4_rotate <= s3_rotate;
     s4_position <= s3_position;
     s4_found <= s3_found;

@@ -11,6 +11,7 @@ module cre_slice_flow
 ) (
   input  logic             clk,
   input  logic             rst,
+  input  logic             scan_en,
 
   // Settings
   input  logic [19:0]      now_time,
@@ -61,7 +62,9 @@ module cre_slice_flow
   input  logic [3:0]       s4_found,
   input  logic [2:0]       s4_count,
 
-  // Stage status for issue control
+  // Stage status for issue control and the bitmap's clock gates
+  output logic             s2_valid,
+  output logic             s3_valid,
   output logic [7:0]       s2_flow,
   output logic             s2_active,
   output logic             s2_update_return,
@@ -110,6 +113,35 @@ module cre_slice_flow
   logic [15:0] s4_window;
   logic [23:0] s4_last_cut;
   logic [19:0] s4_cut_time;
+
+  // Stage clock gates
+  // The data of S2 to S4 loads only when the stage before holds an operation.
+  // Readers take it only with the stage's valid or store bit, and the
+  // forwarding select only with s3_store, so an empty stage keeps old data.
+  logic s2_clock;
+  logic s3_clock;
+  logic s4_clock;
+
+  cre_clock_gate u_s2_gate (
+    .clk       (clk),
+    .enable    (s1_valid),
+    .scan_en   (scan_en),
+    .gated_clk (s2_clock)
+  );
+
+  cre_clock_gate u_s3_gate (
+    .clk       (clk),
+    .enable    (s2_valid),
+    .scan_en   (scan_en),
+    .gated_clk (s3_clock)
+  );
+
+  cre_clock_gate u_s4_gate (
+    .clk       (clk),
+    .enable    (s3_valid),
+    .scan_en   (scan_en),
+    .gated_clk (s4_clock)
+  );
 
   // S1 operation kind
   logic s1_trim;
@@ -183,7 +215,6 @@ module cre_slice_flow
   assign s1_rotate = s1_leave ? seq_next : entry_base[TWB - 1:0];
 
   // S2 registers
-  logic        s2_valid;
   logic        s2_drain;
   logic [1:0]  s2_code;
   logic        s2_writes;
@@ -212,7 +243,7 @@ module cre_slice_flow
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge s2_clock) begin
     s2_drain <= s1_drain;
     s2_code <= s1_code;
     s2_writes <= s1_writes;
@@ -247,7 +278,6 @@ module cre_slice_flow
   assign window_next = (window_cut < min_window) ? min_window : window_cut;
 
   // S3 registers
-  logic        s3_valid;
   logic        s3_drain;
   logic [1:0]  s3_code;
   logic        s3_writes;
@@ -277,7 +307,7 @@ module cre_slice_flow
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge s3_clock) begin
     s3_drain <= s2_drain;
     s3_code <= s2_code;
     s3_writes <= s2_writes;
@@ -340,7 +370,7 @@ module cre_slice_flow
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge s4_clock) begin
     s4_drain <= s3_drain;
     s4_code <= s3_code;
     s4_writes <= s3_writes;

@@ -10,6 +10,7 @@ module cre_slice_ingress
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   input  logic        op_valid,
   input  logic [63:0] op_data,
@@ -107,11 +108,25 @@ module cre_slice_ingress
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < SLOTS; i++) begin
+  // One clock gate a slot, open when the slot loads or shifts
+  logic [SLOTS - 1:0] slot_clock;
+
+  for (genvar i = 0; i < SLOTS; i++) begin : g_slot
+    logic slot_load;
+
+    assign slot_load = (arrive && (slot_remaining == 2'(i))) || (s0_issue && (i < SLOTS - 1));
+
+    cre_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (slot_load),
+      .scan_en   (scan_en),
+      .gated_clk (slot_clock[i])
+    );
+
+    always_ff @(posedge slot_clock[i]) begin
       if (arrive && (slot_remaining == 2'(i))) begin
         slot_word[i] <= arrive_word;
-      end else if (s0_issue && (i < SLOTS - 1)) begin
+      end else begin
         slot_word[i] <= slot_word[(i + 1) % SLOTS];
       end
     end
@@ -121,13 +136,13 @@ module cre_slice_ingress
   assign s0_word = slot_word[0];
 
   // Copies of the S0 flow for the memory address groups. Each loads exactly
-  // as slot 0 does, so the address pins never share a driver with the
-  // interlock and flag logic.
-  always_ff @(posedge clk) begin
+  // as slot 0 does, on slot 0's gate, so the address pins never share a
+  // driver with the interlock and flag logic.
+  always_ff @(posedge slot_clock[0]) begin
     for (int c = 0; c < FLOW_COPIES; c++) begin
       if (arrive && (slot_remaining == 2'd0)) begin
         s0_flow_copy[c] <= arrive_word[OP_FLOW_HI:OP_FLOW_LO];
-      end else if (s0_issue) begin
+      end else begin
         s0_flow_copy[c] <= slot_word[1][OP_FLOW_HI:OP_FLOW_LO];
       end
     end

@@ -11,6 +11,7 @@ module cre_slice_issue
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   // S0 operation
   input  logic        s0_valid,
@@ -347,33 +348,90 @@ module cre_slice_issue
   // after the sweep and would write back an entry the next trim replaces.
   // Reads pass, so a polled flow still ages. S0 issues nothing in the sweep
   // cycle, and from S3 on an active operation has already set seen.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      anchored <= '0;
-      window_set <= '0;
-      seen <= '0;
-      owed <= '0;
-    end else begin
-      for (int f = 0; f < FLOWS; f++) begin
-        if (anchor_set[f]) begin
-          anchored[f] <= 1'b1;
-        end else if (sweep_now && !seen[f] && !owed[f] && !in_flight[f]) begin
-          anchored[f] <= 1'b0;
-        end
+  // Flag clock gates, one for each flag and group of 16 flows
+  // Each enable covers every way in which a flag of its group can change:
+  // reset, the sweep, a time-base jump, and the flag's own event on a flow of
+  // the group.
+  localparam int GROUP_FLOWS = 16;
+  localparam int FLAG_GROUPS = FLOWS / GROUP_FLOWS;
 
-        if (anchor_set[f]) begin
-          window_set[f] <= 1'b1;
-        end
+  logic [FLAG_GROUPS - 1:0] anchored_clock;
+  logic [FLAG_GROUPS - 1:0] window_set_clock;
+  logic [FLAG_GROUPS - 1:0] seen_clock;
+  logic [FLAG_GROUPS - 1:0] owed_clock;
 
-        if (seen_set[f] || jump_now) begin
-          seen[f] <= 1'b1;
-        end else if (sweep_now) begin
-          seen[f] <= 1'b0;
-        end
+  for (genvar k = 0; k < FLAG_GROUPS; k++) begin : g_flag_gate
+    logic anchor_here;
+    logic active_here;
+    logic store_here;
 
-        if (owed_write[f]) begin
-          owed[f] <= s4_owed;
-        end
+    assign anchor_here = s1_anchors && (s1_flow[7:4] == 4'(k));
+    assign active_here = s2_active && (s2_flow[7:4] == 4'(k));
+    assign store_here = s4_store && (s4_flow[7:4] == 4'(k));
+
+    cre_clock_gate u_anchored_gate (
+      .clk       (clk),
+      .enable    (rst || sweep_now || anchor_here),
+      .scan_en   (scan_en),
+      .gated_clk (anchored_clock[k])
+    );
+
+    cre_clock_gate u_window_set_gate (
+      .clk       (clk),
+      .enable    (rst || anchor_here),
+      .scan_en   (scan_en),
+      .gated_clk (window_set_clock[k])
+    );
+
+    cre_clock_gate u_seen_gate (
+      .clk       (clk),
+      .enable    (rst || sweep_now || jump_now || active_here),
+      .scan_en   (scan_en),
+      .gated_clk (seen_clock[k])
+    );
+
+    cre_clock_gate u_owed_gate (
+      .clk       (clk),
+      .enable    (rst || store_here),
+      .scan_en   (scan_en),
+      .gated_clk (owed_clock[k])
+    );
+  end
+
+  for (genvar f = 0; f < FLOWS; f++) begin : g_flag
+    always_ff @(posedge anchored_clock[f / GROUP_FLOWS]) begin
+      if (rst) begin
+        anchored[f] <= 1'b0;
+      end else if (anchor_set[f]) begin
+        anchored[f] <= 1'b1;
+      end else if (sweep_now && !seen[f] && !owed[f] && !in_flight[f]) begin
+        anchored[f] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge window_set_clock[f / GROUP_FLOWS]) begin
+      if (rst) begin
+        window_set[f] <= 1'b0;
+      end else if (anchor_set[f]) begin
+        window_set[f] <= 1'b1;
+      end
+    end
+
+    always_ff @(posedge seen_clock[f / GROUP_FLOWS]) begin
+      if (rst) begin
+        seen[f] <= 1'b0;
+      end else if (seen_set[f] || jump_now) begin
+        seen[f] <= 1'b1;
+      end else if (sweep_now) begin
+        seen[f] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge owed_clock[f / GROUP_FLOWS]) begin
+      if (rst) begin
+        owed[f] <= 1'b0;
+      end else if (owed_write[f]) begin
+        owed[f] <= s4_owed;
       end
     end
   end

@@ -8,6 +8,7 @@ module cre_slice_output
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic [1:0]  slice_id,
 
   // S4 words
@@ -73,11 +74,19 @@ module cre_slice_output
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < REQUEST_DEPTH; e++) begin
-      if ({1'b0, request_place[e]} < {2'b00, request_pushed}) begin
-        request_entry[e] <= request_word[request_place[e][1:0] + 2'(request_bypass)];
-      end
+  // One clock gate an entry, open when a push lands in it
+  for (genvar e = 0; e < REQUEST_DEPTH; e++) begin : g_request_entry
+    logic entry_clock;
+
+    cre_clock_gate u_gate (
+      .clk       (clk),
+      .enable    ({1'b0, request_place[e]} < {2'b00, request_pushed}),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      request_entry[e] <= request_word[request_place[e][1:0] + 2'(request_bypass)];
     end
   end
 
@@ -113,9 +122,18 @@ module cre_slice_output
   assign update_bypass = update_send && update_empty;
   assign update_push = s4_update_valid && !update_bypass;
 
-  always_ff @(posedge clk) begin
-    if (update_push) begin
-      update_entry[update_write] <= s4_update_word;
+  for (genvar e = 0; e < UPDATE_DEPTH; e++) begin : g_update_entry
+    logic entry_clock;
+
+    cre_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (update_push && (update_write == 3'(e))),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      update_entry[e] <= s4_update_word;
     end
   end
 

@@ -12,6 +12,7 @@ module cre_spill_queue #(
 ) (
   input  logic             clk,
   input  logic             reset,
+  input  logic             scan_en,
   input  logic             in_valid,
   input  logic [WIDTH-1:0] in_data,
   output logic             in_ready,
@@ -107,13 +108,30 @@ module cre_spill_queue #(
   assign head0_load = out_pop ? ((head_count == 2'd2) || arriving) : ((head_count == 2'd0) && arriving);
   assign head1_load = arriving && (head_kept == 2'd1);
 
-  always_ff @(posedge clk) begin
-    if (head0_load) begin
-      head[0] <= (out_pop && (head_count == 2'd2)) ? head[1] : arriving_data;
-    end
-    if (head1_load) begin
-      head[1] <= arriving_data;
-    end
+  // One clock gate a head word, open when it loads
+  logic head0_clock;
+  logic head1_clock;
+
+  cre_clock_gate u_head0_gate (
+    .clk       (clk),
+    .enable    (head0_load),
+    .scan_en   (scan_en),
+    .gated_clk (head0_clock)
+  );
+
+  cre_clock_gate u_head1_gate (
+    .clk       (clk),
+    .enable    (head1_load),
+    .scan_en   (scan_en),
+    .gated_clk (head1_clock)
+  );
+
+  always_ff @(posedge head0_clock) begin
+    head[0] <= (out_pop && (head_count == 2'd2)) ? head[1] : arriving_data;
+  end
+
+  always_ff @(posedge head1_clock) begin
+    head[1] <= arriving_data;
   end
 
   always_ff @(posedge clk) begin

@@ -10,6 +10,7 @@ module cre_strip
 (
   input  logic                   clk,
   input  logic                   reset,
+  input  logic                   scan_en,
   input  logic                   reset_lead,
 
   // Top side
@@ -79,6 +80,7 @@ module cre_strip
   ) u_request_fifo (
     .clk(clk),
     .reset(reset),
+    .scan_en(scan_en),
     .push(slice_req_valid),
     .push_data(slice_req_data),
     .head_valid(request_valid),
@@ -92,6 +94,7 @@ module cre_strip
   ) u_update_fifo (
     .clk(clk),
     .reset(reset),
+    .scan_en(scan_en),
     .push(slice_upd_valid),
     .push_data(slice_upd_data),
     .head_valid(update_valid),

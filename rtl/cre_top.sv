@@ -144,6 +144,7 @@ module cre_top
   cre_input_stage u_input_stage (
     .clk(clk_core),
     .reset(reset),
+    .scan_en(scan_en),
     .released(released),
     .ports_open(ports_open),
     .ntf_valid(ntf_valid),
@@ -215,6 +216,7 @@ module cre_top
     cre_strip u_strip (
       .clk(clk_core),
       .reset(reset),
+      .scan_en(scan_en),
       .reset_lead(reset_lead),
       .op_valid(op_valid[index]),
       .op_data(op_data),
@@ -379,6 +381,7 @@ module cre_top
   ) u_spill_a (
     .clk(clk_core),
     .reset(reset),
+    .scan_en(scan_en),
     .in_valid(merge_a_valid),
     .in_data(merge_a_data),
     .in_ready(spill_a_ready),
@@ -392,6 +395,7 @@ module cre_top
   ) u_spill_b (
     .clk(clk_core),
     .reset(reset),
+    .scan_en(scan_en),
     .in_valid(merge_b_valid),
     .in_data(merge_b_data),
     .in_ready(spill_b_ready),
@@ -453,6 +457,7 @@ module cre_top
   ) u_spill_w (
     .clk(clk_core),
     .reset(reset),
+    .scan_en(scan_en),
     .in_valid(merge_w_valid),
     .in_data(merge_w_data),
     .in_ready(spill_w_ready),

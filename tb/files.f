@@ -6,6 +6,7 @@ rtl/macros/fakeregfile_64x64.v
 rtl/cre_pkg.sv
 rtl/cre_sync.sv
 rtl/cre_reset_sync.sv
+tb/cells/ICGx1_ASAP7_75t_R.sv
 rtl/cre_clock_gate.sv
 rtl/cre_round_robin.sv
 rtl/cre_flop_fifo.sv
