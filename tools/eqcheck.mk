@@ -99,3 +99,62 @@ $(foreach level,cre_slice cre_top,$(eval $(call eqcheck_final_rules,$(level))))
 .PHONY: equivalence equivalence-final
 equivalence: eqcheck
 equivalence-final: eqcheck-final
+
+# This RTL against release 1.0's, with each clock gate read as the enable of
+# its flops (clock_gates: as_enables) and registers free, since a stage
+# register that a valid bit now gates keeps old data where release 1.0 loaded
+# whatever its inputs carried. Both sides take the proof copies of the SRAM
+# wrappers in tests/release_equivalence, which pass write data only with a
+# write. The candidate is this RTL synthesized with those copies.
+EQ_RELEASE_BASE := 0120f7c
+EQ_RELEASE_DIR := $(BUILD)/eqrelease
+EQ_RELEASE_WRAPPERS := $(wildcard tests/release_equivalence/*.sv)
+eq_release_names := $(notdir $(EQ_RELEASE_WRAPPERS))
+eq_release_pick = $(if $(filter $(notdir $1),$(eq_release_names)),tests/release_equivalence/$(notdir $1),$1)
+eq_release_files = $(addprefix $2/,$(foreach file,$(call eq_rtl,$1),$(call eq_release_pick,$(file))))
+
+.PHONY: eqcheck-release eqcheck-release-slice eqcheck-release-top
+eqcheck-release: eqcheck-release-slice eqcheck-release-top
+eqcheck-release-slice: $(EQ_RELEASE_DIR)/cre_slice/passed
+eqcheck-release-top: $(EQ_RELEASE_DIR)/cre_top/passed
+
+define eqcheck_release_rules
+$(EQ_RELEASE_DIR)/$1/passed: $(BUILD)/synth/$1/inputs.sha256 $(EQ_RELEASE_WRAPPERS) tools/eqcheck.mk
+	@echo "eqcheck $1 against release 1.0 ($(EQ_RELEASE_BASE))"
+	@rm -rf $(EQ_RELEASE_DIR)/$1 && mkdir -p $(EQ_RELEASE_DIR)/$1/golden $(EQ_RELEASE_DIR)/$1/candidate $(EQ_RELEASE_DIR)/$1/check/in
+	@cd $(ROOT) && git archive $(EQ_RELEASE_BASE) rtl | tar -x -C $(EQ_RELEASE_DIR)/$1/golden
+	@cd $(ROOT) && cp -r rtl $(EQ_RELEASE_DIR)/$1/candidate/
+	@cd $(ROOT) && for copy in $(EQ_RELEASE_DIR)/$1/golden $(EQ_RELEASE_DIR)/$1/candidate; do \
+	  mkdir -p $$$$copy/tests && cp -r tests/release_equivalence $$$$copy/tests/; done
+	@cd $(EQ_RELEASE_DIR)/$1/golden && gatesyn ref --top $1 $(foreach lib,$(EQ_LIBS),--lib $(lib)) $(call eq_blackbox,$1) \
+	  --findings ../check/in/findings.txt -o ../check/in/ref.v $$(call eq_release_files,$1,.) > ../ref.log 2>&1 \
+	  || { tail -20 ../ref.log; exit 1; }
+	@cd $(ROOT) && gatesyn tools/synth.tcl $1 $(EQ_RELEASE_DIR)/$1/synth \
+	  $$(call eq_release_files,$1,$(EQ_RELEASE_DIR)/$1/candidate) $$(filter %.sdc,$$(call design_sources,$1)) \
+	  > $(EQ_RELEASE_DIR)/$1/synth.log 2>&1 || { tail -20 $(EQ_RELEASE_DIR)/$1/synth.log; exit 1; }
+	@cp $(EQ_RELEASE_DIR)/$1/synth/synth.v $(EQ_RELEASE_DIR)/$1/check/in/synth.v
+	@cp -r $(EQ_RELEASE_DIR)/$1/synth/stages $(EQ_RELEASE_DIR)/$1/check/in/stages
+	@{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/synth.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$1'"; \
+	  echo "verilog_design2_top: '$1'"; \
+	  echo "liberty_files: $(call eq_yaml_list,$(EQ_LIBS))"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock_gates: as_enables"; \
+	  echo "clock: $(call eq_yaml_list,$(call eq_clocks,$1))"; \
+	  echo "constants: {scan_en: 0}"; \
+	  $(if $(filter cre_top,$1),echo "control_rule: off";) \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: 4"; \
+	  echo "budget_wall_s: 3600"; \
+	  echo "report_json: 'report.json'"; \
+	} > $(EQ_RELEASE_DIR)/$1/check/job.yaml
+	@cd $$$$(realpath $(EQ_RELEASE_DIR)/$1/check) && eqcheck --config job.yaml > eqcheck.log 2>&1 \
+	  || { tail -20 eqcheck.log; exit 1; }
+	@grep -h "Verdict" $(EQ_RELEASE_DIR)/$1/check/eqcheck.log
+	@touch $$@
+endef
+$(foreach level,cre_slice cre_top,$(eval $(call eqcheck_release_rules,$(level))))
