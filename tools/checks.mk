@@ -91,3 +91,30 @@ check-views: handoff
 	done; \
 	if [ $$failed -eq 0 ]; then echo "PASS check-views"; else echo "FAIL check-views"; fi; \
 	test $$failed -eq 0
+
+# Repair buffers of each routed level, by the step that added them and the
+# nets they serve. The stage databases and logs are read as they stand, so
+# nothing is rebuilt; a missing one fails. Each database is read in a session
+# of its own, from the flow's first to the routed one.
+REPAIR_STAGES := 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
+    3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp 3_6_place_repair_timing \
+    4_1_cts 5_1_grt 5_2_route 5_3_fillcell 6_1_fill
+REPAIR_REPORTS := $(BUILD)/repair_buffers
+.PHONY: report-repair-buffers
+report-repair-buffers:
+	@for level in cre_slice cre_top; do \
+	    results=$(FLOW_BUILD)/$$level/results/asap7/$$level/base; \
+	    dumps=$(REPAIR_REPORTS)/$$level; \
+	    rm -rf $$dumps; mkdir -p $$dumps; \
+	    for stage in $(REPAIR_STAGES) 6_final; do \
+	        nets=; if [ $$stage = 6_final ]; then nets=$$dumps/$$stage.nets.txt; fi; \
+	        REPAIR_DATABASE=$$results/$$stage.odb REPAIR_DUMP=$$dumps/$$stage.txt REPAIR_NETS=$$nets \
+	            $(PNR_EXE) -exit -no_splash -threads 4 $(ROOT)/scripts/repair_buffers.tcl > $$dumps/$$stage.log 2>&1 \
+	            || { echo "FAIL repair buffers: cannot read $$results/$$stage.odb, see $$dumps/$$stage.log"; exit 1; }; \
+	    done; \
+	    python3 $(ROOT)/scripts/repair_buffers.py --level $$level --results $$results \
+	        --logs $(FLOW_BUILD)/$$level/logs/asap7/$$level/base --dumps $$dumps \
+	        --sessions "$(REPAIR_STAGES)" --routed 6_final --eco 5_2_route \
+	        --max-fanout $$(sed -n 's/^set_max_fanout \([0-9]*\) .*/\1/p' $(ROOT)/constraints/electrical.sdc) \
+	        --output $(REPAIR_REPORTS)/$$level.rst || exit 1; \
+	done
