@@ -147,6 +147,7 @@ These stay open, and each is written down where it is measured:
 | `make flat-timing` | both levels' final netlists and parasitics timed flat, with the clock balance across the hierarchy |
 | `make check-views` | the top's slow, aged slow and fast Liberty views against flat timing of its functional ports |
 | `make check-floorplan`, `make check-trunk` | floorplan, scan, utilization, SLVT and channel checks; the trunk layer report |
+| `make report-repair-buffers` | the buffers that repair added to each routed level, by repair step and by net group, from the stage databases as they stand |
 | `make scan-flush`, `make xcheck` | the scan flush through every chain of the routed netlists, and the four-state reset check on the synthesized netlists |
 | `make check-memory-enables` | the flow memories' enables against issue and write-back cycles, in the simulator |
 
