@@ -63,6 +63,11 @@ def prefix_of(name):
     return re.sub(r"\d+$", "", name)
 
 
+def most_common(counter):
+    """The most frequent key, ties going to the first in sorted order, so that runs repeat."""
+    return min(counter.items(), key=lambda item: (-item[1], item[0]))[0]
+
+
 def group_name(name):
     name = re.sub(r"(\\?\[\d+\\?\])+", "", name)
     return re.sub(r"\$.*$", "", name)
@@ -167,7 +172,7 @@ def read_steps(session, log_path, results, eco):
 
 def assign(session, steps, made):
     """Split a stage's new buffers among its steps by creation order."""
-    remaining = sorted(made, key=index_of)
+    remaining = sorted(made, key=lambda name: (index_of(name), name))
     open_steps = [step for step in steps if not step.exact]
     if len(open_steps) > 1 and remaining:
         fail(f"{session}: {len(open_steps)} steps without an exact count, so its buffers can't be split")
@@ -258,7 +263,7 @@ class Nets:
                             seen.add(output)
                             following.append(output)
             if named:
-                return named.most_common(1)[0][0]
+                return most_common(named)
             frontier = following
         return "unknown"
 
@@ -278,7 +283,7 @@ def label_of(nets, name, passing, cache):
         if kind in ("memory", "block"):
             pins[(kind, "to " + label)] += 1
     if pins and 2 * sum(pins.values()) >= len(leaves):
-        return pins.most_common(1)[0][0]
+        return most_common(pins)
     head = nets.root(name, passing)
     if head not in cache:
         driver = nets.driver[head]
@@ -378,7 +383,7 @@ def main():
                 logged += " (" + ", ".join(step.found) + ")"
             names = collections.Counter(prefix_of(name) for name in left)
             rows.append([session, step.what, logged, f"{len(step.made):,}", f"{len(left):,}",
-                         f"{routed.area(left):,.1f}", ", ".join(f"{k} {v:,}" for k, v in names.most_common())])
+                         f"{routed.area(left):,.1f}", ", ".join(f"{k} {v:,}" for k, v in sorted(names.items(), key=lambda item: (-item[1], item[0])))])
     output += table(["Stage", "Step", "Log", "New in stage", "Routed", "Area um2", "Names"], rows)
     output.append("")
 
@@ -390,7 +395,7 @@ def main():
     # than the fanout limit allows one net, since that alone forces buffering.
     # The others fixed a transition, a load or a long wire.
     tree_loads = {}
-    for name in present:
+    for name in sorted(present):
         if fix_of[name] == "electrical":
             head = nets.root(name, passing)
             if head not in tree_loads:
@@ -400,7 +405,7 @@ def main():
     cache = {}
     classes = collections.defaultdict(lambda: {"fix": collections.Counter(), "area": 0.0,
                                                "groups": collections.Counter(), "names": collections.Counter()})
-    for name in present:
+    for name in sorted(present):
         kind, label = label_of(nets, name, passing, cache)
         entry = classes[class_of(kind, label)]
         entry["fix"][fix_of[name]] += 1
@@ -409,8 +414,9 @@ def main():
         entry["names"][prefix_of(name)] += 1
     fixes = [fix for fix in FIXES if any(entry["fix"][fix] for entry in classes.values())]
     rows = []
-    for name, entry in sorted(classes.items(), key=lambda item: -sum(item[1]["fix"].values())):
-        groups = ", ".join(f"{label} {count:,}" for label, count in entry["groups"].most_common(3))
+    for name, entry in sorted(classes.items(), key=lambda item: (-sum(item[1]["fix"].values()), item[0])):
+        largest = sorted(entry["groups"].items(), key=lambda item: (-item[1], item[0]))[:3]
+        groups = ", ".join(f"{label} {count:,}" for label, count in largest)
         rows.append([name] + [f"{entry['fix'][fix]:,}" for fix in fixes]
                     + [f"{sum(entry['fix'].values()):,}", f"{entry['names']['rebuffer']:,}",
                        f"{entry['area']:,.1f}", groups])
