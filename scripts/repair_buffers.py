@@ -63,9 +63,13 @@ def prefix_of(name):
     return re.sub(r"\d+$", "", name)
 
 
+def ranked(counter):
+    """Items by falling count, ties in sorted order, so that runs repeat."""
+    return sorted(counter.items(), key=lambda item: (-item[1], item[0]))
+
+
 def most_common(counter):
-    """The most frequent key, ties going to the first in sorted order, so that runs repeat."""
-    return min(counter.items(), key=lambda item: (-item[1], item[0]))[0]
+    return ranked(counter)[0][0]
 
 
 def group_name(name):
@@ -383,7 +387,7 @@ def main():
                 logged += " (" + ", ".join(step.found) + ")"
             names = collections.Counter(prefix_of(name) for name in left)
             rows.append([session, step.what, logged, f"{len(step.made):,}", f"{len(left):,}",
-                         f"{routed.area(left):,.1f}", ", ".join(f"{k} {v:,}" for k, v in sorted(names.items(), key=lambda item: (-item[1], item[0])))])
+                         f"{routed.area(left):,.1f}", ", ".join(f"{k} {v:,}" for k, v in ranked(names))])
     output += table(["Stage", "Step", "Log", "New in stage", "Routed", "Area um2", "Names"], rows)
     output.append("")
 
@@ -415,8 +419,7 @@ def main():
     fixes = [fix for fix in FIXES if any(entry["fix"][fix] for entry in classes.values())]
     rows = []
     for name, entry in sorted(classes.items(), key=lambda item: (-sum(item[1]["fix"].values()), item[0])):
-        largest = sorted(entry["groups"].items(), key=lambda item: (-item[1], item[0]))[:3]
-        groups = ", ".join(f"{label} {count:,}" for label, count in largest)
+        groups = ", ".join(f"{label} {count:,}" for label, count in ranked(entry["groups"])[:3])
         rows.append([name] + [f"{entry['fix'][fix]:,}" for fix in fixes]
                     + [f"{sum(entry['fix'].values()):,}", f"{entry['names']['rebuffer']:,}",
                        f"{entry['area']:,.1f}", groups])
