@@ -10,7 +10,33 @@ proc pin_centre {iterm} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Register leaves: buffers of the tree that drive a register's clock pin
+# A net is gated when a clock gate stands between it and the trunk
+proc behind_gate {net} {
+    while {1} {
+        set driver {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq {} || [string match clock_trunk_* [$driver getName]]} {
+            return 0
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+            return 1
+        }
+        set input [$driver findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            return 0
+        }
+        set net [$input getNet]
+    }
+}
+
+# Register leaves: buffers of the tree that drive a register's clock pin.
+# Leaves behind a clock gate are left out, since a memory hung there would
+# lose the clock edges that the gate holds back.
 set leaves {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
@@ -25,7 +51,8 @@ foreach net [$block getNets] {
             incr registers
         }
     }
-    if {$driver ne {} && $registers > 0 && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    if {$driver ne {} && $registers > 0 && [string match BUF* [[[$driver getInst] getMaster] getName]]
+        && ![behind_gate $net]} {
         lappend leaves [list [$driver getInst] {*}[pin_centre $driver]]
     }
 }

@@ -218,18 +218,28 @@ foreach inst [$block getInsts] {
 }
 set_wire_rc -clock -layers [split $trunk_layers -]
 
+# Gated trees first
+# The nets behind the clock gates get their trees in a call of their own, so
+# that they stand when the taps' trees are built. The tap trees then count
+# the time behind each gate and balance the gate against its tap's
+# registers. Built in one call with the taps, the gated registers came about
+# 90 ps after the others, and hold repair took 6,900 more buffers.
+set gated_nets {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
+    }
+}
+if {[llength $gated_nets]} {
+    clock_tree_synthesis {*}$::env(CLOCK_TREE_ARGS) -clk_nets $gated_nets
+}
+
 # Leaves
-# The tree builder takes each tap net, the nets of CLOCK_TREE_NETS' ports
-# and every net behind a clock gate.
+# The tree builder takes each tap net and the nets of CLOCK_TREE_NETS' ports.
 set leaf_nets [lmap net $::tap_nets {$net getName}]
 if {[info exists ::env(CLOCK_TREE_NETS)]} {
     foreach port_name $::env(CLOCK_TREE_NETS) {
         lappend leaf_nets [[[$block findBTerm $port_name] getNet] getName]
-    }
-}
-foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-        lappend leaf_nets [[[$inst findITerm GCLK] getNet] getName]
     }
 }
 set ::env(CTS_ARGS) [concat $::env(CLOCK_TREE_ARGS) [list -clk_nets $leaf_nets]]
