@@ -5,7 +5,7 @@
 #   make cre_slice-views        abstract and per-corner timing views of the routed slice
 #   make slice   top            a level to GDS (the top after the slice's views)
 #   make layout                 both levels to GDS
-#   make handoff                GDS, LEF, Liberty, netlist, SPEF and SDC under build/handoff
+#   make handoff                GDS, LEF, Liberty, netlist, SPEF and SDC by mode under build/handoff
 #   make check-floorplan        the floorplan and scan check on each finished level
 #   make check-trunk            the trunk layer report on each routed level
 #   make pictures               layout pictures into runs/
@@ -214,6 +214,24 @@ HANDOFF := $(BUILD)/handoff
 # carry it alone, and the level above adds its own OCV.
 AGING := 1.07
 AGED_LIBS := $(BUILD)/aged_libs
+# Constraints of each level, mode and corner with every value resolved, from
+# the sign-off constraints read as sign-off reads them. The layout's own final
+# SDC is not handed off: it holds the layout's scan multicycles, no case
+# analysis, and a port latency measured before routing.
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_SDC_cre_slice_func := cre_slice_boundary.sdc cre_slice_func.sdc
+HANDOFF_SDC_cre_slice_shift := cre_slice_boundary.sdc cre_slice_shift.sdc
+HANDOFF_SDC_cre_top_func := cre_top_func.sdc
+HANDOFF_SDC_cre_top_shift := cre_top_shift.sdc
+HANDOFF_SDC_CORES := 4
+define handoff_sdc
+	$(call orfs_make,$(1),run RUN_SCRIPT=$(ROOT)/scripts/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_sdc_$(2)_$(3) \
+	    NUM_CORES=$(HANDOFF_SDC_CORES) CORNERS=$(3) HANDOFF_MODE=$(2) HANDOFF_DIR=$(HANDOFF) \
+	    "HANDOFF_MODE_SDC=$(addprefix $(ROOT)/constraints/,$(HANDOFF_SDC_$(1)_$(2)))") > /dev/null
+	grep -qxF 'set_units -time ps -capacitance fF' $(HANDOFF)/$(1)_$(2)_$(3).sdc
+
+endef
+
 .PHONY: handoff
 handoff: layout
 	mkdir -p $(HANDOFF)
@@ -222,9 +240,11 @@ handoff: layout
 	    cp $$results/6_final.gds $(HANDOFF)/$$level.gds; \
 	    cp $$results/6_final.v $(HANDOFF)/$$level.v; \
 	    cp $$results/6_final.spef $(HANDOFF)/$$level.spef; \
-	    cp $$results/6_final.sdc $(HANDOFF)/$$level.sdc; \
+	    rm -f $(HANDOFF)/$$level.sdc; \
 	done
 	cp $(SLICE_VIEWS)/cre_slice.lef $(SLICE_VIEWS)/cre_slice_*.lib $(HANDOFF)/
+	$(foreach level,cre_slice cre_top,$(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),\
+	    $(call handoff_sdc,$(level),$(mode),$(corner)))))
 	echo "source $(ROOT)/flow/cre_top/views.sdc" > $(call flow_results,cre_top)/6_final_views.sdc
 	$(call orfs_make,cre_top,run RUN_SCRIPT=$(SCRIPT_DIR)/views.tcl RUN_LOG_NAME_STEM=views_slow CORNERS=slow VIEW_DIR=$(HANDOFF))
 	$(call orfs_make,cre_top,run RUN_SCRIPT=$(SCRIPT_DIR)/views.tcl RUN_LOG_NAME_STEM=views_typical CORNERS=typical VIEW_DIR=$(HANDOFF))
