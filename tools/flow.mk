@@ -261,6 +261,9 @@ handoff: layout
 	    rm -rf $(AGED_LIBS)/$$level; \
 	    python3 $(ROOT)/scripts/age_liberty.py $(AGING) $(AGED_LIBS)/$$level $$libs || exit 1; \
 	done
+	# The slice's view constraints are named again here, since the views stage
+	# that first wrote them may have run from another checkout.
+	echo "source $(ROOT)/flow/cre_slice/views.sdc" > $(call flow_results,cre_slice)/6_final_views.sdc
 	$(call orfs_make,cre_slice,run RUN_SCRIPT=$(SCRIPT_DIR)/views.tcl RUN_LOG_NAME_STEM=views_slow_aged CORNERS=slow VIEW_NAME=slow_aged VIEW_DIR=$(HANDOFF) "SLOW_LIB_FILES=$$(echo $(AGED_LIBS)/cre_slice/*.lib)")
 	$(call orfs_make,cre_top,run RUN_SCRIPT=$(SCRIPT_DIR)/views.tcl RUN_LOG_NAME_STEM=views_slow_aged CORNERS=slow VIEW_NAME=slow_aged VIEW_DIR=$(HANDOFF) "SLOW_LIB_FILES=$$(echo $(AGED_LIBS)/cre_top/*.lib) $(HANDOFF)/cre_slice_slow_aged.lib")
 
