@@ -118,3 +118,44 @@ report-repair-buffers:
 	        --max-fanout $$(sed -n 's/^set_max_fanout \([0-9]*\) .*/\1/p' $(ROOT)/constraints/electrical.sdc) \
 	        --output $(REPAIR_REPORTS)/$$level.rst || exit 1; \
 	done
+
+# Hand-off constraints in a session of their own
+# Each level's SDC of every mode and corner is read once into sta, with
+# nothing but the hand-off netlist, parasitics and slice views and the kit's
+# cell and memory libraries. A line that reads a file, runs a proc or asks the
+# environment fails, as do a read error or warning, an unconstrained endpoint
+# and a negative slack. HANDOFF_SDC_CHECK_DIR points the check at another
+# folder.
+HANDOFF_SDC_CHECK_DIR ?= $(BUILD)/handoff
+HANDOFF_SDC_CHECK_LOGS := $(BUILD)/handoff_sdc_check
+KIT_CORNER_slow := SS
+KIT_CORNER_typical := TT
+KIT_CORNER_fast := FF
+# The kit holds two dates of one RVT library at FF, and the flow reads the
+# older, so the first of each sorted group is taken.
+kit_cell_libs = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
+    $(firstword $(sort $(wildcard $(CHECK_PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*)))))
+KIT_MEMORIES_cre_slice := fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeregfile_64x64
+KIT_MEMORIES_cre_top := fakeregfile_128x64
+
+define handoff_sdc_check
+	@log=$(HANDOFF_SDC_CHECK_LOGS)/$(1)_$(2)_$(3).log; \
+	CHECK_LEVEL=$(1) CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_DIR=$(HANDOFF_SDC_CHECK_DIR) \
+	CHECK_KIT_LIBS="$(call kit_cell_libs,$(KIT_CORNER_$(3))) $(foreach memory,$(KIT_MEMORIES_$(1)),$(CHECK_PLATFORM)/lib/NLDM/$(memory).lib)" \
+	    sta -no_splash -exit -threads 4 $(ROOT)/scripts/check_handoff_sdc.tcl > $$log 2>&1; \
+	grep -E '^(read |check_setup |FAIL |unconstrained: |$(1) $(2) $(3) )' $$log; \
+	if [ "$$(sed -n 's/^handoff_sdc_failed //p' $$log)" != 0 ]; then \
+	    echo "FAIL hand-off SDC $(1) $(2) $(3): see $$log"; echo $(1)_$(2)_$(3) >> $(HANDOFF_SDC_CHECK_LOGS)/failed; \
+	fi
+
+endef
+
+.PHONY: check-handoff-sdc
+check-handoff-sdc: handoff
+	@rm -rf $(HANDOFF_SDC_CHECK_LOGS); mkdir -p $(HANDOFF_SDC_CHECK_LOGS)
+	$(foreach level,cre_slice cre_top,$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,func shift,\
+	    $(call handoff_sdc_check,$(level),$(mode),$(corner)))))
+	@if [ -s $(HANDOFF_SDC_CHECK_LOGS)/failed ]; then \
+	    echo "FAIL check-handoff-sdc: $$(wc -l < $(HANDOFF_SDC_CHECK_LOGS)/failed) files failed"; exit 1; \
+	fi; \
+	echo "PASS check-handoff-sdc"
