@@ -217,7 +217,7 @@ AGED_LIBS := $(BUILD)/aged_libs
 # Constraints of each level, mode and corner with every value resolved, from
 # the sign-off constraints read as sign-off reads them. The layout's own final
 # SDC is not handed off: it holds the layout's scan multicycles, no case
-# analysis, and a port latency measured before routing.
+# analysis, and a port latency measured at global route.
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_SDC_cre_slice_func := cre_slice_boundary.sdc cre_slice_func.sdc
 HANDOFF_SDC_cre_slice_shift := cre_slice_boundary.sdc cre_slice_shift.sdc
