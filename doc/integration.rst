@@ -298,9 +298,13 @@ at SS in ``timing/func/SS``), and the trunk-layer report
    * - ``cre_top.spef``, ``cre_slice.spef``
      - Extracted parasitics; ASAP7 has one set of extraction rules, which
        serves every corner
-   * - ``cre_top.sdc``, ``cre_slice.sdc``
-     - The layout's final constraints; the sign-off constraints by mode are
-       ``constraints/cre_top_func.sdc`` and ``cre_top_shift.sdc``
+   * - ``cre_top_func_slow.sdc`` and eleven more
+     - Constraints of each level, mode and corner, with every value resolved
+       (see Constraints by mode)
+
+The layout's own final SDC is not handed off. It holds the multicycles that
+the layout puts on the scan inputs, no case analysis, and a ``vclk_core``
+latency measured at global route.
 
 The routed databases of both levels are not copied. ``make layout`` (which
 ``make handoff`` and ``make signoff`` run first) rebuilds them as
@@ -308,6 +312,88 @@ The routed databases of both levels are not copied. ``make layout`` (which
 at ``build/flow/LEVEL/LEVEL_final.def``. The top's database holds the slices
 as abstracts, so it is read with ``cre_slice.lef`` and the slice's own
 database beside it.
+
+Constraints by mode
+-------------------
+
+Each level comes with an SDC for every mode and corner, twelve files in all.
+They hold our sign-off constraints as the sign-off timing reads them, written
+out after the read, so every value stands in the file. No file sources
+another, calls a procedure or reads a variable. A file can be read with the
+hand-off netlist, SPEF and slice views and the kit's libraries alone, and
+``make check-handoff-sdc`` does exactly that with each of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Level, mode
+     - Files
+     - Contents
+   * - ``cre_top``, functional
+     - ``cre_top_func_slow.sdc``, ``cre_top_func_typical.sdc``,
+       ``cre_top_func_fast.sdc``
+     - ``clk_core`` (952 ps) and ``clk_ts`` (3.2 ns), both propagated,
+       and ``vclk_core`` with its latency. The port budgets of Port timing,
+       the scan ports at 190 ps each side (chain 19 at 640 ps against
+       ``clk_ts``), the bound on the ``clk_ts`` crossing and on the reset
+       pins, and ``scan_en`` held at 0.
+   * - ``cre_top``, shift
+     - ``cre_top_shift_slow.sdc``, ``_typical``, ``_fast``
+     - All three clocks at 10 ns, every port at 2 ns each side, the same
+       crossing and reset bounds, and ``scan_en`` held at 1.
+   * - ``cre_slice``, functional
+     - ``cre_slice_func_slow.sdc``, ``_typical``, ``_fast``
+     - ``clk_core`` and ``vclk_core`` at 952 ps, every port at 380 ps each
+       side against ``vclk_core``, ``scan_en`` held at 0, and the slice's own
+       drive and load (``BUFx4_ASAP7_75t_L``, 4 fF).
+   * - ``cre_slice``, shift
+     - ``cre_slice_shift_slow.sdc``, ``_typical``, ``_fast``
+     - Both clocks at 10 ns, every port at 2 ns each side, and ``scan_en``
+       held at 1.
+
+Every file also carries the setup and hold uncertainty of Clocks, the
+transition and fan-out limits (75 ps on data, 45 ps on clocks, fan-out 24),
+the drive and load of the ports, and the derates of its corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - Corner
+     - Libraries
+     - Derates, early / late
+   * - slow
+     - SS, ``cre_slice_slow.lib``
+     - 0.95 / 1.1235 on cells (5% OCV and the 7% aging), 0.95 / 1.05 on
+       nets, 0.90 / 1.177 on the memories
+   * - typical
+     - TT, ``cre_slice_typical.lib``
+     - 0.95 / 1.05, and 0.90 / 1.10 on the memories
+   * - fast
+     - FF, ``cre_slice_fast.lib``
+     - as typical
+
+We write a file per corner, not one per mode, because two things in it change
+with the corner. The ``vclk_core`` latency is the mean ``clk_core``
+arrival at the registers at that corner, and at the top it lies about 164 ps
+lower at FF than at SS. An SDC can give a clock only one latency, or an early
+and a late one, and taking the FF figure as early and the SS figure as late
+would move the slow corner's hold and the fast corner's setup by that much.
+The derates differ too, since the aging belongs to the slow corner alone.
+
+To time the block at a corner, read that corner's libraries alone with the
+corner's file of the mode. Note that the slow files already carry the aging,
+so the slices inside the top are then read from ``cre_slice_slow.lib``,
+not from the aged view, which would count the aging twice. Times are in ps
+and capacitances in fF, the kit's units, and every file states them with
+``set_units``, so a session whose libraries use other units warns rather than
+reading 952 ps as 952 ns. Chain 19's ports count from the clock pin of one
+``clk_ts`` register near that clock's mean arrival (``-reference_pin``), so
+those lines need the netlist, not only the Liberty view. The latency is
+measured on the hand-off SPEF, so a session with that SPEF sees the same mean
+edge. The means on the sign-off's own extraction differ from it by up to
+1.6 ps, as the run record Hand-off constraints by mode shows.
 
 Status
 ------

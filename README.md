@@ -142,10 +142,11 @@ These stay open, and each is written down where it is measured:
 | `make cases` | the directed cases against the Python reference model |
 | `make model` | the protocol and pipeline models (outside CI; needs the Debian package rumur) |
 | `make synth`, `make place`, `make layout` | both levels through synthesis, placement, or to GDS |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels under `build/handoff` |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and the SDC of each mode and corner of both levels under `build/handoff` |
 | `make signoff` | every level from a clean checkout, then the sign-off command at each and our own checks |
 | `make flat-timing` | both levels' final netlists and parasitics timed flat, with the clock balance across the hierarchy |
 | `make check-views` | the top's slow, aged slow and fast Liberty views against flat timing of its functional ports |
+| `make check-handoff-sdc` | each hand-off SDC read once in a timing session that holds only the hand-off views and the kit's libraries |
 | `make check-floorplan`, `make check-trunk` | floorplan, scan, utilization, SLVT and channel checks; the trunk layer report |
 | `make report-repair-buffers` | the buffers that repair added to each routed level, by repair step and by net group, from the stage databases as they stand |
 | `make scan-flush`, `make xcheck` | the scan flush through every chain of the routed netlists, and the four-state reset check on the synthesized netlists |
@@ -178,7 +179,7 @@ versions in `tools/README.rst`. Verilator, Python 3, KLayout and OpenROAD
 | `tb/`, `tests/`, `model/` | testbench, directed cases, scan and reset checks, Python reference model, Murphi models |
 | `constraints/` | SDC by level and mode |
 | `flow/` | floorplan, pins, power grid, scan, clock trunk, routing and ECO scripts, by level |
-| `scripts/` | our own checks (floorplan and scan, trunk layers, aging derate, flat timing and clock balance, views, scan flush, flow stage gate), the pin table and the library aging for the aged views |
+| `scripts/` | our own checks (floorplan and scan, trunk layers, aging derate, flat timing and clock balance, views, hand-off SDC, scan flush, flow stage gate), the pin table, the library aging for the aged views and the writer of the hand-off SDC |
 | `signoff/` | sign-off configurations, locked limits, pending items |
 | `doc/` | the plan, the interface, the design review, the models, integration notes |
 | `runs/` | run table, run records, pictures and sign-off excerpts |
