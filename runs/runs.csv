@@ -68,3 +68,5 @@ signoff_one_commit,cre_slice,final,18.8,0.0,11.0,,0,7981,"release run on 0120f7c
 signoff_one_commit,cre_top,final,58.6,0.0,10.5,,0,5444,"release run on 0120f7c (release 1.0), release bars, SIGNOFF PASS; own scripts pass, flat +5.7 / +11.3 ps, views within 2.03 ps; mutants 30 of 30, 20 of 20"
 drc_review,cre_slice,signoff,,,,,0,,"DRC alone on the released layout (0120f7c), seeds 2 to 9, 42 of 210 windows each: PASS every draw"
 drc_review,cre_top,signoff,,,,,0,,"DRC alone on the released layout (0120f7c), seeds 2 to 5, 240 of 1200 windows each: PASS every draw"
+handoff_sdc,cre_slice,final,6.4,0.0,11.3,,,,"hand-off SDC of each mode and corner read in sta on the release 1.0 build with the hand-off SPEF; setup at SS, hold at FF; sign-off gives +18.8 / +11.0 on its own extraction"
+handoff_sdc,cre_top,final,59.0,0.0,11.3,,,,"hand-off SDC of each mode and corner read in sta on the release 1.0 build with the hand-off SPEF; setup at SS, hold at FF; sign-off gives +58.6 / +10.5"
