@@ -29,7 +29,8 @@ module cre_flop_fifo #(
 
   // One clock gate an entry, open when a push lands in it
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
-    logic entry_clock;
+    logic             entry_clock;
+    logic [WIDTH-1:0] entry;
 
     cre_clock_gate u_gate (
       .clk       (clk),
@@ -39,8 +40,10 @@ module cre_flop_fifo #(
     );
 
     always_ff @(posedge entry_clock) begin
-      entries[e] <= push_data;
+      entry <= push_data;
     end
+
+    assign entries[e] = entry;
   end
 
   always_ff @(posedge clk) begin

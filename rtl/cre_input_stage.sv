@@ -37,7 +37,8 @@ module cre_input_stage (
   // Entries, one clock gate each, open while ready is high and the write
   // pointer is on the entry
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
-    logic entry_clock;
+    logic         entry_clock;
+    logic [127:0] entry;
 
     cre_clock_gate u_gate (
       .clk       (clk),
@@ -47,8 +48,10 @@ module cre_input_stage (
     );
 
     always_ff @(posedge entry_clock) begin
-      entries[e] <= ntf_data;
+      entry <= ntf_data;
     end
+
+    assign entries[e] = entry;
   end
 
   // Pointers and fill level

@@ -153,9 +153,13 @@ module cre_slice_bitmap
   // Each rotate copy drives bits of one quarter, or of two at a boundary, and
   // takes the gate of its first bit.
   for (genvar c = 0; c < COPIES; c++) begin : g_rotate_copy
+    logic [TWB - 1:0] copy;
+
     always_ff @(posedge s2_row_clock[(LOADS * c) / QUARTER]) begin
-      rotate_copy[c] <= s1_rotate;
+      copy <= s1_rotate;
     end
+
+    assign rotate_copy[c] = copy;
   end
 
   always_ff @(posedge s2_control_clock) begin

@@ -112,7 +112,8 @@ module cre_slice_ingress
   logic [SLOTS - 1:0] slot_clock;
 
   for (genvar i = 0; i < SLOTS; i++) begin : g_slot
-    logic slot_load;
+    logic        slot_load;
+    logic [63:0] word;
 
     assign slot_load = (arrive && (slot_remaining == 2'(i))) || (s0_issue && (i < SLOTS - 1));
 
@@ -125,11 +126,13 @@ module cre_slice_ingress
 
     always_ff @(posedge slot_clock[i]) begin
       if (arrive && (slot_remaining == 2'(i))) begin
-        slot_word[i] <= arrive_word;
+        word <= arrive_word;
       end else begin
-        slot_word[i] <= slot_word[(i + 1) % SLOTS];
+        word <= slot_word[(i + 1) % SLOTS];
       end
     end
+
+    assign slot_word[i] = word;
   end
 
   assign s0_valid = (slot_count != 2'd0);

@@ -76,7 +76,8 @@ module cre_slice_output
 
   // One clock gate an entry, open when a push lands in it
   for (genvar e = 0; e < REQUEST_DEPTH; e++) begin : g_request_entry
-    logic entry_clock;
+    logic        entry_clock;
+    logic [31:0] entry;
 
     cre_clock_gate u_gate (
       .clk       (clk),
@@ -86,8 +87,10 @@ module cre_slice_output
     );
 
     always_ff @(posedge entry_clock) begin
-      request_entry[e] <= request_word[request_place[e][1:0] + 2'(request_bypass)];
+      entry <= request_word[request_place[e][1:0] + 2'(request_bypass)];
     end
+
+    assign request_entry[e] = entry;
   end
 
   always_ff @(posedge clk) begin
@@ -123,7 +126,8 @@ module cre_slice_output
   assign update_push = s4_update_valid && !update_bypass;
 
   for (genvar e = 0; e < UPDATE_DEPTH; e++) begin : g_update_entry
-    logic entry_clock;
+    logic        entry_clock;
+    logic [63:0] entry;
 
     cre_clock_gate u_gate (
       .clk       (clk),
@@ -133,8 +137,10 @@ module cre_slice_output
     );
 
     always_ff @(posedge entry_clock) begin
-      update_entry[e] <= s4_update_word;
+      entry <= s4_update_word;
     end
+
+    assign update_entry[e] = entry;
   end
 
   always_ff @(posedge clk) begin

@@ -126,13 +126,19 @@ module cre_spill_queue #(
     .gated_clk (head1_clock)
   );
 
+  logic [WIDTH-1:0] head0;
+  logic [WIDTH-1:0] head1;
+
   always_ff @(posedge head0_clock) begin
-    head[0] <= (out_pop && (head_count == 2'd2)) ? head[1] : arriving_data;
+    head0 <= (out_pop && (head_count == 2'd2)) ? head1 : arriving_data;
   end
 
   always_ff @(posedge head1_clock) begin
-    head[1] <= arriving_data;
+    head1 <= arriving_data;
   end
+
+  assign head[0] = head0;
+  assign head[1] = head1;
 
   always_ff @(posedge clk) begin
     if (reset) begin
