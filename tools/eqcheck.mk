@@ -113,6 +113,12 @@ eq_release_names := $(notdir $(EQ_RELEASE_WRAPPERS))
 eq_release_pick = $(if $(filter $(notdir $1),$(eq_release_names)),tests/release_equivalence/$(notdir $1),$1)
 eq_release_files = $(addprefix $2/,$(foreach file,$(call eq_rtl,$1),$(call eq_release_pick,$(file))))
 
+# The proof starts from a reset held for 16 ticks, which covers the reset
+# synchronizers and the top's hold of its own reset until the slices are out.
+# From a power-up state alone, a stage register could start with data that
+# the golden's free-running register never holds.
+eq_release_reset = $(if $(filter cre_top,$1),{rst_core_n: 0$(EQ_COMMA) rst_ts_n: 0},{rst_core: 1})
+
 .PHONY: eqcheck-release eqcheck-release-slice eqcheck-release-top
 eqcheck-release: eqcheck-release-slice eqcheck-release-top
 eqcheck-release-slice: $(EQ_RELEASE_DIR)/cre_slice/passed
@@ -146,6 +152,8 @@ $(EQ_RELEASE_DIR)/$1/passed: $(BUILD)/synth/$1/inputs.sha256 $(EQ_RELEASE_WRAPPE
 	  echo "clock_gates: as_enables"; \
 	  echo "clock: $(call eq_yaml_list,$(call eq_clocks,$1))"; \
 	  echo "constants: {scan_en: 0}"; \
+	  echo "reset: $(call eq_release_reset,$1)"; \
+	  echo "reset_cycles: 16"; \
 	  $(if $(filter cre_top,$1),echo "control_rule: off";) \
 	  echo "hints: ['in/stages']"; \
 	  echo "threads: 4"; \
