@@ -60,5 +60,5 @@ signoff: layout
 	    signoff run signoff/$$level.toml $(SIGNOFF_ARGS) || failed=1; \
 	done; \
 	python3 scripts/check_aging.py $(foreach level,$(SIGNOFF_LEVELS),$(BUILD)/signoff/$(level)) || failed=1; \
-	$(MAKE) --no-print-directory check-floorplan check-trunk flat-timing check-views scan-flush xcheck || failed=1; \
+	$(MAKE) --no-print-directory check-floorplan check-trunk flat-timing check-views check-handoff-sdc scan-flush xcheck || failed=1; \
 	test $$failed -eq 0
