@@ -13,8 +13,11 @@ source [file join [file dirname [info script]] electrical.sdc]
 source [file join [file dirname [info script]] derate.sdc]
 
 # Scan enable
-# Shift mode is defined by scan_en high: every flop then takes its scan input.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free here, so both the scan and the functional inputs of
+# every flop are timed at the shift period. Held at 1 by case analysis, it
+# held the clock gates' test enables too, and the timer then found no path
+# launched or captured behind a gate: 8,884 endpoints of the slice went
+# untimed in shift mode.
 
 # Port budgets
 # Every port gets a fifth of the period on the outside, counted from the

@@ -27,8 +27,11 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # Scan enable
-# Shift mode is defined by scan_en high: every flop then takes its scan input.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free here, so both the scan and the functional inputs of
+# every flop are timed at the shift period. Held at 1 by case analysis, it
+# held the clock gates' test enables too, and the timer then found no path
+# launched or captured behind a gate: 8,884 endpoints of the slice went
+# untimed in shift mode.
 
 # Resets
 # The reset pins stay asynchronous in shift. Their bound and the dropped hold

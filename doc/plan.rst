@@ -418,8 +418,11 @@ All flops are scan flops. Chains are stitched by location after global
 placement, one clock domain to a chain, and no chain ends on a synchronizer's
 first stage. A slice has four chains. The top adds three ``clk_core`` chains
 and one ``clk_ts`` chain, which makes 20 at the top ports. In ``shift`` both
-clocks run at 100 MHz and ``scan_en`` is held at 1 by case analysis. ASAP7's
-scan flop has only an inverted output, so a chain can invert its pattern.
+clocks run at 100 MHz and ``scan_en`` is left free, so each flop's scan and
+functional inputs are both timed at that period. Held at 1 by case analysis,
+it would also hold the clock gates' test enables, and the timer then finds
+no path through a gate. ASAP7's scan flop has only an inverted output, so a
+chain can invert its pattern.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -579,9 +582,11 @@ slice's ``in_word`` stay ungated. Both load in every cycle, and a stage enable
 there would change what the slice's ports and the queue's write pins see in an
 idle cycle.
 
-The gated design is proved equivalent to release 1.0 with each gate read as
-the enable of its flops, over free registers from a reset, at the ports and at
-the memories' pins. A stage enable changes what an idle stage holds, and in
+The gated design is checked for equivalence with release 1.0 with each gate
+read as the enable of its flops, over free registers from a reset, at the
+ports and at the memories' pins. The top was proved. The slice's check gave
+no answer, because its stage registers equal their release 1.0 partners only
+while their stage is valid (runs/clock_gating.rst). A stage enable changes what an idle stage holds, and in
 release 1.0 that stale value reached a memory's write data in cycles with no
 write, so for this proof each memory wrapper passes its write data only with
 its write, in both designs. A memory does not read its write data in any
@@ -1016,12 +1021,13 @@ level.
 Measured
 --------
 
-These come from the release run on commit 0120f7c, release 1.0 (``make
-signoff`` from a clean checkout with the sign-off command's release bars,
+These come from the release run of 1.1 on commit @REL@ (``make signoff``
+from a clean checkout with the sign-off command's release bars,
 runs/signoff_one_commit.rst and runs/signoff.csv), from our own scripts in
-that run and from the testbench. Both levels gave SIGNOFF PASS. Memory
-figures rest on abstract and typical-only views, so the drop and the memory
-read times are estimates.
+that run and from the testbench. Both levels gave SIGNOFF PASS. Release
+1.0's figure (commit 0120f7c) stands in brackets where it moved. Memory
+figures rest on abstract and typical-only views, so the drop, the memory
+read times and the power are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -1032,19 +1038,19 @@ read times are estimates.
      - Measured
    * - Slice cells after synthesis
      - 62,000
-     - 46,410
+     - 43,640 (46,410)
    * - Top cells after synthesis (slice as a box)
      - 26,000
-     - 23,371
+     - 13,630 (23,371)
    * - Slice instances as placed (no fill, decap or tap)
      - 62,000
-     - 67,267
+     - 66,867 (67,267)
    * - Top instances as placed
      - 26,000
-     - 37,914
+     - 27,894 (37,914)
    * - Slice cell and tap area
      - 6,850 um2
-     - 8,065 um2 (62.3% of the core less the macros)
+     - 8,216 um2, 63.5% of the core less the macros (8,065 um2, 62.3%)
    * - Slice outline
      - 128 x 139 um
      - 139.59 x 146.61 um
@@ -1053,35 +1059,50 @@ read times are estimates.
      - 596.5 x 193.9 um (3.1:1), channels 8.0 um
    * - Setup slack, SS aged
      - 0 or more
-     - slice +18.8 ps, top +58.6 ps, flat +5.7 ps
+     - slice +25.6 ps (+18.8), top +83.2 ps (+58.6), flat +11.9 ps (+5.7)
    * - Hold slack, FF
      - 0 or more
-     - slice +11.0 ps, top +10.5 ps, flat +11.3 ps
+     - slice +9.2 ps (+11.0), top +11.6 ps (+10.5), flat +9.6 ps (+11.3)
    * - Hold buffers
      - 810 memory inputs x 5 in the slice
-     - slice about 1,800, top about 3,000 (runs/closure_by_corner.rst)
+     - slice 3,429 (1,479), top 3,021 (runs/repair_buffers.rst)
    * - SLVT share
      - 28% at most
-     - slice 14.5%, top 3.5%
+     - slice 18.9% (14.5%), top 5.9% (3.5%)
    * - Static IR drop
      - 0.6% slice, 2.4% top
-     - slice 0.378%, top 1.19%
+     - slice 0.378%, top 1.16% (1.19%)
+   * - Power in the bench's workload, typical
+     - 57.5 mW slice, 266.0 mW top (goals)
+     - slice 53.5 mW (62.7), top 246.8 mW (291.6), slices included
+   * - Clock gates
+     - 109 a slice, 74 at the top
+     - 109 a slice, 74 at the top; 5,685 of 6,398 slice flops and 4,828 of
+       6,436 top flops behind them
    * - Scan chains
      - one domain a chain
      - slice 4 of 1599 to 1600 flops; top 16 through the slices, 16 to
        18 of 2131 to 2132 clk_core flops, 19 of 42 clk_ts flops
    * - Slice clock insertion, SS / FF
      - published by the slice
-     - 210.7 / 124.7 ps published, 213.0 / 125.6 ps flat
+     - 248.1 / 161.7 ps published, 250.3 / 162.5 ps flat (210.7 / 124.7,
+       213.0 / 125.6)
    * - Slice registers against their top neighbours
      - within 15 ps
-     - +7.9 to +10.3 ps SS, +8.1 to +9.5 ps FF
+     - +8.6 to +13.4 ps SS, +11.9 to +15.0 ps FF (+7.9 to +10.3, +8.1 to
+       +9.5)
    * - Idle latency
      - 16 cycles
      - 16 cycles
    * - Throughput, spread and one flow
      - 1000, 333 per 1000 cycles
      - 1000, 333
+
+The gating saved 9.2 mW of standard-cell power in a slice (17.3 to 8.2 mW)
+and 8.2 mW at the top's own level (17.5 to 9.3 mW), close to the estimates
+above, most of it in the flops' clock pins (runs/clock_gating.rst). It did
+not shrink the slice. The gated trees and the hold buffers took more area
+than the recirculating muxes gave back.
 
 The instance count came out above the plan. Synthesis gives fewer cells
 than estimated (46,410 a slice), but the 75 ps transition limit on the
@@ -1109,6 +1130,11 @@ with it. Once the hold margins were derived, the slice carried about 3,450
 fewer hold buffers and read 59.5% in the outline below, so the core lost
 15 rows, to 139.59 x 146.61 um (20,465 um2), which keeps 62% and stays inside
 the locked die-area goal.
+
+Release 1.1 changed the RTL after the freeze for workload power, in commits
+0831e1e (the clock gates, with release 1.0's power table and Clock gating
+above as the reason) and 06b0cf4 (the gated arrays written entry by entry).
+The outline stayed as it was, at 63.5% utilization.
 
 .. list-table::
    :header-rows: 1
