@@ -96,9 +96,10 @@ endef
 $(foreach level,cre_slice cre_top,$(eval $(call eqcheck_final_rules,$(level))))
 
 # Names that the rest of the project uses
-.PHONY: equivalence equivalence-final
+.PHONY: equivalence equivalence-final equivalence-release
 equivalence: eqcheck
 equivalence-final: eqcheck-final
+equivalence-release: eqcheck-release
 
 # This RTL against release 1.0's, with each clock gate read as the enable of
 # its flops (clock_gates: as_enables) and registers free, since a stage
