@@ -51,6 +51,10 @@ set functional_inputs [get_ports {ntf_valid ntf_data[*] rtx_credit wnd_credit st
 set functional_outputs [get_ports {ntf_ready rtx_valid rtx_data[*] wnd_valid wnd_data[*]}]
 set_input_delay -clock vclk_core -max 2000 $functional_inputs
 set_input_delay -clock vclk_core -min 0 $functional_inputs
+
+# Scan enable, which the tester changes only between shift and capture
+set_input_delay -clock vclk_core -max 2000 [get_ports scan_en]
+set_input_delay -clock vclk_core -min 0 [get_ports scan_en]
 set_output_delay -clock vclk_core -max 2000 $functional_outputs
 set_output_delay -clock vclk_core -min 0 $functional_outputs
 
