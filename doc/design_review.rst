@@ -275,8 +275,9 @@ Those cases held except as below.
      - Serious
      - The qualifying bits stay ungated with their reset, and the plan names
        them.
-     - Equivalence with release 1.0 (make eqcheck-release), every testbench
-       run
+     - Every testbench run on the RTL and both netlists. The equivalence
+       with release 1.0 (make equivalence-release) was proved at the top and
+       gave no answer in the slice (runs/clock_gating.rst)
    * - G4
      - Masking each memory's address with its enable, as the first plan put
        it, would add a gate level and 48 loads on the S0 path.
@@ -284,7 +285,8 @@ Those cases held except as below.
      - The masking is done in the proof alone, and for the write data alone.
        The address logic is unchanged and its pins are compared in every
        cycle.
-     - Equivalence with release 1.0 (make eqcheck-release)
+     - The proof copies of the SRAM wrappers (tests/release_equivalence),
+       read by make equivalence-release
    * - G5
      - The slice's gated groups add up to 5,801 flops, not the 5,300 the plan
        gave, and the top's estimate left out the gates' own power.

@@ -225,6 +225,12 @@ it holds an odd count of inverting links, because ASAP7's scan flop has only
 an inverted output. Our scan flush (``make scan-flush``) shifts 96 bits
 through every chain of the routed netlists.
 
+From release 1.1 the block holds 510 integrated clock gates, 109 in each
+slice and 74 at the top. Each has its test enable on ``scan_en``, so every
+gate is open while ``scan_en`` is high and shift clocks every flop. In
+capture, with ``scan_en`` low, a gated flop takes a new value only when its
+gate's functional enable is true, as any ATPG model of the cells will show.
+
 .. list-table::
    :header-rows: 1
    :widths: 24 24 22 30

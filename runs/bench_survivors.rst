@@ -133,3 +133,44 @@ The whole runs on 86d9979 and 0dcd681, and the release run on 0120f7c
 (release 1.0, runs/signoff_one_commit.rst), gave the same mutant figures
 with the release bars: slice 28 of 30 (survivors 18 and 25, three more
 proved equivalent) and 19 of 20 (survivor 94), top 30 of 30 and 20 of 20.
+
+Release 1.1
+-----------
+
+The gated RTL moved the draw. The whole run before the release on the
+gated RTL left slice survivors 1, 19, 24 and 27 of the whole draw and 94 of
+the control draw, and the top survivor 107 of the control draw. Three
+directed cases followed (tests/cases):
+
+- ``slot_window_bits`` passes flow writes with window bits 13 and up
+  through issue slot 2, and catches 24 (bit 37 of slot 2's word stuck at 0).
+- ``update_fifo_full`` fills slice 0's update FIFO to its last entry with
+  window credits withheld, and catches 94 (the gate enable of update FIFO
+  entry 2 stuck at 0).
+- ``gated_flag_group`` keeps a quiet flow anchored while another flow of its
+  16-flow gate group anchors, in four bursts at different phases of the
+  sweep. On a hand-made mutant that inverts the sweep term of every flag it
+  fails at every seed we tried (1 to 8). Survivor 1 inverts that term for a
+  single flag, which the case does not reach, and it still survives. We did
+  not trace which flow its bit belongs to.
+
+``owed_high_flow`` drains local flow 209 of slice 0 after the request path
+has filled with credits withheld, for top survivor 107 (that flow's owed
+flag inverted when written). It passes but does not catch 107 on our
+hand-made version of the mutant either: the flow's request still left, and
+the reason was not traced.
+
+Survivors 19 and 27 are 1.0's 18 and 25 in the new draw (the S1 write term
+of the sweep guard, and a bit of the fresh base in S1), with the reasons
+above. The release run on 4e1ed47 (runs/signoff_one_commit.rst, sixth run) gave:
+
+==============================  ========================================
+Mutation check                  Release 1.1
+==============================  ========================================
+Slice, all                      27 of 30 (survivors 1, 19, 27; 2 proved
+                                equivalent)
+Slice, control                  20 of 20 (2 proved equivalent, 96 set
+                                aside by rule)
+Top, all                        30 of 30
+Top, control                    19 of 20 (survivor 107)
+==============================  ========================================

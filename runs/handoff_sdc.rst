@@ -133,4 +133,21 @@ run on the new files. The files were read only in sta, not in another timing
 tool, and the typical files are timed but compared with nothing beyond the
 table above. Chain 19's lines name a register pin of the netlist, so they
 fail in a session that has only the top's Liberty view, and that case was not
-tried. The check is not part of ``make signoff`` or CI.
+tried. The check runs in ``make signoff`` from release 1.1 on, and not in CI.
+
+Release 1.1
+-----------
+
+On the first release run of the clock-gated design (4e1ed47) the check
+failed on the slice's shift files, 8,884 endpoints untimed, all of them
+behind a clock gate: ``scan_en`` was held at 1 by case analysis, which held
+the gates' test enables too, and the timer then found no path through a gate
+(runs/clock_gating.rst, Shift mode). Sign-off's own shift checks had passed
+on the same constraints, so the gap showed only here. The shift constraints
+now leave ``scan_en`` free.
+
+On 4e1ed47 every functional file of both levels passed. We then read the
+slice's shift files with ``scan_en`` free by hand, in the same kind of
+session: +6,758 ps of setup at SS and +9.6 ps of hold at FF, with every
+endpoint timed. The check on every file of 763e00a runs in that commit's
+release run, which is not recorded here yet.

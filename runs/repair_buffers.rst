@@ -12,7 +12,7 @@ The figures come from the build of release 1.0 (commit 0120f7c), read with
 ``make report-repair-buffers`` (``scripts/repair_buffers.tcl`` and
 ``scripts/repair_buffers.py``). The target only reads the stage databases
 and logs of that build, so nothing was rebuilt. The release 1.1 figures
-will be added from the 1.1 build.
+follow in their own section, from the release run's build.
 
 Method
 ------
@@ -181,6 +181,110 @@ database read. A run with the slice's ``4_1_cts.odb`` moved aside stopped
 and a log with a hold count edited from 1,778 to 1,770 stopped with
 ``5_1_grt: 8 new buffers (first hold18764) that no repair summary accounts
 for``.
+
+Release 1.1
+-----------
+
+The same report on the build of the 1.1 release run (``make
+report-repair-buffers``, commit 4e1ed47), with clock gating in both levels.
+In the slice the repair buffers went from 21,589 to 23,443 (1,590.5 to
+1,785.4 um2) and at the top from 14,128 to 13,219. The slice's global
+placement left fewer (11,777 against 14,831 in the routed slice), setup
+repair more (7,326 against 4,226), and hold buffers rose from 1,479 to 3,429, of which 1,089 are on the
+bitmap memories' inputs and 628 on the 512-bit row. The row and its memory
+write data still hold about 45% of the slice's repair buffers, and the
+forwarding selects 122.
+
+Slice
+~~~~~
+
+=======================  ============================  ================================  ============  ======  ========  ===============
+Stage                    Step                          Log                               New in stage  Routed  Area um2  Names
+=======================  ============================  ================================  ============  ======  ========  ===============
+2_1_floorplan            setup                         341 inserted, 286 removed         341           39      2.9       rebuffer 39
+3_3_place_gp             electrical, global placement  1,224.6 um2 of buffers and sizes  17,294        11,777  909.3     rebuffer 11,777
+3_4_place_resized        electrical                    832 inserted (339 slew)           832           599     57.8      load_slew 599
+3_6_place_repair_timing  setup                         6,709 inserted, 6,083 removed     6,239         5,806   432.7     rebuffer 5,806
+4_1_cts                  setup                         1,675 inserted, 960 removed       1,542         1,476   88.7      rebuffer 1,476
+4_1_cts                  hold                          2,122 inserted                    2,122         2,122   165.2     hold 2,122
+5_1_grt                  electrical                    312 inserted (86 slew)            312           312     28.6      load_slew 312
+5_1_grt                  setup                         10 inserted                       5             5       0.4       load_slew 5
+5_1_grt                  hold                          1,307 inserted                    1,307         1,307   99.7      hold 1,307
+5_2_route                routed ECO                    -                                 0             0       0.0
+=======================  ============================  ================================  ============  ======  ========  ===============
+
+=================================  ======  ==========  =====  =====  ======  ========  ========  ==================================================================================================================
+Class                              fanout  transition  setup  hold   All     rebuffer  Area um2  Largest net groups
+=================================  ======  ==========  =====  =====  ======  ========  ========  ==================================================================================================================
+512-bit row                        721     3,795       1,684  628    6,828   6,086     517.1     logic to u_bitmap.s3_ordered 1,855, logic to u_bitmap.s3_marked 1,387, u_bitmap.s2_row 1,149
+rest of u_bitmap                   553     1,804       1,310  335    4,002   3,641     278.4     logic to u_bitmap.s4_position 1,019, u_bitmap.g_rotate_copy.copy 1,014, logic to u_bitmap.s3_drop_part 716
+memory inputs                      0       1,861       704    1,089  3,654   1,864     325.7     to fakeram_256x128/wd_in 2,770, to fakeram_256x64/wd_in 259, to fakeram_256x128/addr_in 207
+rest of u_issue                    293     1,080       930    234    2,537   2,291     176.2     logic to u_issue.anchored 420, logic to u_issue.owed 355, u_issue.anchored 292
+scan enable                        883     0           998    3      1,884   1,878     152.8     port scan_en 1,884
+rest of u_output                   114     290         726    223    1,353   1,115     93.1      u_output.g_request_entry.entry 266, u_output.g_update_entry.entry 249, logic to u_output.g_request_entry.entry 207
+rest of u_flow                     69      458         549    248    1,324   1,054     90.2      logic to u_flow.s4_dropped 307, u_flow.s4_base 119, logic to u_flow.s3_last_cut 60
+rest of u_ingress                  54      284         178    231    747     505       58.4      logic to u_ingress.g_slot.word 359, u_ingress.g_slot.word 153, u_ingress.s0_flow_copy 55
+ports                              0       58          53     376    487     107       40.8      port op_data 166, port now_time 122, port cfg_min_window 53
+reset                              203     0           45     1      249     248       25.3      rst 246, port rst_core 3
+forwarding selects                 12      35          42     33     122     86        9.3       u_bitmap.select_memory 34, u_bitmap.select_forward 33, logic to u_flow.select_forward 18
+rest of u_counters                 0       38          48     10     96      86        5.3       u_counters.stale_count 30, u_counters.dropped_count 29, logic to u_counters.dropped_count 25
+rest of the level's own registers  1       49          26     7      83      73        5.8       time_now 32, min_window 12, init_window 9
+rotate amounts                     5       8           20     11     44      33        3.3       u_bitmap.s4_rotate 22, logic to u_bitmap.s2_rotate 8, logic to u_bitmap.s4_rotate 6
+memory outputs                     0       20          13     0      33      31        3.5       from fakeram_256x64/rd_out 33
+all                                2,908   9,780       7,326  3,429  23,443  19,098    1,785.4
+=================================  ======  ==========  =====  =====  ======  ========  ========  ==================================================================================================================
+
+- hold: 3,429 instances (5.1% of 66,867 placed), 265.0 um2 (3.2% of 8,216.2 um2 of cells and taps); hold 3,429
+- load_slew: 916 instances (1.4% of 66,867 placed), 86.7 um2 (1.1% of 8,216.2 um2 of cells and taps); fanout 14, transition 897, setup 5
+- rebuffer: 19,098 instances (28.6% of 66,867 placed), 1,433.7 um2 (17.4% of 8,216.2 um2 of cells and taps); fanout 2,894, transition 8,883, setup 7,321
+- all repair buffers: 23,443 instances (35.1% of 66,867 placed), 1,785.4 um2 (21.7% of 8,216.2 um2 of cells and taps)
+
+Top
+~~~
+
+=================  ============================  ====================================================  ============  ======  ========  ==============
+Stage              Step                          Log                                                   New in stage  Routed  Area um2  Names
+=================  ============================  ====================================================  ============  ======  ========  ==============
+3_3_place_gp       electrical, global placement  928.8 um2 of buffers and sizes                        9,225         9,225   1,058.8   rebuffer 9,225
+3_4_place_resized  electrical                    924 inserted (375 slew, 2 capacitance, 7 long wires)  924           924     106.3     load_slew 924
+4_1_cts            hold                          1,483 inserted                                        1,483         1,483   123.0     hold 1,483
+5_1_grt            electrical                    49 inserted (4 slew)                                  49            49      4.5       load_slew 49
+5_1_grt            hold                          1,538 inserted                                        1,538         1,538   124.4     hold 1,538
+5_2_route          routed ECO                    -                                                     0             0       0.0
+=================  ============================  ====================================================  ============  ======  ========  ==============
+
+=================================  ======  ==========  =====  ======  ========  ========  =============================================================================================================================================
+Class                              fanout  transition  hold   All     rebuffer  Area um2  Largest net groups
+=================================  ======  ==========  =====  ======  ========  ========  =============================================================================================================================================
+rest of g_strip                    36      2,167       1,366  3,569   1,867     345.9     g_strip.u_strip.u_update_fifo.g_entry.entry 882, logic to g_strip.u_strip.slice_op_data 811, g_strip.u_strip.u_request_fifo.g_entry.entry 537
+slice outputs                      0       2,942       457    3,399   2,594     408.2     from cre_slice/upd_data 1,848, from cre_slice/req_data 1,469, from cre_slice/scan_out 30
+scan enable                        867     0           0      867     848       122.5     port scan_en 867
+memory inputs                      0       514         258    772     500       74.8      to fakeregfile_128x64/wdata_in 639, to fakeregfile_128x64/raddr_in 47, to fakeregfile_128x64/waddr_in 45
+ports                              0       213         523    736     146       66.3      port ntf_data 661, port scan_in 30, port strap_rtx_credits 20
+rest of u_merge_w                  109     509         36     654     592       81.1      logic to u_merge_w.out_data 571, u_merge_w.out_data 64, u_merge_w.u_arbiter.above_last 8
+slice inputs                       5       557         0      562     534       57.4      to cre_slice/op_data 261, to cre_slice/now_time 121, to cre_slice/cfg_min_window 42
+rest of u_spill_a                  13      358         15     386     360       36.4      u_spill_a.head0 168, logic to u_spill_a.head0 94, logic to u_spill_a.head1 77
+rest of u_spill_b                  10      298         16     324     291       31.5      logic to u_spill_b.head1 116, u_spill_b.head0 100, logic to u_spill_b.head0 45
+rest of u_classifier               88      187         27     302     260       33.3      logic to u_classifier.write_value 96, logic to u_classifier.operation 84, logic to u_classifier.address 29
+rest of u_config                   22      220         44     286     220       27.0      logic to u_config.responses 94, u_config.responses 83, u_config.min_window 18
+rest of u_merge_a                  119     87          18     224     200       23.4      logic to u_merge_a.out_data 180, u_merge_a.out_data 40, logic to u_merge_a.out_valid 1
+rest of u_merge_b                  132     54          34     220     186       27.2      logic to u_merge_b.out_data 153, u_merge_b.out_data 66, u_merge_b.out_valid 1
+rest of u_wnd_port                 12      99          44     155     101       13.4      logic to u_wnd_port.port_data 86, logic to u_wnd_port.credits 32, logic to u_wnd_port.credit_available 15
+rest of u_dispatch                 0       122         13     135     115       10.7      logic to u_dispatch.op_data 40, u_dispatch.credits 33, u_dispatch.op_data 30
+rest of u_spill_w                  27      89          4      120     102       10.0      logic to u_spill_w.head1 67, logic to u_spill_w.head0 23, u_spill_w.stored 5
+rest of u_input_stage              0       11          104    115     6         8.6       u_input_stage.g_entry.entry 102, u_input_stage.count 3, u_input_stage.head_valid 3
+rest of u_rtx_port                 15      58          38     111     72        10.0      logic to u_rtx_port.port_data 49, logic to u_rtx_port.credits 32, logic to u_rtx_port.credit_available 16
+reset                              70      26          4      100     88        11.0      u_core_reset.reset 72, logic to u_core_reset.delayed 13, u_core_reset.u_sync.data_out 9
+rest of u_final_arbiter            25      45          18     88      66        9.2       logic to u_final_arbiter.out_data 53, u_final_arbiter.out_data 24, logic to u_final_arbiter.u_arbiter.above_last 6
+rest of u_time_base                3       82          2      87      70        8.3       u_time_base.time_now 26, u_time_base.count 14, logic to u_time_base.gray_previous 11
+rest of the level's own registers  0       7           0      7       7         0.9       logic to ports_open 7
+all                                1,553   8,645       3,021  13,219  9,225     1,417.1
+=================================  ======  ==========  =====  ======  ========  ========  =============================================================================================================================================
+
+- hold: 3,021 instances (10.8% of 27,894 placed), 247.4 um2 (5.0% of 4,969.8 um2 of cells and taps); hold 3,021
+- load_slew: 973 instances (3.5% of 27,894 placed), 110.9 um2 (2.2% of 4,969.8 um2 of cells and taps); fanout 43, transition 930
+- rebuffer: 9,225 instances (33.1% of 27,894 placed), 1,058.8 um2 (21.3% of 4,969.8 um2 of cells and taps); fanout 1,510, transition 7,715
+- all repair buffers: 13,219 instances (47.4% of 27,894 placed), 1,417.1 um2 (28.5% of 4,969.8 um2 of cells and taps)
 
 Not checked
 -----------

@@ -70,3 +70,7 @@ drc_review,cre_slice,signoff,,,,,0,,"DRC alone on the released layout (0120f7c),
 drc_review,cre_top,signoff,,,,,0,,"DRC alone on the released layout (0120f7c), seeds 2 to 5, 240 of 1200 windows each: PASS every draw"
 handoff_sdc,cre_slice,final,6.4,0.0,11.3,,,,"hand-off SDC of each mode and corner read in sta on the release 1.0 build with the hand-off SPEF; setup at SS, hold at FF; sign-off gives +18.8 / +11.0 on its own extraction"
 handoff_sdc,cre_top,final,59.0,0.0,11.3,,,,"hand-off SDC of each mode and corner read in sta on the release 1.0 build with the hand-off SPEF; setup at SS, hold at FF; sign-off gives +58.6 / +10.5"
+clock_gating,cre_slice,final,9.7,0.0,8.3,,,,"first gated slice, gated and tap trees in one call (flow report): 8,421 hold buffers, 65.8% utilization; the workload failed on the routed netlist, a memory clock hung behind a gate"
+clock_gating,cre_slice,final,0.8,0.0,8.7,,,,"gated trees built before the tap trees, memory clocks from ungated leaves (flow report): 2,652 hold buffers, 61.7% utilization"
+clock_gating,cre_slice,signoff,25.6,0.0,9.2,,0,8132,"whole sign-off on the gated RTL before the release: power 53.54 mW; failed only on the renewed record and the pending power row"
+clock_gating,cre_top,signoff,83.2,0.0,11.6,,0,4887,"whole sign-off on the gated RTL before the release: power 246.79 mW; failed only on levels, the renewed record and the pending power row; flat +11.9 / +9.6 ps"

@@ -285,3 +285,30 @@ After the run, ``make check-pin-table`` on its build found the committed
 pin table equal to the routed top's DEF, and ``make pictures`` wrote
 pictures identical to the committed ones, so runs/cre_top_final.png shows
 the released layout.
+
+Sixth run, commit 4e1ed47: release 1.1 candidate, not released
+--------------------------------------------------------------
+
+The first release run of the clock-gated design (the same command, release
+bars, nothing in signoff/pending) gave SIGNOFF PASS at cre_slice (29
+passed) and at cre_top (30 passed), with power 53.54 and 246.79 mW against
+the goals of 57.5 and 266.0 mW. Of our own scripts, the hand-off SDC check
+failed on the slice's shift files (8,884 endpoints untimed in shift mode,
+runs/clock_gating.rst, Shift mode), so make ended with an error after 58
+minutes 14 seconds and the commit is not a release. Its figures lines::
+
+    cre_slice: synth_cells=43640 die_area_um2=20465 core_area_um2=19852 cell_area_um2=8131.9
+      wire_length_um=4.3369e+05 power_mw=53.542 period_ns=0.952 setup_slack_ns=0.025628
+      hold_slack_ns=0.009212 timed_endpoints=27478 exceptions=2 excepted_endpoints=0
+    cre_top: power_mw=246.79 setup_slack_ns=0.083189 hold_slack_ns=0.011581
+
+Coverage read 100% of lines and branches at both levels. Mutants: slice 27
+of 30 and 20 of 20, top 30 of 30 and 19 of 20 (runs/bench_survivors.rst).
+The shift constraints of both levels were changed on b15c460. Its release
+run, stopped after the slice, failed the record check: with ``scan_en`` free
+the shift mode times 6,507 more endpoints (the scan enables), and the case
+analysis no longer counts as an exception. 763e00a renews those two figures
+of the record (``--only constrained,exceptions --record`` at each level) and
+gives the top's ``scan_en`` its shift input delay, which the constrained
+check had asked for.
+

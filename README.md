@@ -8,67 +8,72 @@ requests, and cuts the flow's window at most once per round trip. It tracks
 level (`cre_top`) that classifies, dispatches, merges and spills. It is built
 on ASAP7 for 1.05 GHz at SS (0.63 V, 100 C) with a 7% late aging derate.
 
-![Routed top level of release 1.0: four slices along the north, top logic and spill queues in the south strip](runs/cre_top_final.png)
+![Routed top level of release 1.1: four slices along the north, top logic and spill queues in the south strip](runs/cre_top_final.png)
 
-**Release 1.0 is commit 0120f7c.** `make -j4 signoff SIGNOFF_ARGS="-j 10
---release"` from a clean checkout of that commit, with an empty build
-folder and nothing in signoff/pending, gave SIGNOFF PASS at `cre_slice`
-(29 checks passed) and at `cre_top` (30 passed) with the sign-off command's
-release bars, and every own script passed (runs/signoff_one_commit.rst,
-release run). The chip team's entry point is doc/integration.rst.
+**Release 1.1 candidate: commit 763e00a.** It adds clock gating for
+workload power: 109 gates in each slice and 74 at the top now hold back the
+clock of the wide registers that load only with an operation or a word
+(doc/plan.rst, Clock gating). The release run on the previous candidate,
+4e1ed47 (`make -j4 signoff SIGNOFF_ARGS="-j 10 --release"` from a clean
+checkout with an empty build folder and nothing in signoff/pending), gave
+SIGNOFF PASS at `cre_slice` (29 checks passed) and at `cre_top` (30 passed)
+with the release bars and both power goals met, and every own script but one
+passed: the hand-off SDC check found the shift mode blind behind the clock
+gates. 763e00a fixes the shift constraints and renews the sign-off record
+(runs/signoff_one_commit.rst). Its own release run is the step that makes it
+release 1.1; until that run passes, release 1.0 is the signed-off release.
+The chip team's entry point is doc/integration.rst.
+
+Release 1.0 stays rebuildable: it is commit 0120f7c, and the same command
+from a clean checkout of that commit, with an empty build folder, rebuilds
+and signs it off as before.
 
 ## Targets and results
 
-Figures come from the release run on commit 0120f7c
-(runs/signoff_one_commit.rst, excerpts in runs/signoff_excerpts.txt and
-runs/signoff_reports.txt), from our own scripts in that run, and from the
-testbench. Its record check found every figure within 2% of
-runs/signoff.csv, which the run on 07c7d4f wrote, and the figures lines
-are equal to the last digit. Memory timing, power and the IR drop at the memories rest on the
-kit's abstract and typical-only memory views, so they are estimates.
+Figures come from the release run on 4e1ed47 (runs/signoff_one_commit.rst,
+sixth run), whose layout and functional constraints 763e00a keeps, from our
+own scripts in that run, and from the testbench. Where a figure moved from release 1.0, the 1.0 figure stands
+beside it in brackets. Memory timing, power and the IR drop at the memories
+rest on the kit's abstract and typical-only memory views, so they are
+estimates.
 
-| Target (hand-off sheet) | Limit | Slice | Top |
+| Target (hand-off sheet or locked goal) | Limit | Slice | Top |
 |---|---|---|---|
-| Setup at 0.952 ns, SS, aged 1.05 x 1.07 | 0 ps or more | +18.8 ps | +58.6 ps (flat: +5.7 ps) |
-| Hold at FF, unaged | 0 ps or more | +11.0 ps | +10.5 ps (flat: +11.3 ps) |
-| Transition, data / clock; fanout | 75 / 45 ps; 24 | pass (72.4 ps, 24.6 ps) | pass (clock 22.9 ps) |
+| Power in the bench's workload (estimate) | 57.5 mW slice, 266.0 mW top | 53.5 mW (62.7) | 246.8 mW, slices included (291.6) |
+| Setup at 0.952 ns, SS, aged 1.05 x 1.07 | 0 ps or more | +25.6 ps (+18.8) | +83.2 ps (+58.6); flat +11.9 ps (+5.7) |
+| Hold at FF, unaged | 0 ps or more | +9.2 ps (+11.0) | +11.6 ps (+10.5); flat +9.6 ps (+11.3) |
+| Transition, data / clock; fanout | 75 / 45 ps; 24 | pass | pass |
 | Spread throughput (bench) | 1000 per 1000 cycles | 1000 | |
 | Single-flow throughput (bench) | 333 per 1000 cycles | 333 | |
 | Idle latency, trim to request (bench) | 18 cycles at most | 16 | |
-| Instances as placed | about 62,000 / 26,000 | 67,267 | 37,914 |
+| Instances as placed | about 62,000 / 26,000 | 66,867 (67,267) | 27,894 (37,914) |
 | SRAMs | 31 | 7 a slice | 3 (31 in all) |
-| Slice utilization (cells and taps over the core less the macros) | 62% | 62.3% | |
+| Slice utilization (cells and taps over the core less the macros) | 62% | 63.5% (62.3%) | |
 | Channels between slices | 10 um at most | | 8.0 um |
 | Outline | about 3:1 | 139.59 x 146.61 um | 596.5 x 193.9 um (3.1:1) |
-| SLVT share | 28% at most | 14.5% | 3.5% |
-| Clock trunk layers | M5-M6 slice, M6-M7 top | pass (5 nets) | pass (26 nets) |
-| Slice clock insertion (published, SS / FF) | | 210.7 / 124.7 ps | flat 213.0 / 125.6 ps |
-| Clock balance, slice registers against their top neighbours (our limit) | 15 ps | | +7.9 to +10.3 ps SS, +8.1 to +9.5 ps FF |
-| Top's views against flat timing (our limit) | 5 ps | | slow +0.72, aged slow +2.03, fast -0.37 ps |
-| Static IR drop | 0.6% slice, 2.4% top | 0.378% | 1.19% |
-| Power in the bench's workload, SS (estimate) | | 62.7 mW | 291.6 mW, slices included |
+| SLVT share | 28% at most | 18.9% (14.5%) | 5.9% (3.5%) |
+| Clock trunk layers | M5-M6 slice, M6-M7 top | pass (5 nets) | pass (28 nets) |
+| Slice clock insertion (published, SS / FF) | | 248.1 / 161.7 (210.7 / 124.7) ps | flat 250.3 / 162.5 (213.0 / 125.6) ps |
+| Clock balance, slice registers against their top neighbours (our limit) | 15 ps | | +8.6 to +13.4 ps SS, +11.9 to +15.0 ps FF (+7.9 to +10.3, +8.1 to +9.5) |
+| Top's views against flat timing (our limit) | 5 ps | | slow +1.37, aged slow +1.86, fast -0.49 ps (+0.72, +2.03, -0.37) |
+| Static IR drop | 0.6% slice, 2.4% top | 0.378% | 1.16% (1.19%) |
 | Router DRC, opens, shorts, antennas | none | none | none |
-| DRC deck, LVS | no error beyond a stock block's | pass (42 of 210 windows, 9 draws), LVS pass | pass (240 of 1200 windows, 5 draws), LVS pass |
-| Coverage, lines and branches | 90% | 98.7%, 97.7% | 99.2%, 98.5% |
-| Mutants caught, design's own bench | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | 30 of 30, 20 of 20 |
+| DRC deck, LVS | no error beyond a stock block's | pass (42 of 210 windows), LVS pass | pass (240 of 1200 windows), LVS pass |
+| Coverage, lines and branches | 90% | 100%, 100% (98.7%, 97.7%) | 100%, 100% (99.2%, 98.5%) |
+| Mutants caught, design's own bench | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 (28 of 30, 19 of 20) | 30 of 30, 19 of 20 (30 of 30, 20 of 20) |
 | Gate-level runs | all pass | pass | pass |
-| Equivalence, routed netlist to RTL, scan_en at 0 | proved | proved (`make equivalence-final`, CI on 0120f7c) | proved |
-| CI, fresh clone (commit 0120f7c) | 30 minutes | 12 min 29 s | |
-
-Against the first whole runs (slice 17d6b57, top 5e09f56) the top's setup
-rose from +2.7 to +58.6 ps, because the layout now times each corner in a
-mode of its own and no longer pads the static inputs for a launch that
-sign-off never sees. Hold fell from +19.0 / +17.9 ps to +11.0 / +10.5 ps,
-and the hold buffers from 5,289 / 7,836 to about 1,800 / 3,000, because the
-margins are now derived from measured figures (doc/plan.rst, Hold margin;
-runs/closure_by_corner.rst). The slice lost 4.05 um of height to keep 62%
-with fewer buffers.
+| Equivalence, routed netlist to RTL, scan_en at 0 | proved | proved | proved |
+| Equivalence with release 1.0, gates read as enables | proved | not proved: no answer after two one-hour runs | proved |
+| CI, fresh clone | 30 minutes | not yet run on 1.1 (12 min 29 s) | |
 
 ## RTL freeze
 
-The RTL is frozen at commit fc9392e, the last commit that changed `rtl/`.
-After the freeze an RTL change needs a reason from a report, a review or a
-failing test. The frozen slice outline, for the limits:
+The RTL was frozen at commit fc9392e for release 1.0. After the freeze an
+RTL change needs a reason from a report, a review or a failing test. Release
+1.1 changed it once for that reason: commit 0831e1e adds the clock gates,
+with release 1.0's power table and the plan's clock gating section as its
+reason, and 06b0cf4 writes the gated arrays entry by entry so that the
+sign-off command's RTL read maps them. The slice outline, unchanged in 1.1:
 
 | Figure | Value |
 |---|---|
@@ -83,14 +88,41 @@ Both outlines stay inside the locked die-area goals.
 
 ## What is closed and what stays open
 
-Closed at release 1.0: sign-off at both levels with the release bars, our
-own scripts (aging derate, four-state reset check, scan flush through all
-20 chains, floorplan and scan, trunk layers, flat timing with the clock
-balance, and the views of the top against flat timing), the hand-off views
-(`make handoff`, listed in doc/integration.rst), and CI within its 30
-minutes (runs/ci_time.rst).
+Closed in the release run on 4e1ed47: sign-off at both levels with the
+release bars and both power goals, and our own scripts (aging derate,
+four-state reset check, scan flush through all 20 chains, floorplan and
+scan, trunk layers, flat timing with the clock balance, the views of the top
+against flat timing) but the hand-off SDC check, which 763e00a answers. The
+hand-off views (`make handoff`, listed in doc/integration.rst) now carry an
+SDC for every level, mode and corner. The clock gating is recorded in
+runs/clock_gating.rst, the hand-off SDC in runs/handoff_sdc.rst and the
+repair buffers by cause in runs/repair_buffers.rst.
 
 These stay open, and each is written down where it is measured:
+
+- The release run on 763e00a, and CI on 1.1, were started after this README
+  was written. Until that run passes, release 1.0 (0120f7c) is the
+  signed-off release and 1.1 is not signed off.
+- Sign-off's shift checks passed on 4e1ed47 although, with `scan_en` held
+  at 1, no path behind a clock gate was timed in shift mode ("0 endpoints
+  are unconstrained"). Our hand-off SDC check, which reads every file with
+  sta, is what caught it (runs/clock_gating.rst, Shift mode).
+
+- The slice's equivalence with release 1.0 was not proved. The top's was
+  (`make equivalence-release`, gates read as enables). In the slice the 3,172
+  stage registers that a valid bit now gates equal their release 1.0
+  partners only while their stage holds an operation, and two runs of an
+  hour each ended with no answer and no difference found
+  (runs/clock_gating.rst). The testbench, the proof of the routed netlist
+  against this RTL and the mutant bars cover the slice instead.
+- The trunk layer report covers our trunk, from the clock pin to the tap
+  buffers. The tap trees below, and now the gates and the trees behind them,
+  are built by the tree builder on the signal layers. Read literally, "to
+  the last buffer above the leaves" would take in their upper levels too
+  (doc/design_review.rst, G1).
+- The flat clock balance reads +15.0 ps at FF against our 15 ps limit,
+  at the limit. The top's balance loop works at SS in steps of one head
+  buffer, about 18 ps.
 
 - DRC runs on sampled windows, 42 of 210 in the slice and 240 of 1200 at
   the top. An earlier top run found M4.W.3 markers that the slice's own
@@ -104,15 +136,17 @@ These stay open, and each is written down where it is measured:
   own equivalence run (`make equivalence-final`, in CI) proves the routed
   netlist of each level equal to the RTL with `scan_en` held at 0, and
   passed on 0120f7c.
-- Mutants survive within the bars: slice 18 and 25 of the whole draw and 94
-  of the control draw. None can be seen at the ports or in a specified
-  register. Mutant 25 (bit 0 of the fresh base in S1) takes the
-  base-advance path, which writes the same entry; no proof of that finished
-  within sign-off's minute. Mutant 18 (the S1 write term of the sweep guard)
-  orders a toggle after an operation in flight, an order that the
-  specification leaves free. Mutant 94 (an idle-cycle memory enable) costs
-  only power, and `make check-memory-enables` catches it outside the bench,
-  which may not look inside the design (runs/bench_survivors.rst).
+- Mutants survive within the bars: slice 1, 19 and 27 of the whole draw,
+  and top 107 of the control draw. 19 and 27 are release 1.0's 18 and 25
+  in the new draw: the S1 write term of the sweep guard orders a toggle
+  after an operation in flight, an order that the specification leaves
+  free, and a bit of the fresh base in S1 takes the base-advance path,
+  which writes the same entry. 1 inverts the sweep term of one anchored
+  flag, and 107 inverts the owed flag of local flow 209 when it is written.
+  Directed cases were written for both (`gated_flag_group`,
+  `owed_high_flow`). The first catches the inversion on the flow it tests
+  but not on the drawn flag, and the second did not catch 107, for a reason
+  not traced (runs/bench_survivors.rst).
 - The memories have typical-only views. Paths that end on a memory, the
   power figures and the drop at the memories are estimates.
 - ASAP7 has no LVS deck, so sign-off's LVS traces the GDS's metal and vias
@@ -146,6 +180,7 @@ These stay open, and each is written down where it is measured:
 | `make signoff` | every level from a clean checkout, then the sign-off command at each and our own checks |
 | `make flat-timing` | both levels' final netlists and parasitics timed flat, with the clock balance across the hierarchy |
 | `make check-views` | the top's slow, aged slow and fast Liberty views against flat timing of its functional ports |
+| `make equivalence-release` | the RTL against release 1.0's, with each clock gate read as the enable of its flops (outside CI and `make signoff`) |
 | `make check-handoff-sdc` | each hand-off SDC read once in a timing session that holds only the hand-off views and the kit's libraries |
 | `make check-floorplan`, `make check-trunk` | floorplan, scan, utilization, SLVT and channel checks; the trunk layer report |
 | `make report-repair-buffers` | the buffers that repair added to each routed level, by repair step and by net group, from the stage databases as they stand |
