@@ -36,7 +36,7 @@ synchronously inside.
 
 The block has its own clock trees from its pins. The table gives the mean
 arrival of each clock at the block's registers, counted from the pin, at
-each corner of the release run (commit 0120f7c, release 1.0). The ports are
+each corner of the release run (commit ce6eca9, release 1.1). The ports are
 timed against that mean (see Port timing), so the chip's tree must bring the
 clock edge to the registers that face our ports at the same time, within the
 uncertainty above: its insertion to those registers must exceed its
@@ -53,17 +53,21 @@ the chip does not see.
      - TT
      - FF
    * - ``clk_core``, top registers
-     - 396.8 ps
-     - 287.3 ps
-     - 233.0 ps
+     - 441.2 ps
+     - 326.1 ps
+     - 270.1 ps
    * - ``clk_core`` inside a slice, from the slice's pin (published by the slice)
-     - 210.7 (flat 213.0) ps
-     - 155.7 ps
-     - 124.7 (flat 125.6) ps
+     - 248.1 (flat 250.3) ps
+     - 192.3 ps
+     - 161.7 (flat 162.5) ps
    * - ``clk_ts``
-     - 78.5 ps
-     - 56.2 ps
-     - 44.8 ps
+     - 64.9 ps
+     - 48.2 ps
+     - 40.2 ps
+
+Release 1.1's figures are later than release 1.0's (396.8, 287.3 and
+233.0 ps at the top), because the slices' tap trees now reach the clock
+gates ahead of their registers and the top's tree was delayed to match.
 
 ``clk_ts`` needs no alignment, since only the Gray-coded count crosses to
 ``clk_core``.
@@ -171,7 +175,7 @@ Outline and pins
 ----------------
 
 The figures in this section come from the routed top of the release run
-(commit 0120f7c, release 1.0). The die is 596.5 by 193.9 um, with its origin
+(commit ce6eca9, release 1.1). The die is 596.5 by 193.9 um, with its origin
 at the lower left corner. The tables list the pins of each side in order
 along it, west to east or south to north, with the adjacent bits of a bus in
 one row. A position is the centre of the pin along its side.
@@ -202,15 +206,15 @@ bump pattern, or drop in the package, is not covered.
    :header-rows: 1
    :widths: 46 27 27
 
-   * - Figure, release run on commit 0120f7c
+   * - Figure, release run on commit ce6eca9 (release 1.1)
      - Slice
      - Top
    * - Static IR drop, worst rail
      - 0.38% (limit 0.6%)
-     - 1.19% (limit 2.4%)
-   * - Power in the bench's workload, SS
-     - 62.7 mW
-     - 291.6 mW, slices included
+     - 1.16% (limit 2.4%)
+   * - Power in the bench's workload, typical
+     - 53.5 mW (62.7 at release 1.0)
+     - 246.8 mW, slices included (291.6 at release 1.0)
 
 The memories have typical-only views, and their power is what the
 configuration states for them, so the power and the drop are estimates.

@@ -1021,11 +1021,10 @@ level.
 Measured
 --------
 
-These come from the release run on 4e1ed47, the first 1.1 candidate (``make
-signoff`` from a clean checkout with the sign-off command's release bars,
-runs/signoff_one_commit.rst), from our own scripts in that run and from the
-testbench. Both levels gave SIGNOFF PASS there; the next candidate, 763e00a,
-keeps its layout and changes only the shift constraints. Release
+These come from the release run of 1.1 on commit ce6eca9 (``make signoff``
+from a clean checkout with the sign-off command's release bars,
+runs/signoff_one_commit.rst and runs/signoff.csv), from our own scripts in
+that run and from the testbench. Both levels gave SIGNOFF PASS. Release
 1.0's figure (commit 0120f7c) stands in brackets where it moved. Memory
 figures rest on abstract and typical-only views, so the drop, the memory
 read times and the power are estimates.

@@ -135,8 +135,8 @@ Before and after
 ----------------
 
 Release 1.0 is the release run on 0120f7c. Release 1.1 is the release run on
-4e1ed47, the first 1.1 candidate, whose layout and functional constraints
-763e00a keeps. Power is sign-off's figure in the bench's workload at the typical
+ce6eca9, whose figures lines equal those of the first candidate, 4e1ed47,
+but for the shift-mode endpoint and exception counts. Power is sign-off's figure in the bench's workload at the typical
 corner. Classes are grouped from its per-instance table by cell and instance
 name. Memory power is their views' figure, and the specification's figures
 for the memories (21.8 mW a slice, 6.0 mW at the top) come on top.
@@ -300,8 +300,9 @@ The shift constraints of both levels now leave ``scan_en`` free, so each
 flop's scan and functional inputs are both timed at the 10 ns period. On
 the first run's hand-off views the slice then met shift timing with
 +6,758 ps of setup at SS and +9.6 ps of hold at FF, with every endpoint
-timed. Candidate 763e00a carries this change, and the top's shift constraints
-there also give ``scan_en`` its input delay.
+timed. The top's shift constraints also give ``scan_en`` its input delay,
+and the reset pins' crossings are listed for shift mode, which the crossing
+check now searches. Release 1.1 (ce6eca9) carries these changes.
 
 Not checked
 -----------

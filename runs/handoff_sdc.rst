@@ -149,5 +149,15 @@ now leave ``scan_en`` free.
 On 4e1ed47 every functional file of both levels passed. We then read the
 slice's shift files with ``scan_en`` free by hand, in the same kind of
 session: +6,758 ps of setup at SS and +9.6 ps of hold at FF, with every
-endpoint timed. The check on every file of 763e00a runs in that commit's
-release run, which is not recorded here yet.
+endpoint timed. In the release run of 1.1 (ce6eca9) all twelve files
+passed (``PASS check-handoff-sdc``), with these worst slacks:
+
+===========  ==============  ==============  ==============  ==============
+Level        func setup SS   func hold FF    shift setup SS  shift hold FF
+===========  ==============  ==============  ==============  ==============
+cre_slice    +12.5 ps        +9.6 ps         +6,758.3 ps     +9.6 ps
+cre_top      +82.2 ps        +11.8 ps        +299.4 ps       +11.8 ps
+===========  ==============  ==============  ==============  ==============
+
+The slice's setup on the hand-off SPEF stays below sign-off's (+25.6 ps), as
+at release 1.0.

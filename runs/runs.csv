@@ -74,3 +74,5 @@ clock_gating,cre_slice,final,9.7,0.0,8.3,,,,"first gated slice, gated and tap tr
 clock_gating,cre_slice,final,0.8,0.0,8.7,,,,"gated trees built before the tap trees, memory clocks from ungated leaves (flow report): 2,652 hold buffers, 61.7% utilization"
 clock_gating,cre_slice,signoff,25.6,0.0,9.2,,0,8132,"whole sign-off on the gated RTL before the release: power 53.54 mW; failed only on the renewed record and the pending power row"
 clock_gating,cre_top,signoff,83.2,0.0,11.6,,0,4887,"whole sign-off on the gated RTL before the release: power 246.79 mW; failed only on levels, the renewed record and the pending power row; flat +11.9 / +9.6 ps"
+signoff_one_commit,cre_slice,final,25.6,0.0,9.2,,0,8132,"release run on ce6eca9 (release 1.1), release bars, SIGNOFF PASS; power 53.54 mW against the 57.5 mW goal"
+signoff_one_commit,cre_top,final,83.2,0.0,11.6,,0,4887,"release run on ce6eca9 (release 1.1), release bars, SIGNOFF PASS; power 246.79 mW against 266.0; own scripts pass, flat +11.9 / +9.6 ps, hand-off SDC read in every mode and corner"

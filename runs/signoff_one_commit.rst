@@ -312,3 +312,57 @@ of the record (``--only constrained,exceptions --record`` at each level) and
 gives the top's ``scan_en`` its shift input delay, which the constrained
 check had asked for.
 
+Seventh run, commit 763e00a: stopped
+------------------------------------
+
+The release run on 763e00a gave SIGNOFF PASS at cre_slice. At cre_top the
+crossing check failed in shift mode, which it now searched because
+``scan_en`` is free: the two reset pins' crossings were listed for
+functional mode alone. We stopped the run, and ce6eca9 lists them for both
+modes. The top's crossing, slack, clock and SDC checks then passed alone on
+the same build.
+
+Eighth run, commit ce6eca9: release 1.1
+---------------------------------------
+
+``make -j4 signoff SIGNOFF_ARGS="-j 10 --release"`` from a clean checkout of
+ce6eca9 with an empty build folder, with the release bars and nothing in
+signoff/pending, took 53 minutes 19 seconds and make ended with exit 0.
+
+=========  ===========================================================  ===========
+Level      Sign-off command                                             Own scripts
+=========  ===========================================================  ===========
+cre_slice  SIGNOFF PASS: 29 passed; not applicable: frozen, antenna,    pass
+           rebuilt, levels, faults
+cre_top    SIGNOFF PASS: 30 passed; not applicable: frozen, antenna,    pass
+           rebuilt, faults
+=========  ===========================================================  ===========
+
+Commit ce6eca9 is therefore release 1.1. The power goals are met: 53.542 mW
+against 57.5 at the slice and 246.79 mW against 266.0 at the top. Figures
+lines, as reported::
+
+    cre_slice: synth_cells=43640 die_area_um2=20465 core_area_um2=19852 cell_area_um2=8131.9
+      wire_length_um=4.3369e+05 power_mw=53.542 period_ns=0.952 setup_slack_ns=0.025628
+      hold_slack_ns=0.009212 timed_endpoints=33985 exceptions=1 excepted_endpoints=0
+    cre_top: synth_cells=13630 die_area_um2=1.1564e+05 core_area_um2=26159 cell_area_um2=4886.9
+      wire_length_um=2.9148e+05 power_mw=246.79 period_ns=0.952 setup_slack_ns=0.083189
+      hold_slack_ns=0.011581 timed_endpoints=34244 exceptions=13 excepted_endpoints=88 max_delays_ns=1.428
+
+Own scripts::
+
+    check_aging: pass, late cell derate 1.1235 on data and clock (both levels, both modes)
+    XCHECK PASS at both levels; scan flush: 24 chain lines, 0 of 96 bits wrong each
+    pass utilization 63.5% (8216 um2 of cells and taps over 12946 um2)
+    PASS: 5 trunk nets on M5-M6 / PASS: 28 trunk nets on M6-M7
+    pass flat timing func SS: 0.0119 ns      pass flat timing func FF: 0.0096 ns
+    pass flat timing shift SS: 0.2994 ns     pass flat timing shift FF: 0.0096 ns
+    pass clock balance u_slice0..3 SS: +8.6 to +13.4 ps (limit 15.0)
+    pass clock balance u_slice0..3 FF: +11.9 to +15.0 ps (limit 15.0)
+    PASS check-views (worst +1.37 ps slow, +1.86 ps aged slow, -0.49 ps fast)
+    PASS check-handoff-sdc
+
+After the run, ``make check-pin-table`` found the committed pin table equal
+to the routed top's DEF, and ``make pictures`` wrote runs/cre_slice_final.png
+and runs/cre_top_final.png from its build.
+

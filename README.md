@@ -10,19 +10,16 @@ on ASAP7 for 1.05 GHz at SS (0.63 V, 100 C) with a 7% late aging derate.
 
 ![Routed top level of release 1.1: four slices along the north, top logic and spill queues in the south strip](runs/cre_top_final.png)
 
-**Release 1.1 candidate: commit 763e00a.** It adds clock gating for
-workload power: 109 gates in each slice and 74 at the top now hold back the
-clock of the wide registers that load only with an operation or a word
-(doc/plan.rst, Clock gating). The release run on the previous candidate,
-4e1ed47 (`make -j4 signoff SIGNOFF_ARGS="-j 10 --release"` from a clean
-checkout with an empty build folder and nothing in signoff/pending), gave
-SIGNOFF PASS at `cre_slice` (29 checks passed) and at `cre_top` (30 passed)
-with the release bars and both power goals met, and every own script but one
-passed: the hand-off SDC check found the shift mode blind behind the clock
-gates. 763e00a fixes the shift constraints and renews the sign-off record
-(runs/signoff_one_commit.rst). Its own release run is the step that makes it
-release 1.1; until that run passes, release 1.0 is the signed-off release.
-The chip team's entry point is doc/integration.rst.
+**Release 1.1 is commit ce6eca9.** It adds clock gating for workload
+power: 109 gates in each slice and 74 at the top now hold back the clock of
+the wide registers that load only with an operation or a word (doc/plan.rst,
+Clock gating). `make -j4 signoff SIGNOFF_ARGS="-j 10 --release"` from a
+clean checkout of that commit, with an empty build folder and nothing in
+signoff/pending, gave SIGNOFF PASS at `cre_slice` (29 checks passed) and at
+`cre_top` (30 passed) with the sign-off command's release bars and both
+power goals met, and every own script passed, in 53 minutes
+(runs/signoff_one_commit.rst, eighth run). The chip team's entry point is
+doc/integration.rst.
 
 Release 1.0 stays rebuildable: it is commit 0120f7c, and the same command
 from a clean checkout of that commit, with an empty build folder, rebuilds
@@ -30,9 +27,9 @@ and signs it off as before.
 
 ## Targets and results
 
-Figures come from the release run on 4e1ed47 (runs/signoff_one_commit.rst,
-sixth run), whose layout and functional constraints 763e00a keeps, from our
-own scripts in that run, and from the testbench. Where a figure moved from release 1.0, the 1.0 figure stands
+Figures come from the release run on ce6eca9 (runs/signoff_one_commit.rst,
+excerpts in runs/signoff_excerpts.txt), from our own scripts in that run,
+and from the testbench. Where a figure moved from release 1.0, the 1.0 figure stands
 beside it in brackets. Memory timing, power and the IR drop at the memories
 rest on the kit's abstract and typical-only memory views, so they are
 estimates.
@@ -64,7 +61,7 @@ estimates.
 | Gate-level runs | all pass | pass | pass |
 | Equivalence, routed netlist to RTL, scan_en at 0 | proved | proved | proved |
 | Equivalence with release 1.0, gates read as enables | proved | not proved: no answer after two one-hour runs | proved |
-| CI, fresh clone | 30 minutes | not yet run on 1.1 (12 min 29 s) | |
+| CI, fresh clone | 30 minutes | not finished on 1.1 when written (12 min 29 s on 1.0) | |
 
 ## RTL freeze
 
@@ -88,25 +85,24 @@ Both outlines stay inside the locked die-area goals.
 
 ## What is closed and what stays open
 
-Closed in the release run on 4e1ed47: sign-off at both levels with the
-release bars and both power goals, and our own scripts (aging derate,
-four-state reset check, scan flush through all 20 chains, floorplan and
-scan, trunk layers, flat timing with the clock balance, the views of the top
-against flat timing) but the hand-off SDC check, which 763e00a answers. The
-hand-off views (`make handoff`, listed in doc/integration.rst) now carry an
-SDC for every level, mode and corner. The clock gating is recorded in
-runs/clock_gating.rst, the hand-off SDC in runs/handoff_sdc.rst and the
-repair buffers by cause in runs/repair_buffers.rst.
+Closed at release 1.1: sign-off at both levels with the release bars and
+both power goals, our own scripts (aging derate, four-state reset check,
+scan flush through all 20 chains, floorplan and scan, trunk layers, flat
+timing with the clock balance, the views of the top against flat timing,
+and the hand-off SDC of every level, mode and corner read in a session of
+the hand-off views alone), and the hand-off views (`make handoff`, listed in
+doc/integration.rst). The clock gating is recorded in runs/clock_gating.rst,
+the hand-off SDC in runs/handoff_sdc.rst and the repair buffers by cause in
+runs/repair_buffers.rst.
 
 These stay open, and each is written down where it is measured:
 
-- The release run on 763e00a, and CI on 1.1, were started after this README
-  was written. Until that run passes, release 1.0 (0120f7c) is the
-  signed-off release and 1.1 is not signed off.
+- CI on release 1.1's commit had not finished when this was written (runs/ci_time.rst).
 - Sign-off's shift checks passed on 4e1ed47 although, with `scan_en` held
   at 1, no path behind a clock gate was timed in shift mode ("0 endpoints
   are unconstrained"). Our hand-off SDC check, which reads every file with
-  sta, is what caught it (runs/clock_gating.rst, Shift mode).
+  sta, is what caught it (runs/clock_gating.rst, Shift mode). The shift
+  constraints now leave `scan_en` free.
 
 - The slice's equivalence with release 1.0 was not proved. The top's was
   (`make equivalence-release`, gates read as enables). In the slice the 3,172
