@@ -34,6 +34,8 @@ Commit   Change                                              CI time
 adf6511  the reset check beside the layout, the scan flush  33 min 8 s
          beside the equivalence proofs
 0120f7c  the directed cases on their own model at -O0        12 min 29 s
+ce6eca9  release 1.1: clock gating, four more directed       11 min 56 s
+         cases
 =======  ==================================================  ===========
 
 On adf6511 the mutants ended at 899 s (slice) and 1,197 s (top), the
@@ -58,3 +60,7 @@ five jobs. We did not trace that difference. The earlier checks ran on
 other machines, and their load was not recorded.
 
 No check was dropped or shortened.
+
+On ce6eca9 (release 1.1), in a fresh clone with an empty HOME, alone on the
+machine after the release run, CI passed in 11 minutes 56 seconds
+(``ci: every step passed``). No check was dropped or shortened.

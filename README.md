@@ -61,7 +61,7 @@ estimates.
 | Gate-level runs | all pass | pass | pass |
 | Equivalence, routed netlist to RTL, scan_en at 0 | proved | proved | proved |
 | Equivalence with release 1.0, gates read as enables | proved | not proved: no answer after two one-hour runs | proved |
-| CI, fresh clone | 30 minutes | not finished on 1.1 when written (12 min 29 s on 1.0) | |
+| CI, fresh clone | 30 minutes | 11 min 56 s (12 min 29 s) | |
 
 ## RTL freeze
 
@@ -97,7 +97,6 @@ runs/repair_buffers.rst.
 
 These stay open, and each is written down where it is measured:
 
-- CI on release 1.1's commit had not finished when this was written (runs/ci_time.rst).
 - Sign-off's shift checks passed on 4e1ed47 although, with `scan_en` held
   at 1, no path behind a clock gate was timed in shift mode ("0 endpoints
   are unconstrained"). Our hand-off SDC check, which reads every file with
