@@ -183,10 +183,11 @@ These stay open, and each is written down where it is measured:
 | `make check-memory-enables` | the flow memories' enables against issue and write-back cycles, in the simulator |
 
 CI (`.ci/run` in a fresh clone, empty HOME, empty build folder) passed on
-0120f7c, the release's build inputs, in 12 minutes 29 seconds, with the
-top's mutants as its longest step (runs/ci_time.rst). The whole sign-off at
-each level, flat timing, the clock balance and the view check do not fit
-there and run in `make signoff`, which took 47 minutes for the release run. In
+ce6eca9, release 1.1, in 11 minutes 56 seconds, with the top's mutants as
+its longest step (runs/ci_time.rst). The whole sign-off at each level, flat
+timing, the clock balance, the view check and the hand-off SDC check do not
+fit there and run in `make signoff`, which took 53 minutes for the release
+run. In
 sign-off's own build the twelve bench runs take 28.6 s in all, the limits
 run 9.6 s of it, and 36.7 s on a machine fully loaded by another sign-off
 (runs/bench_survivors.rst; `make bench` prints each run's time).
