@@ -93,7 +93,8 @@ interface, Edges after a core reset). A time-base reset alone closes no
 port.
 
 The receivers of ``rtx_*`` and ``wnd_*`` must be reset with ``rst_core_n``
-and drop the words they hold. The block reloads its port credits from the
+and drop the words they hold, and also a word taken at edge 1 after a pin
+low at a single edge, which the block can still send. The block reloads its port credits from the
 straps when the core reset ends, so a receiver that kept its words could be
 sent more than it has room for (the "Credit ports" section of Forsterite-CRE
 interface).
@@ -104,7 +105,8 @@ Straps
 ``strap_rtx_credits`` and ``strap_wnd_credits`` give the number of words each
 receiver can hold, from 0 to 255. They must be static. They are loaded when the
 core reset ends, and a change while the core runs has no effect until the next
-core reset. A strap of zero keeps its port silent.
+core reset. A strap of zero keeps its port silent until credit pulses
+arrive, and each lets one word leave.
 
 Each receiver must return a credit within 3 ms of taking a word. A flow that
 owes requests stays anchored while its port is blocked, and serial order
@@ -356,7 +358,9 @@ hand-off netlist, SPEF and slice views and the kit's libraries alone, and
    * - ``cre_top``, shift
      - ``cre_top_shift_slow.sdc``, ``_typical``, ``_fast``
      - All three clocks at 10 ns, every port at 2 ns each side, the same
-       crossing and reset bounds, and ``scan_en`` held at 1.
+       crossing and reset bounds, and ``scan_en`` left free, because held at
+       1 it would also hold the clock gates' test enables and leave every
+       path through a gate untimed.
    * - ``cre_slice``, functional
      - ``cre_slice_func_slow.sdc``, ``_typical``, ``_fast``
      - ``clk_core`` and ``vclk_core`` at 952 ps, every port at 380 ps each
@@ -365,7 +369,7 @@ hand-off netlist, SPEF and slice views and the kit's libraries alone, and
    * - ``cre_slice``, shift
      - ``cre_slice_shift_slow.sdc``, ``_typical``, ``_fast``
      - Both clocks at 10 ns, every port at 2 ns each side, and ``scan_en``
-       held at 1.
+       left free, for the same reason as at the top.
 
 Every file also carries the setup and hold uncertainty of Clocks, the
 transition and fan-out limits (75 ps on data, 45 ps on clocks, fan-out 24),

@@ -68,11 +68,13 @@ port sends a word only while its credit counter is above zero, and each word
 takes one credit. Each cycle in which ``rtx_credit`` or ``wnd_credit`` is
 high returns one credit, so a line held high for n cycles returns n. A credit
 may return in the same cycle that a word leaves. The counters are eight bits wide and start from the straps, so a
-receiver grants at most 255 words. A strap of zero keeps that port silent.
+receiver grants at most 255 words. A strap of zero keeps that port silent
+until credit pulses arrive, and each lets one word leave.
 
 Integration rules: the receivers of ``rtx_*`` and ``wnd_*`` must be reset with
-``rst_core_n`` and drop the words they hold, and each must return credits
-within 3 ms of taking a word. The core reloads its counters from
+``rst_core_n`` and drop the words they hold, together with a word taken at
+edge 1 after a pin low at a single edge (see Edges after a core reset), and
+each must return credits within 3 ms of taking a word. The core reloads its counters from
 the straps at the end of a core reset, so a receiver that kept its words could
 be sent more than it has room for.
 
@@ -301,7 +303,8 @@ Drains
 
 Back-pressure on the request port never stops notifications, so cuts never
 wait for it. Owed sequences wait in the bitmap instead, and drain operations
-empty them. A drain takes the next owed flow in round-robin order and runs
+empty them. A drain takes the first owed flow at or above the one after the
+last flow drained, in ascending local index, wrapping to the lowest, and runs
 step 5 on it. A slice issues a drain in an issue slot with no other operation
 ready. It also issues one in place of a ready operation once eight
 operations have issued with a request slot free while some flow was owed.
@@ -374,7 +377,10 @@ The cycles below are counted in rising edges of ``clk_core``, where edge 1 is
 the first edge at which ``rst_core_n`` is sampled high. A pin that rises
 within the setup and hold window of an edge may be taken at that edge or at
 the next one. The count is the same after a pulse low at a single edge, and
-it does not depend on ``rst_ts_n``.
+it does not depend on ``rst_ts_n``. After such a pulse each port can still
+move one word at edge 1. A word taken on ``ntf_*`` there is lost in the
+reset, and the receivers drop a word sent there. The ports are low from
+edge 2.
 
 ==========================================  =====================================
 Event                                       Edge

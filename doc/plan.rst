@@ -1150,7 +1150,9 @@ Clocking
        arrival of ``clk_core`` at the registers once the tree is built.
    * - ``shift``
      - 10 ns
-     - Both clocks at 100 MHz, ``scan_en`` at 1, same uncertainties.
+     - Both clocks at 100 MHz, same uncertainties. ``scan_en`` is left free,
+       since case analysis at 1 would hold the clock gates' test enables and
+       leave the paths through the gates untimed.
 
 Sizing parameter
 ~~~~~~~~~~~~~~~~
