@@ -8,9 +8,10 @@ source [file join [file dirname [info script]] cre_top_func.sdc]
 # shift, where the tester gives them 2 ns of the 10 ns period. Eight core
 # periods (7.6 ns) keep the enable trees into the slices and the first links
 # of the chains inside that budget, and repair still buffers them. The hold
-# check from these ports moves back with them: scan_en is held by case
-# analysis in every sign-off mode. The bound on scan_en into the clk_ts flops
-# stays as the functional constraints set it.
+# check from these ports moves back with them. Sign-off holds scan_en at 0 in
+# the functional mode, and the shift mode leaves it free and times it at the
+# 10 ns shift period. The bound on scan_en into the clk_ts flops stays as the
+# functional constraints set it.
 set scan_inputs [get_ports {scan_en scan_in[*]}]
 set_multicycle_path -setup 8 -from $scan_inputs
 set_multicycle_path -hold 7 -from $scan_inputs

@@ -6,6 +6,11 @@
 // with the other ports. The valid output is gated straight by the reset
 // synchronizer's last stage, one cycle ahead of the datapath reset. A word
 // held in that cycle is lost with the rest of the datapath.
+//
+// The valid flop also takes the datapath reset. After a pin low at a single
+// edge the synchronizer's last stage is low for one cycle only, while the
+// datapath reset and the credit flag follow a cycle behind it, so without
+// that term the flop set again with a cleared data word.
 
 module cre_credit_port #(
   parameter int WIDTH = 64
@@ -46,7 +51,7 @@ module cre_credit_port #(
 
   // Output flops
   always_ff @(posedge clk) begin
-    valid_flop <= in_pop && released;
+    valid_flop <= in_pop && released && !reset;
   end
 
   assign port_valid = valid_flop && released;

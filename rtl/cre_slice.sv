@@ -153,7 +153,6 @@ module cre_slice
     .s4_request_return (s4_request_return),
     .request_sent      (request_sent),
     .update_sent       (update_sent),
-    .now_time          (time_now),
     .sweep_bit         (sweep_bit),
     .memory_enable     (memory_enable),
     .memory_write      (memory_write),

@@ -37,8 +37,7 @@ module cre_slice_issue
   input  logic        request_sent,
   input  logic        update_sent,
 
-  // Time base
-  input  logic [19:0] now_time,
+  // Ageing
   input  logic [4:0]  sweep_bit,
 
   // Memory port, one copy for each memory group
@@ -80,8 +79,8 @@ module cre_slice_issue
   logic [7:0] drain_pointer;
   logic       drain_valid;
   logic [7:0] drain_flow;
+  logic       sweep_soon;
   logic       sweep_now;
-  logic       jump_now;
 
   // S0 operation fields
   logic [1:0] op_code;
@@ -119,7 +118,7 @@ module cre_slice_issue
   logic [2:0] issue_slots;
 
   assign write_slot = s4_valid && s4_writes;
-  assign slot_open = !write_slot && !sweep_now;
+  assign slot_open = !write_slot && !sweep_soon && !sweep_now;
   assign op_waiting = s0_valid
                    && !(op_uses_flow && op_hazard)
                    && (!op_needs_update || (update_space != 4'd0));
@@ -298,29 +297,29 @@ module cre_slice_issue
     end
   end
 
-  // Age sweep on toggles of the selected time bit
-  logic [19:0] previous_time;
-  logic [19:0] time_step;
-  logic [31:0] now_padded;
-  logic [31:0] previous_padded;
-  logic        time_toggle;
-  logic        time_jump;
+  // Age sweep
+  // The sweep takes its time from the core clock, not the time base, so that
+  // resets of the time base, repeated or held, neither stop nor restart the
+  // ageing. A sweep comes each time the low sweep_bit + 2 bits of the count
+  // fill. S0 issues nothing in the cycle before it either, so S1 is empty at
+  // every sweep and a stale trim there cannot hold its flow for another
+  // interval.
+  logic [20:0] age_count;
+  logic [20:0] age_mask;
+  logic        age_soon;
 
-  assign time_step = now_time - previous_time;
-  assign now_padded = {12'd0, now_time};
-  assign previous_padded = {12'd0, previous_time};
-  assign time_toggle = (time_step == 20'd1) && (now_padded[sweep_bit] != previous_padded[sweep_bit]);
-  assign time_jump = (time_step != 20'd0) && (time_step != 20'd1);
+  assign age_mask = ~(21'h1fffff << (6'(sweep_bit) + 6'd2));
+  assign age_soon = (age_count & age_mask) == (age_mask - 21'd1);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      previous_time <= 20'd0;
+      age_count <= 21'd0;
+      sweep_soon <= 1'b0;
       sweep_now <= 1'b0;
-      jump_now <= 1'b0;
     end else begin
-      previous_time <= now_time;
-      sweep_now <= time_toggle;
-      jump_now <= time_jump;
+      age_count <= age_count + 21'd1;
+      sweep_soon <= age_soon;
+      sweep_now <= sweep_soon;
     end
   end
 
@@ -329,7 +328,6 @@ module cre_slice_issue
   logic [FLOWS - 1:0] anchor_set;
   logic [FLOWS - 1:0] seen_set;
   logic [FLOWS - 1:0] owed_write;
-  logic [FLOWS - 1:0] in_flight;
 
   assign s1_anchors = s1_valid && !s1_drain && ((s1_code == OP_TRIM) || (s1_code == OP_FLOW_WRITE));
 
@@ -338,20 +336,17 @@ module cre_slice_issue
       anchor_set[f] = s1_anchors && (s1_flow == 8'(f));
       seen_set[f] = s2_active && (s2_flow == 8'(f));
       owed_write[f] = s4_store && (s4_flow == 8'(f));
-      in_flight[f] = (s1_valid && s1_writes && (s1_flow == 8'(f)))
-                  || (s2_active && (s2_flow == 8'(f)));
     end
   end
 
-  // A sweep unanchors only flows that are quiet and owe nothing. A write in S1
-  // or activity in S2 also holds it, because that operation sets seen only
-  // after the sweep and would write back an entry the next trim replaces.
-  // Reads pass, so a polled flow still ages. S0 issues nothing in the sweep
-  // cycle, and from S3 on an active operation has already set seen.
+  // A sweep unanchors only flows that are quiet and owe nothing. Activity in
+  // S2 also holds it, because that operation sets seen only after the sweep
+  // and would write back an entry the next trim replaces. Reads and stale
+  // trims pass, so a polled flow still ages. S1 is empty at a sweep, and from
+  // S3 on an active operation has already set seen.
   // Flag clock gates, one for each flag and group of 16 flows
   // Each enable covers every way in which a flag of its group can change:
-  // reset, the sweep, a time-base jump, and the flag's own event on a flow of
-  // the group.
+  // reset, the sweep, and the flag's own event on a flow of the group.
   localparam int GROUP_FLOWS = 16;
   localparam int FLAG_GROUPS = FLOWS / GROUP_FLOWS;
 
@@ -385,7 +380,7 @@ module cre_slice_issue
 
     cre_clock_gate u_seen_gate (
       .clk       (clk),
-      .enable    (rst || sweep_now || jump_now || active_here),
+      .enable    (rst || sweep_now || active_here),
       .scan_en   (scan_en),
       .gated_clk (seen_clock[k])
     );
@@ -404,7 +399,7 @@ module cre_slice_issue
         anchored[f] <= 1'b0;
       end else if (anchor_set[f]) begin
         anchored[f] <= 1'b1;
-      end else if (sweep_now && !seen[f] && !owed[f] && !in_flight[f]) begin
+      end else if (sweep_now && !seen[f] && !owed[f] && !seen_set[f]) begin
         anchored[f] <= 1'b0;
       end
     end
@@ -420,7 +415,7 @@ module cre_slice_issue
     always_ff @(posedge seen_clock[f / GROUP_FLOWS]) begin
       if (rst) begin
         seen[f] <= 1'b0;
-      end else if (seen_set[f] || jump_now) begin
+      end else if (seen_set[f]) begin
         seen[f] <= 1'b1;
       end else if (sweep_now) begin
         seen[f] <= 1'b0;
