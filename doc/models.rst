@@ -20,11 +20,14 @@ Flow protocol model
 The model holds one flow of a slice in full: its entry (bitmap, base, pending
 count, window, last-cut sequence and the four flags), the slice's operation
 queue, the request and update ports with their credits and receivers, the
-flow's sender, the time base and both resets. Other flows appear only as
+flow's sender, the age sweep and the core reset. Other flows appear only as
 words that take request or update credits. Each rule is one whole message,
 so a trim runs steps 1 to 5 of Forsterite-CRE interface (Trim
 notification) in one step, and
-the pipeline's timing is left to the second model.
+the pipeline's timing is left to the second model. A sweep can come between
+any two rules, also between two operations of the queue, because the slice
+counts core cycles for it whatever the traffic does. The time base has no
+part in ageing, so the model leaves it out.
 
 Every sequence is held relative to the newest one the sender has sent. A
 packet sent moves all stored sequences down by one and rotates the bitmap to
@@ -51,27 +54,23 @@ space.
    * - Notifications of the flow, other flows' words
      - 3, 1
      - unbounded
-   * - Flow writes or reads, core resets, time-base resets
-     - 1, 1, 1
+   * - Flow writes or reads, core resets
+     - 1, 1
      - unbounded
    * - Queue, request credits, update credits
      - 2, 2, 1
      - 64, straps, straps
-   * - ``sweep_bit``
-     - 0
-     - 0 to 19
-   * - Sequences sent per toggle
+   * - Sequences sent per sweep
      - 2
-     - up to 2.0 million at bit 19
+     - up to 2.4 million at bit 19
    * - Oldest notification at issue
      - 7 sequences
      - see finding 4
 
 A notification names one of the last five sequences sent, so it can land
 inside the window, past it or before the base. The sender sends at most two
-sequences per toggle, so that, as in the design, a quiet flow stays within
-serial order across the two toggles that age it and across a time-base jump
-between them.
+sequences per sweep, so that, as in the design, a quiet flow stays within
+serial order across the two sweeps that age it.
 
 The model checks these properties:
 
@@ -86,7 +85,7 @@ The model checks these properties:
   first in, first out, so extractions keep their order.
 * No credit returns beyond its grant, and no read response comes without a
   read.
-* Liveness: from every state, once the inputs stop and time stands still,
+* Liveness: from every state, once the inputs and the sweeps stop,
   the slice can reach a state with nothing owed and nothing in flight, given
   only that the receivers return their credits.
 
@@ -105,14 +104,18 @@ owed flag vectors, the request FIFO with its reservations, the update FIFO
 with its credits, the registered drain pick and its round-robin pointer, and
 the bounded-wait count. The environment chooses in each cycle whether a
 notification reaches the queue head, whether the top takes a request or an
-update word, and whether the time base toggles the sweep bit.
+update word, and whether the next cycle is the one before a sweep, which the
+slice's age count knows a cycle ahead.
 
 It has only the stalls and bypasses that the plan states: S0 issues nothing
-in a cycle in which S4 writes or in a sweep cycle, an operation on a flow in
-S1 or S2 is held, and one exactly three cycles behind takes S4's row and
-state through the forwarding mux. A trim takes an update credit in S0 and
-returns it in S2 when it does not cut. An operation reserves
-``min(EXTRACT, free)`` request slots in S0 and returns the unused ones in S4.
+in a cycle in which S4 writes, in the cycle before a sweep or in the sweep
+cycle, an operation on a flow in S1 or S2 is held, and one exactly three
+cycles behind takes S4's row and state through the forwarding mux. S1 is
+therefore empty at every sweep. A sweep unanchors each anchored flow with
+neither seen nor owed set, except one with an active trim in S2, which sets
+seen after the sweep. A trim takes an update credit in S0 and returns it in
+S2 when it does not cut. An operation reserves ``min(EXTRACT, free)``
+request slots in S0 and returns the unused ones in S4.
 A drain issues on the registered pick when no operation is ready, or in place
 of one when the count has reached its limit, and needs a free request slot.
 
@@ -148,7 +151,7 @@ marked stale, which makes it extract only and not count as activity.
      - unbounded
    * - Cycles between sweeps
      - 3 or more
-     - 3 or more
+     - 4 or more
 
 The model checks these properties:
 
@@ -164,6 +167,10 @@ The model checks these properties:
 * A sweep unanchors a flow only when no activity of it has issued since the
   previous sweep and no operation in flight will leave it owed, and an owed
   flow is always anchored.
+* S1 is empty at every sweep. A flow that has been quiet across one whole
+  sweep and owes nothing is unanchored at the next, whatever stale trims or
+  drains of it are in flight. Its quiet time starts in the cycle in which its
+  last active trim is in S2.
 * A flow alone issues every third cycle: two trims of one flow with nothing
   else issuing, waiting or holding credits in between issue exactly three
   cycles apart.
@@ -174,11 +181,10 @@ The model checks these properties:
   empty, given that notifications and sweeps stop and the top takes words.
 
 The model leaves out flow writes, flow and counter reads, base advance,
-window arithmetic, the stale and dropped counts, time-base jumps, the
-operation queue beyond its head, and the slice's output flops and strip
-FIFOs. Four notifications do not reach the bounded-wait limit, so that check
-was also run with ten notifications, without sweeps and stale trims (see
-Runs).
+window arithmetic, the stale and dropped counts, the operation queue beyond
+its head, and the slice's output flops and strip FIFOs. Four notifications
+do not reach the bounded-wait limit, so that check was also run with ten
+notifications, without sweeps and stale trims (see Runs).
 
 Decisions
 ---------
@@ -210,12 +216,12 @@ The models had to fix these points, which the specification should state.
        operation whose flow was unanchored in between makes a fresh entry and
        ignores the forwarded row.
      - Forsterite-CRE plan, Pipeline
-   * - Anchoring in S1 and setting seen in S2 take precedence over a sweep in
-       the same cycle.
+   * - Setting seen in S2 takes precedence over a sweep in the same cycle.
      - Forsterite-CRE plan, Flow flags and the age sweep
-   * - A sweep is held by a writing operation in S1 or an active one in S2,
-       not by reads. This is only enough because sweeps are at least three
-       cycles apart (finding 3).
+   * - S0 issues nothing in the cycle before a sweep or in the sweep cycle,
+       and a sweep is held only by an active operation in S2, not by reads,
+       drains or stale trims. The model assumes sweeps at least three cycles
+       apart (finding 3).
      - Forsterite-CRE plan, Flow flags and the age sweep
    * - A notification must issue within about half the serial space of its
        flow's newest sequence (finding 4).
@@ -238,18 +244,17 @@ sweep, 2,313,704 states, 30 s):
 
 #. A trim anchors the flow, cuts and takes one request credit. A word of
    another flow takes the second, and the receiver holds both.
-#. Two toggles pass, the second from a time-base reset that lands as a +1
-   step, and the quiet flow, which owes nothing, is unanchored.
+#. Two sweeps pass, and the quiet flow, which owes nothing, is unanchored.
 #. A second trim, six sequences old, anchors the flow again, marks its
    sequence and finds no request credit, so the flow is owed.
-#. The flow sends on across four more toggles. At each it is quiet but owed,
+#. The flow sends on across four more sweeps. At each it is quiet but owed,
    so it stays anchored, and its base falls 17 sequences behind.
 #. A trim of the newest sequence lies 17 past the base, beyond half the
    serial space of 32, and is counted as stale.
 
-The model now unanchors a quiet flow at a toggle whatever its owed flag, and
+The model now unanchors a quiet flow at a sweep whatever its owed flag, and
 drops and counts what it still owes. Bench test: hold ``rtx`` credits, trim a
-flow at ``s``, let three toggles pass with ``sweep_bit`` set low, then trim it
+flow at ``s``, let three sweeps pass with ``sweep_bit`` set low, then trim it
 at ``s + 0x900000``. Expect a fresh entry (one request once credits return,
 one window update) and the dropped count up by one.
 
@@ -284,19 +289,34 @@ credits held, then return one credit for every second issue while trims of
 two other flows and of the owed flow itself keep the slice issuing. Expect
 the owed request within nine issues made while a slot was free.
 
-Finding 3: the sweep guard depends on sweep spacing
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Finding 3: the sweep guard needs spacing and an empty S1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The plan holds a sweep for a flow with any operation in S1 to S4, which also
-keeps a polled flow anchored. Holding it only for a writing operation in S1
-or an active one in S2 lets polled flows age, and is safe only because an
-active operation sets seen in S2 and writes the owed flag in S4 before the
+Only an active operation in S2 holds a sweep, so a flow that is only polled,
+drained or sent stale trims still ages. Holding the sweep for every operation
+in flight would keep such a flow anchored. The narrow guard is safe because
+an active operation sets seen in S2 and writes the owed flag in S4 before the
 next sweep can come. With sweeps in consecutive cycles the model finds a trim
-that marks a bit without a free slot, clears seen at a sweep while in S3, and
-loses its owed bit at a second sweep while in S4 (314,303 states, 3 s). The
-accepted time base steps at most once every 3.36 cycles, so the model keeps
-sweeps three cycles apart, and the plan should state both the narrower guard
-and that reason.
+that marks a bit without a free slot, has its seen flag cleared by a sweep
+while in S3, and loses its owed bit at a second sweep while in S4 (355,961
+states, 2 s). The model keeps sweeps at least three cycles apart and also
+passes with two (3,013,085 states). The slice's age count puts them at least
+four apart.
+
+The guard also needs S1 to be empty at a sweep, which is why S0 issues
+nothing in the cycle before one. A trim in S1 has read the anchored flag but
+not yet reached S2. If a write in S1 held the sweep, a stale trim there would
+keep a quiet flow anchored, and stale trims at every sweep would keep it
+anchored for as long as they come. If it did not, the trim's anchoring in S1,
+which wins over a sweep in the same cycle, would do the same. A trim in S1
+that is not stale does no harm either way, because its anchoring wins and it
+sets seen a cycle later. We let S0 issue in the cycle before a sweep in two
+copies of the model, one with each guard, and allowed that harmless case in
+the second. Both fail the quiet-flow check after 9,343 states: a trim
+anchors the flow, the first sweep clears its seen flag, and a stale trim
+issued in the cycle before the second sweep keeps the flow anchored past it.
+With the quiet-flow check left out, the second copy finds nothing else
+(3,390,717 states).
 
 Finding 4: a notification held back too long
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -305,16 +325,19 @@ Serial order is sound only while a notification is compared with a base that
 is less than half the serial space behind it. A notification that waits in
 the queue behind a blocked window port (about 7 ms at line rate in minimum
 frames) can anchor a flow that has aged out at an old sequence, after which
-the flow's current trims read as stale until it ages out again, up to 3.36 ms
-later. The model allows a notification to wait at most seven sequences of its
-flow. The interface should state this as a limit on how long the window
-receiver may hold its credits.
+the flow's current trims read as stale until it ages out again, up to 4.00 ms
+later at the default ``sweep_bit`` and a 1.05 GHz core clock. The model
+allows a notification to wait at most seven sequences of its flow. The
+interface should state this as a limit on how long the window receiver may
+hold its credits.
 
 Runs
 ----
 
 The first two rows are ``make model`` on this machine, on two threads. The
-third is the bounded-wait run described under the pipeline model.
+third is the bounded-wait run described under the pipeline model. Other jobs
+shared the machine, and the pipeline model's run took between 67 and 118 s
+from one ``make model`` to the next, so the times are only a guide.
 
 .. list-table::
    :header-rows: 1
@@ -326,24 +349,24 @@ third is the bounded-wait run described under the pipeline model.
      - Time
      - Result
    * - ``flow_protocol``
-     - 3,825,156
-     - 15,181,587
-     - 97 s
+     - 1,656,230
+     - 5,944,075
+     - 23 s
      - pass
    * - ``slice_pipeline``
-     - 1,960,205
-     - 6,047,471
-     - 72 s
+     - 2,955,113
+     - 8,458,617
+     - 67 s
      - pass
    * - ``slice_pipeline``, ten notifications, no sweeps or stale trims,
        liveness left out
      - 21,771,101
      - 52,567,257
-     - 216 s
+     - 129 s
      - pass
 
-Each check was seen to fail once on a copy with one rule broken. The copies
-are not kept.
+Each check was seen to fail on a copy with a rule broken. The copies are not
+kept.
 
 .. list-table::
    :header-rows: 1
@@ -365,8 +388,13 @@ are not kept.
      - memory port read and written in one cycle
    * - Pipeline: interlock on S1 to S3
      - one flow alone does not issue every three cycles
-   * - Pipeline: sweep not held by S1 or S2
+   * - Pipeline: sweep not held by S2
      - a flow active since the last sweep is unanchored
+   * - Pipeline: S0 issues in the cycle before a sweep
+     - operation in S1 at a sweep
+   * - Pipeline: S0 issues in the cycle before a sweep and a write in S1
+       holds it, with the S1 check left out
+     - a quiet flow that owes nothing outlasts its second sweep
    * - Pipeline: sweeps in consecutive cycles
      - a flow that will owe requests is unanchored
    * - Pipeline: update credit not returned in S2

@@ -4,8 +4,10 @@
 The model follows the interface specification for traffic without
 back-pressure: every operation extracts what it marks, so each flow's
 retransmit requests and window updates come out in a fixed order. Times are
-only estimated, so cut times and time_now are masked in the expected words,
-and an ageing decision that the timing cannot settle raises CaseError.
+counted in clk_core edges from the release of the last core reset, as the
+sweeps are, but they are only estimated, so cut times and time_now are masked
+in the expected words, and an ageing decision that the timing cannot settle
+raises CaseError.
 
 Case files hold one directive a line (numbers in hex unless noted):
 
@@ -32,7 +34,6 @@ import sys
 TRACK_WINDOW = 512
 SEQ_MOD = 1 << 24
 HALF = 1 << 23
-TS_PERIOD_NS = 3.2
 
 KIND_TRIM = 1
 KIND_GLOBAL_WRITE = 2
@@ -52,12 +53,17 @@ FULL_MASK = (1 << 64) - 1
 CUT_TIME_MASK = FULL_MASK & ~(((1 << 20) - 1) << 8)
 TIME_NOW_MASK = FULL_MASK & ~((1 << 32) - 1)
 
-# Slack in cycles for the time-base crossing and the slice pipeline
+# Edges after a core reset
+OPEN_EDGE = 9
+SWEEP_EDGE = 7
+
+# Slack in cycles between two operations of one flow in the slice pipeline
 AGEING_MARGIN = 12
+# A word reaches its flow's flags within the 16 cycles of the request latency
+FLAG_DELAY = 16
 # Worst extra cycles per word: a single flow runs one word in three
 WORD_MAX_CYCLES = 3
 GLOBAL_WRITE_MAX_CYCLES = 60
-RESET_MAX_CYCLES = 400
 
 
 class CaseError(Exception):
@@ -101,14 +107,14 @@ class Flow:
 
 
 class Engine:
-    def __init__(self, period_ns=0.952):
-        self.period_ns = period_ns
+    def __init__(self):
         self.tags = set()
-        self.time_early = 0
-        self.time_late = 0
         self.reset()
 
     def reset(self):
+        # The first word after a core reset is taken at edge OPEN_EDGE or later
+        self.time_early = OPEN_EDGE
+        self.time_late = OPEN_EDGE
         self.init_window = 256
         self.min_window = 8
         self.md_shift = 1
@@ -132,26 +138,45 @@ class Engine:
     def sweep_bit(self):
         return min(self.sweep_stored, 19)
 
-    def sweep_period_cycles(self):
-        return (1 << self.sweep_bit()) * TS_PERIOD_NS / self.period_ns
+    def sweep_interval(self):
+        return 1 << (self.sweep_bit() + 2)
+
+    def sweeps_by(self, edge):
+        """Sweeps from the core reset up to and including this edge."""
+        return max(0, (edge - SWEEP_EDGE) // self.sweep_interval())
 
     def age(self, index):
-        """Unanchor a quiet flow when the time estimate settles it."""
+        """Unanchor a quiet flow when the time estimate settles it.
+
+        The sweeps fall at known edges, so each edge at which the flow may
+        last have been active is tried against the edges at which it may be
+        checked now.
+        """
         flow = self.flows[index]
         if not flow.anchored or flow.owed:
             return
-        quiet_min = self.time_early - flow.active_early - AGEING_MARGIN
-        quiet_max = self.time_late - flow.active_late + AGEING_MARGIN
-        period = self.sweep_period_cycles()
         if self.sweep_changed is not None and flow.active_early <= self.sweep_changed:
             raise CaseError("flow %d: sweep_bit changed while it was anchored" % index)
-        if quiet_max < period:
-            return
-        if quiet_min > 2 * period:
+        quiet_min = self.time_early - flow.active_early - AGEING_MARGIN
+        quiet_max = self.time_late - flow.active_late + AGEING_MARGIN
+
+        fewest = most = None
+        for active in range(flow.active_early, flow.active_late + FLAG_DELAY + 1):
+            first = max(self.time_early, active + quiet_min)
+            last = min(self.time_late + FLAG_DELAY, active + quiet_max)
+            if first > last:
+                continue
+            low = self.sweeps_by(first - 1) - self.sweeps_by(active)
+            high = self.sweeps_by(last) - self.sweeps_by(active - 1)
+            fewest = low if fewest is None else min(fewest, low)
+            most = high if most is None else max(most, high)
+
+        if fewest >= 2:
             flow.anchored = False
-            return
-        raise CaseError("flow %d: quiet for %d to %d cycles, between one and two "
-                        "sweep periods of %.0f" % (index, quiet_min, quiet_max, period))
+        elif most >= 2:
+            raise CaseError("flow %d: quiet for %d to %d cycles, across %d to %d sweeps "
+                            "of %d cycles" % (index, quiet_min, quiet_max, fewest, most,
+                                              self.sweep_interval()))
 
     def touch(self, flow):
         flow.active_early = self.time_early
@@ -341,13 +366,13 @@ def parse_case(path):
             yield "word", word
 
 
-def run_case(path, period_ns=0.952):
+def run_case(path):
     """Run one case file; return the engine holding its expected outputs.
 
     Outputs of the whole case are kept together, across resets, because the
     engine is idle before each reset and so loses nothing.
     """
-    engine = Engine(period_ns)
+    engine = Engine()
     rtx, wnd, glob, read_slice = {}, {}, {}, {}
 
     def collect():
@@ -368,7 +393,6 @@ def run_case(path, period_ns=0.952):
         else:
             collect()
             engine.reset()
-            engine.advance(1, RESET_MAX_CYCLES)
     collect()
     engine.rtx, engine.wnd, engine.glob, engine.read_slice = rtx, wnd, glob, read_slice
     return engine

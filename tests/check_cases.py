@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Compare the testbench's output for the directed cases with the reference model.
 
-Usage: check_cases.py [--cases DIR] [--period-ns P] BENCH_LOG
+Usage: check_cases.py [--cases DIR] BENCH_LOG
 
 BENCH_LOG is what the testbench printed for +test=cases. For every case it
 holds a line 'CASE name', one line 'OUT rtx HEX' or 'OUT wnd HEX' for each
@@ -99,7 +99,6 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("log")
     parser.add_argument("--cases", default=os.path.join(ROOT, "tests", "cases"))
-    parser.add_argument("--period-ns", type=float, default=0.952)
     args = parser.parse_args()
 
     names, problems = read_list(args.cases)
@@ -109,7 +108,7 @@ def main():
             problems.append("%s: no complete output in %s" % (name, args.log))
             continue
         try:
-            engine = cre_model.run_case(os.path.join(args.cases, name + ".txt"), args.period_ns)
+            engine = cre_model.run_case(os.path.join(args.cases, name + ".txt"))
         except cre_model.CaseError as error:
             problems.append("%s: %s" % (name, error))
             continue

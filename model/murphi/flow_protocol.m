@@ -1,4 +1,4 @@
--- Forsterite-CRE flow protocol: one flow of a slice, against the ports and time base
+-- Forsterite-CRE flow protocol: one flow of a slice, against the ports and the age sweep
 
 const
   TW           : 4;     -- TRACK_WINDOW
@@ -6,7 +6,7 @@ const
   HALF         : 16;
   EXTRACT      : 4;
   BACK         : 5;     -- a trim names one of the last BACK sequences sent
-  RATE         : 2;     -- sequences the flow sends between time-base steps
+  RATE         : 2;     -- sequences the flow sends between sweeps
   LATE         : 7;     -- oldest a notification may be when it issues
   GAP          : 17;    -- ghost distances saturate here
   QDEPTH       : 2;
@@ -73,7 +73,6 @@ var
   others_left  : 0..OTHERS;
   config_left  : 0..1;
   core_resets_left : 0..1;
-  ts_resets_left   : 0..1;
   frozen       : boolean;
 
 -- serial arithmetic
@@ -345,12 +344,11 @@ end;
 
 -- sender and notifications
 
--- The slice takes an operation within a few cycles, far below one step of
--- the time base, so senders, notifications and time wait while the queue
--- head can issue. Only a held update credit keeps an operation queued.
--- The sender also waits while one of its notifications is LATE sequences
--- old and still queued, because serial order cannot place a notification
--- older than about half the space.
+-- The slice takes an operation within a few cycles, so senders and
+-- notifications wait while the queue head can issue. Only a held update
+-- credit keeps an operation queued. The sender also waits while one of its
+-- notifications is LATE sequences old and still queued, because serial
+-- order cannot place a notification older than about half the space.
 rule "packet sent"
   !frozen & !Ready() & moved < RATE
   & forall i : 0..QDEPTH-1 do
@@ -498,32 +496,17 @@ begin
   upd_credit := upd_credit + 1;
 end;
 
--- time base
+-- age sweep
 
--- Every step of time_now toggles the sweep bit (sweep_bit 0). Time stops
--- with the inputs, so that the liveness check cannot pass by letting a
--- sweep drop what is owed.
-rule "time step"
-  !frozen & !Ready()
+-- Sweeps follow the slice's count of core cycles, so one can fall between
+-- two operations of the queue. The time base has no part in ageing, and the
+-- model holds none. Sweeps stop with the inputs, so that the liveness check
+-- cannot pass by letting a sweep drop what is owed.
+rule "sweep"
+  !frozen
 ==>
 begin
   Sweep();
-end;
-
--- A time-base reset moves time_now by 0, by +1 (from the last count) or
--- by anything else, and only the last is a jump.
-ruleset move : 0..2 do
-  rule "time-base reset"
-    !frozen & ts_resets_left > 0
-  ==>
-  begin
-    ts_resets_left := 0;
-    if move = 1 then
-      Sweep();
-    elsif move = 2 & anchored then
-      seen := true;
-    end;
-  end;
 end;
 
 -- core reset, with both receivers reset alongside
@@ -551,7 +534,7 @@ begin
   CoreReset();
 end;
 
--- From here on nothing new arrives and time stands still. The liveness
+-- From here on nothing new arrives and no sweep comes. The liveness
 -- check asks that everything still owed is then requested.
 rule "inputs stop"
   !frozen
@@ -568,7 +551,6 @@ begin
   others_left := OTHERS;
   config_left := 1;
   core_resets_left := 1;
-  ts_resets_left := 1;
   frozen := false;
 end;
 

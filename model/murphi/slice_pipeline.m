@@ -11,7 +11,7 @@ const
   DRAIN_AFTER : 2;      -- 8 in the design
   MISS_LIMIT  : DRAIN_AFTER * FLOWS + 1;   -- one more while the pick catches up
   SWEEPS      : 2;
-  SWEEP_SPACING : 3;    -- the accepted time base steps at most every 3.36 cycles
+  SWEEP_SPACING : 3;    -- 4 or more in the design
   NOTIFICATIONS : 4;
 
 type
@@ -73,6 +73,11 @@ var
   sweeps_left: 0..SWEEPS;
   sweep_wait : 0..SWEEP_SPACING-1;
   arrivals_left : 0..NOTIFICATIONS;
+  swept_quiet: array [flow_t] of boolean;   -- a sweep since the last activity
+
+  -- age count
+  sweep_soon : boolean;       -- sweep in the next cycle
+  sweep_now  : boolean;
 
 function Offset(a : seq_t; b : seq_t) : seq_t;
 begin
@@ -88,6 +93,16 @@ function InFlight(f : flow_t; first : stage_t; last : stage_t) : boolean;
 begin
   for i : stage_t do
     if i >= first & i <= last & busy[i] & stage[i].flow = f then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+function ActiveInFlight(f : flow_t) : boolean;
+begin
+  for i : stage_t do
+    if busy[i] & stage[i].flow = f & stage[i].active then
       return true;
     end;
   end;
@@ -149,7 +164,7 @@ end;
 
 -- one clock edge
 
-procedure Cycle(req_out : boolean; upd_out : boolean; sweep : boolean);
+procedure Cycle(req_out : boolean; upd_out : boolean; soon : boolean);
 var
   issue      : boolean;
   op         : op_t;
@@ -177,7 +192,7 @@ begin
   -- S0: write slot, sweep, interlock, credits and drains
   issue := false;
   took_head := false;
-  slot_open := !busy[4] & !sweep;
+  slot_open := !busy[4] & !sweep_soon & !sweep_now;
   head_ready := head_valid & !InFlight(head.flow, 1, 2) & upd_fill + upd_held < UPD_FIFO;
   can_drain := pick_valid & !InFlight(pick, 1, 2) & Free() > 0;
   due := streak = DRAIN_AFTER;
@@ -207,7 +222,7 @@ begin
   end;
 
   -- ghosts: throughput of one flow, and how long an owed flow waits
-  if !head_valid | issue & op.kind = DRAIN | sweep then
+  if !head_valid | issue & op.kind = DRAIN | sweep_soon | sweep_now then
     clean := false;
   elsif !took_head & !InFlight(head.flow, 1, 2) then
     if upd_fill + upd_held >= UPD_FIFO | busy[4] & stage[4].flow != head.flow then
@@ -285,15 +300,11 @@ begin
     end;
   end;
 
-  -- sweep: a write in S1 or activity in S2 holds its flow
-  if sweep_wait > 0 then
-    sweep_wait := sweep_wait - 1;
-  end;
-  if sweep then
-    sweeps_left := sweeps_left - 1;
-    sweep_wait := SWEEP_SPACING - 1;
+  -- sweep: activity in S2 holds its flow
+  if sweep_now then
+    assert !busy[1] "operation in S1 at a sweep";
     for f : flow_t do
-      held := busy[1] & stage[1].flow = f | busy[2] & stage[2].flow = f & stage[2].active;
+      held := busy[2] & stage[2].flow = f & stage[2].active;
       if anchored[f] & !seen[f] & !owed[f] & !held then
         assert !active_since[f] "a flow active since the last sweep is unanchored";
         for i : stage_t do
@@ -314,6 +325,20 @@ begin
   end;
   if busy[2] & stage[2].active then
     seen[stage[2].flow] := true;
+  end;
+
+  -- ghost: a flow quiet across one whole sweep that owes nothing must be
+  -- unanchored at the next, whatever stale trims or drains of it are in
+  -- flight. Checked after S1 anchors, since an anchor there also keeps it.
+  if sweep_now then
+    for f : flow_t do
+      assert !(anchored[f] & swept_quiet[f] & !owed[f] & !ActiveInFlight(f))
+        "a quiet flow that owes nothing outlasts its second sweep";
+      swept_quiet[f] := anchored[f];
+    end;
+  end;
+  if busy[2] & stage[2].active then
+    swept_quiet[stage[2].flow] := false;
   end;
 
   -- S4: write back, return unused slots, send
@@ -374,6 +399,17 @@ begin
   if upd_out & upd_fill > 0 then
     upd_fill := upd_fill - 1;
   end;
+
+  -- age count
+  if sweep_wait > 0 then
+    sweep_wait := sweep_wait - 1;
+  end;
+  if soon then
+    sweeps_left := sweeps_left - 1;
+    sweep_wait := SWEEP_SPACING - 1;
+  end;
+  sweep_now := sweep_soon;
+  sweep_soon := soon;
 end;
 
 -- A notification reaches the queue head between two clock edges, so a
@@ -392,15 +428,15 @@ ruleset f : flow_t; s : seq_t; stale : boolean do
   end;
 end;
 
--- The top takes a request word, the top takes an update word, the time
--- base toggles the sweep bit.
-ruleset req_out : boolean; upd_out : boolean; sweep : boolean do
+-- The top takes a request word, the top takes an update word, the next
+-- cycle is the one before a sweep.
+ruleset req_out : boolean; upd_out : boolean; soon : boolean do
   rule "clock"
     (req_out -> req_fill > 0) & (upd_out -> upd_fill > 0)
-    & (sweep -> sweeps_left > 0 & sweep_wait = 0)
+    & (soon -> sweeps_left > 0 & sweep_wait = 0)
   ==>
   begin
-    Cycle(req_out, upd_out, sweep);
+    Cycle(req_out, upd_out, soon);
   end;
 end;
 
@@ -412,6 +448,7 @@ begin
     seen[f] := false;
     owed[f] := false;
     active_since[f] := false;
+    swept_quiet[f] := false;
   end;
   head_valid := false;
   undefine head;
@@ -434,6 +471,8 @@ begin
   sweeps_left := SWEEPS;
   sweep_wait := 0;
   arrivals_left := NOTIFICATIONS;
+  sweep_soon := false;
+  sweep_now := false;
 end;
 
 invariant "an owed flow stays anchored"
