@@ -9,7 +9,9 @@ fixes are in the specification. M1 to M4 are the cases that the protocol and pip
 G1 to G5 come from the review of the clock gating that release 1.1 adds
 (the plan's "Clock gating" and "Gates in the layout"), and T1 to T4 from the
 review of release 1.2's clock trunk layers (the plan's "Clock trunk
-layers"), in the tables at the end.
+layers"), and A1 to A6 from the review of release 1.3's ageing, which counts
+core cycles (the plan's "Flow flags and the age sweep" and "Ageing
+interval"), in the tables at the end.
 
 Runs named in the last column are testbench runs unless they are named as a
 check, flow run or sign-off step.
@@ -179,9 +181,11 @@ check, flow run or sign-off step.
        second toggle, unanchored flows early and allowed a second cut within
        one round trip.
      - Serious
-     - A move of the accepted time base other than 0 or +1 is not a toggle and
-       sets all seen flags.
-     - ts_reset
+     - Sweeps are counted in core cycles from the last core reset, so a
+       time-base reset, single, repeated or held low, neither adds a sweep
+       nor delays one.
+     - ts_reset (resets 1 to 9 ticks after a sweep, twelve resets 45 counts
+       apart, and the pin held low for 540 counts)
    * - R23
      - ``ntf_ready`` could rise one cycle before the input logic left reset.
      - Serious
@@ -351,3 +355,67 @@ Those cases held except as below.
      - Fixed in the plan. The trunk still takes about 2.4% of the free M5
        track in a slice at most.
      - Global route congestion by layer (runs/clock_trunk_layers.rst)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 33 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - A1
+     - The sweep spared a flow with any write in S1, and a stale trim is one.
+       Stale trims of a quiet flow that sit in S1 at two sweeps in a row keep
+       it anchored for two more intervals, 7.99 ms at the default bit, by
+       which a sender at the full rate has moved 9.51 million sequences, so
+       its new trims read as stale.
+     - Serious
+     - S0 issues nothing in the cycle before a sweep either, so S1 is empty
+       at every sweep, and only activity in S2 holds it. Stale trims,
+       drains and reads never hold a sweep.
+     - ageing (stale trims in S1 at two sweeps in a row)
+   * - A2
+     - The plan defined the sweep twice, once as a carry into bit
+       ``sweep_bit + 2``, which a 21-bit count lacks at bit 19, and read as a
+       toggle that gives two sweeps in consecutive cycles across a write.
+       Values above 19 were left open.
+     - Minor
+     - One definition: the low ``sweep_bit + 2`` bits of the count all ones.
+       Every sweep then falls on a count of 3 modulo 4, four cycles apart at
+       least, and the register holds the value to 19.
+     - ageing (writes of ``sweep_bit`` between sweeps); config (a write
+       above 19 reads 19)
+   * - A3
+     - The bounds were given as more than 2.00 ms and 4.77 million
+       sequences, where the shortest quiet time is 2^21 + 1 cycles
+       (1.997 ms) and the count is 4.76 million.
+     - Minor
+     - The bounds are given in cycles, 2^(``sweep_bit`` + 2) to
+       2^(``sweep_bit`` + 3), with 1.997 to 3.995 ms at the default.
+     - ageing (quiet times judged in cycles)
+   * - A4
+     - After a raise of ``sweep_bit`` from 17 to 19 a flow can be
+       unanchored 0.50 ms after its activity, under the 2.00 ms of the new
+       value.
+     - Minor
+     - Stated: across a write the old interval can apply once, and the new
+       bounds hold from the first sweep under the new value.
+     - Interface text, Anchoring and ageing
+   * - A5
+     - No lower limit for ``sweep_bit``. At bit 10 the interval is 3.9 us, so
+       a flow quiet for 8 us within a 20 us round trip is cut twice.
+     - Minor
+     - Stated: the interval must be longer than the longest round trip
+       (125 us at bit 15), and the longest quiet time under 7 ms.
+     - Interface text, Anchoring and ageing
+   * - A6
+     - The plan's sentence on the time base read as if a time-base reset
+       restarted the age count.
+     - Minor
+     - Reworded: ``rst_ts_n`` has no effect on the age count, the sweeps or
+       any flow flag. The 20-bit cut time now wraps within the longest quiet
+       time, which is harmless because it is only reported.
+     - ts_reset (twelve resets 45 counts apart, and the pin held low for 540
+       counts)

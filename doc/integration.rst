@@ -77,6 +77,14 @@ the slices and on M6 and M7 at the top.
 ``clk_ts`` needs no alignment, since only the Gray-coded count crosses to
 ``clk_core``.
 
+Flows age on ``clk_core`` cycles, not on the time base, so ``rst_ts_n`` has
+no effect on ageing (the "Anchoring and ageing" section of Forsterite-CRE
+interface). At the default ``sweep_bit`` of 19 and 1.05 GHz a quiet flow is
+unanchored 1.997 to 3.995 ms after its last activity. A ``clk_core`` below
+595 MHz needs a lower ``sweep_bit``, and the sweep interval,
+2^(``sweep_bit`` + 2) cycles, must stay longer than the network's longest
+round trip.
+
 Resets
 ------
 

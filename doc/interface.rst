@@ -165,8 +165,9 @@ Address  Name                Width  Reset    Meaning
 0x00     ``init_window``     16     256      window of a fresh entry, packets
 0x01     ``min_window``      16     8        a cut never goes below this
 0x02     ``md_shift``        3      1        a cut takes off ``window >> md_shift``
-0x03     ``sweep_bit``       5      19       time-base bit whose toggles age flows;
-                                             a value above 19 reads and acts as 19
+0x03     ``sweep_bit``       5      19       sweeps come every 2^(``sweep_bit`` + 2)
+                                             core cycles; a value above 19 reads
+                                             and acts as 19
 0x04     ``unknown_count``   16     0        words of unknown kind, read only,
                                              wraps
 0x05     ``time_now``        20     --       the accepted time-base count, read
@@ -256,17 +257,33 @@ handled as above, so it is marked, requested and cuts:
   ``init_window``;
 * anchored, window set.
 
-A flow goes back to unanchored when it has been quiet across two toggles of
-time-base bit ``sweep_bit``: at each toggle every anchored flow with neither
-seen nor owed set is unanchored, and then every seen flag is cleared. Quiet
-means no activity, and only two things are activity: a trim notification that
-is not stale, and a flow write. Flow reads, counter reads and stale
-notifications are not. At the default bit 19 a flow is unanchored 1.68 to
-3.36 ms after its last activity. Even at the full line rate in minimum frames
-(about 1.19 billion packets a second at 800 Gb/s) a flow moves at most 4.0
-million sequences in that time, below 2^23, so serial order stays sound. The stored window survives
-re-anchoring: a flow cut to a small window and then quiet starts again from
-that window, not from ``init_window``.
+A flow goes back to unanchored when it has been quiet across two sweeps.
+Sweeps come every 2^(``sweep_bit`` + 2) core cycles. They are counted from
+the last core reset and take effect at each edge ``e`` for which ``e - 7`` is
+a positive multiple of the interval, with edges numbered as in Edges after a
+core reset. At each sweep every anchored flow with neither seen nor
+owed set is unanchored, and then every seen flag is cleared. Quiet means no
+activity, and only two things are activity: a trim notification that is not
+stale, and a flow write. Flow reads, counter reads and stale notifications
+are not. The stored window survives re-anchoring: a flow cut to a small
+window and then quiet starts again from that window, not from
+``init_window``.
+
+A quiet flow that owes nothing is therefore unanchored more than
+2^(``sweep_bit`` + 2) and at most 2^(``sweep_bit`` + 3) core cycles after its
+last activity, to within the pipeline's depth. At the default bit 19, with
+the core clock at 1.05 GHz, that is 1.997 to 3.995 ms. Even at the full line
+rate in minimum frames (about 1.19 billion packets a second at 800 Gb/s) a
+flow moves at most 4.76 million sequences in that time, below
+2^23 - ``TRACK_WINDOW``, so serial order stays sound. The time base plays no
+part in ageing, so ``rst_ts_n``, single, repeated or held low, has no effect
+on the sweeps or on any flow flag.
+
+``sweep_bit`` must keep the longest quiet time, 2^(``sweep_bit`` + 3) cycles,
+under 7 ms, so with a core clock below 595 MHz it must be lowered. The
+interval must also be longer than the longest round trip of the network,
+since a flow unanchored within a round trip is cut again by its next trim.
+At 1.05 GHz the interval is 125 us at bit 15 and 0.5 ms at bit 17.
 
 A flow that owes requests stays anchored however long it is quiet. A trim
 that waits behind a blocked port, or owed bits that wait behind a blocked
@@ -275,11 +292,12 @@ only while every trim is handled within 2^23 - 2 x ``TRACK_WINDOW``
 sequences of its flow's newest one, which at the full line rate is about
 7 ms. That is why the receivers must return credits within 3 ms.
 
-A write of ``sweep_bit`` is not itself a toggle. When the accepted time base
-moves by anything other than 0 or +1 (a time-base
-reset, seen by the core as a jump), that change is not taken as a toggle, and
-every seen flag is set instead. Each flow then has a full quiet interval again,
-so a time-base reset never unanchors a flow early.
+A write of ``sweep_bit`` is not itself a sweep. The count from the core reset
+goes on, and the next sweep comes at the first edge that fits the new
+interval, so within one new interval of the write. Two sweeps are never less
+than four cycles apart. After a raise of ``sweep_bit`` a flow can be
+unanchored one old interval after its last activity, and the new bounds hold
+from the first sweep under the new value.
 
 Flow write and read
 ~~~~~~~~~~~~~~~~~~~
@@ -330,10 +348,10 @@ A flow write or read against a notification       Arrival order on ``ntf_*``.
 A global write against queued traffic             Every earlier word finishes with the old value
                                                   and every later one sees the new value.
 A global read against window updates              Order free.
-A toggle of the sweep bit against operations of   Order free within the pipeline's depth. A
-its flow still in the pipeline                    flow that an operation in flight leaves
+A sweep against operations of its flow still in  Order free within the pipeline's depth. A
+the pipeline                                      flow that an operation in flight leaves
                                                   quiet and owing nothing may be unanchored at
-                                                  that toggle or at the next one.
+                                                  that sweep or at the next one.
 Two slices at one merge in one cycle              Order free between slices (round robin); the
                                                   words of one slice, and so of one flow, keep
                                                   their order.
@@ -416,8 +434,8 @@ Time-base reset alone (``rst_ts_n``):
 * The count restarts at zero, and every bit moves on one ``clk_ts`` edge, so
   the core accepts a clean jump to zero. Cut times stamped afterwards count
   from zero.
-* The core keeps working and no flow is unanchored by the jump (see
-  Anchoring and ageing). No port closes, so ``ntf_ready`` stays high
+* The core keeps working, and ageing, which counts core cycles, goes on
+  unchanged (see Anchoring and ageing). No port closes, so ``ntf_ready`` stays high
   through the reset unless back-pressure lowers it, and credits and
   output words move as before.
 

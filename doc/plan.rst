@@ -266,7 +266,7 @@ core reset:
      - Set in S1 by a trim or flow write. Cleared by the sweep.
    * - seen
      - Set in S2 by activity, which is a trim that is not stale or a flow
-       write. Cleared at each sweep, and all set on a time-base jump.
+       write. Cleared at each sweep.
    * - owed
      - Written in S4, set while bits are left in the row.
    * - window set
@@ -274,22 +274,42 @@ core reset:
        the stored window and uses ``init_window`` only when none was set since
        the core reset.
 
-Each slice watches ``now_time``. When the accepted value moves by +1 (modulo
-2^20, so the wrap is an ordinary step) and bit ``sweep_bit`` changes, each
-anchored flow with neither seen nor owed set is unanchored, and then all seen
-flags are cleared. When the accepted value moves by anything other than 0 or
-+1, the move is not a toggle and all seen flags are set instead, so a
-time-base reset cannot unanchor a flow early.
+Each slice counts core cycles in a 21-bit age count, which only the core
+reset clears. A sweep comes each time the low ``sweep_bit + 2`` bits of the
+count are all ones, that is every 2^(``sweep_bit`` + 2) cycles (2^21 at the
+default 19, 2.00 ms). The register holds ``sweep_bit`` to 0 to 19. At a sweep
+each anchored flow with neither seen nor owed set is unanchored, and then all
+seen flags are cleared. A flow quiet since its last activity is therefore
+unanchored at the second sweep after it, more than 2^(``sweep_bit`` + 2) and
+at most 2^(``sweep_bit`` + 3) cycles later.
 
-A sweep does not unanchor a flow with a write in S1 (a trim, drain or flow
-write that will store its entry) or with activity in S2 (a trim that is not
-stale, or a flow write), and S0 issues nothing in the sweep cycle. From S3 on
-an active operation has already set seen, and anchoring in S1 and seen in S2
-win over a sweep in the same cycle. Reads do not hold a sweep, so a flow that
-is only polled still ages. This guard relies on sweeps being at least three
-cycles apart, which holds because the accepted time base steps at most once
-in 3.36 core cycles (the pipeline model loses an owed bit when sweeps come in
-consecutive cycles).
+The ageing takes no time from the time base, and ``rst_ts_n`` has no effect
+on the age count, the sweeps or any flow flag. Toggles of a time-base bit
+would stop while the time base is held in reset or reset again and again,
+and a flow that should age would stay anchored for as long as that lasts.
+The interval therefore scales with the core clock's period, which the Ageing
+interval below allows for.
+
+A write of ``sweep_bit`` does not sweep by itself. The next sweep comes when
+the low bits of the new width next fill. Every sweep falls on a count of 3
+modulo 4 whatever the width, so two sweeps are never less than four cycles
+apart. Across a write the bounds of the old and new value mix: after a raise
+a flow can be unanchored one old interval after its last activity, and the
+new bounds hold from the first sweep under the new value.
+
+S0 issues nothing in the sweep cycle or in the cycle before it, so S1 is
+empty at every sweep. A sweep does not unanchor a flow with activity in S2 (a
+trim that is not stale, or a flow write), because that operation sets seen
+only after the sweep. From S3 on an active operation has already set seen,
+and seen set in S2 wins over a sweep in the same cycle. Reads, drains and
+stale trims do not hold a sweep, so a flow that is only polled, or only sent
+late notifications, still ages. A stale trim that passes S2 at the sweep may
+write back the entry of a flow that the sweep has just unanchored, which is
+harmless, since the flow owed nothing and its next trim writes a fresh
+entry. This guard relies on sweeps being at least three cycles apart (the
+pipeline model loses an owed bit when sweeps come in consecutive cycles), and
+the age count gives at least four. The two blocked issue slots cost one slot
+in 2^20 at the default bit.
 
 Top
 ---
@@ -535,7 +555,7 @@ quarter of the datapath band. The flag enables are:
 - anchored, group k: reset, the sweep, or an anchoring operation in S1 whose
   flow is in group k;
 - window set: reset, or an anchoring operation in group k;
-- seen: reset, the sweep, a time-base jump, or ``s2_active`` in group k;
+- seen: reset, the sweep, or ``s2_active`` in group k;
 - owed: reset, or ``s4_store`` in group k.
 
 Each covers every way in which a flag of the group can change, so the per-flag
@@ -1087,12 +1107,23 @@ run record (runs/closure_by_corner.rst).
 Ageing interval
 ~~~~~~~~~~~~~~~
 
-At the default ``sweep_bit`` of 19 the bit toggles every
-2^19 x 3.2 ns = 1.68 ms, so a quiet flow is unanchored 1.68 to 3.36 ms after
-its last activity. At 800 Gb/s with minimum frames (84 bytes on the wire) one
-flow sends at most 1.19 billion packets a second, or 4.0 million in 3.36 ms.
-That is below 2^23 = 8.39 million, so serial order holds for any flow that
-is still anchored.
+At the default ``sweep_bit`` of 19 a sweep comes every 2^21 core cycles
+(2^21 x 0.952 ns = 2.00 ms), so a quiet flow is unanchored more than 2^21 and
+at most 2^22 cycles after its last activity, 1.997 to 3.995 ms. At 800 Gb/s
+with minimum frames (84 bytes on the wire) one flow sends at most 1.19
+billion packets a second, or 4.76 million in 3.995 ms. That is below
+2^23 - ``TRACK_WINDOW`` = 8.39 million, so serial order holds for any flow
+that is still anchored. That margin lasts 7.05 ms at the full rate, so at the
+default bit the core clock must stay above 595 MHz (2^22 cycles in 7.05 ms).
+A slower core clock needs a lower ``sweep_bit``.
+
+The lower bound matters too. An unanchored flow loses its last-cut sequence,
+so its next trim cuts again even within a round trip. The interval must
+therefore be longer than the longest round trip of the network: 2^(``sweep_bit``
++ 2) cycles are 3.9 us at bit 10, 125 us at 15 and 0.5 ms at 17. Values
+below 15 serve simulation, not a network. The time base's count wraps after
+3.36 ms, within the longest quiet time, which does no harm because the cut
+time is only reported, never compared.
 
 Static IR drop
 ~~~~~~~~~~~~~~
