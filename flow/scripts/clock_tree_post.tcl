@@ -453,40 +453,6 @@ foreach row [$block getRows] {
 }
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set ::occupied {}
-set ::held {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        continue
-    }
-    set box [$inst getBBox]
-    dict lappend ::occupied [$box yMin] [list [$box xMin] [$box xMax]]
-    if {[$inst getPlacementStatus] in {FIXED FIRM LOCKED COVER}} {
-        dict lappend ::held [$box yMin] [list [$box xMin] [$box xMax]]
-    }
-}
-dict for {y spans} $::occupied {
-    if {![dict exists $::held $y]} {
-        dict set ::held $y {}
-    }
-}
-# Where a macro cuts a row, the cut counts as occupied.
-dict for {y segments} $row_spans {
-    set left [$core xMin]
-    foreach segment [lsort -integer -index 0 $segments] {
-        lassign $segment low high
-        if {$low > $left} {
-            dict lappend ::occupied $y [list $left $low]
-        }
-        set left $high
-    }
-    if {$left < [$core xMax]} {
-        dict lappend ::occupied $y [list $left [$core xMax]]
-    }
-}
-dict for {y spans} $::occupied {
-    dict set ::occupied $y [lsort -integer -index 0 $spans]
-}
 
 # Clock cells of each trunk net, and the trunk nets of each clock cell
 set ::net_cells {}
@@ -536,102 +502,144 @@ proc free_spots {y width x} {
     return $spots
 }
 
-# Cells with the fewest neighbours go first, so that a buffer with many
-# loads around it finds them gone by its turn and can mostly stay.
-set order [lsort -integer -index 1 [lmap name [dict keys $::cell_nets] {list $name [llength [neighbours_of $name]]}]]
-set moved 0
-set stuck 0
-set moved_cells {}
-foreach entry $order {
-    set name [lindex $entry 0]
-    set inst [$block findInst $name]
-    if {[$inst getPlacementStatus] ne "PLACED"} {
-        continue
-    }
-    set others [neighbours_of $name]
-    set box [$inst getBBox]
-    if {[far_from [$box xMin] [$box yMin] [$box xMax] [$box yMax] $others $spacing]} {
-        continue
-    }
-    set width [$box getDX]
-    set best {}
-    set best_cost {}
-    foreach rows {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6} {
-        set y [expr {[$box yMin] + $rows * $row_height}]
-        if {![dict exists $::occupied $y] || ![dict exists $row_orient $y]} {
+# A cell that found no free site, or that the legalizer pushed back beside
+# a neighbour, gets another pass once the rows are legal again.
+for {set pass 1} {$pass <= 3} {incr pass} {
+    set ::occupied {}
+    set ::held {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
             continue
         }
-        foreach spot [free_spots $y $width [$box xMin]] {
-            if {abs($spot - [$box xMin]) > $reach} {
-                continue
-            }
-            if {![far_from $spot $y [expr {$spot + $width}] [expr {$y + [$box getDY]}] $others $spacing]} {
-                continue
-            }
-            set cost [expr {abs($spot - [$box xMin]) + abs($y - [$box yMin])}]
-            if {$best_cost eq "" || $cost < $best_cost} {
-                set best [list $spot $y]
-                set best_cost $cost
-            }
+        set box [$inst getBBox]
+        dict lappend ::occupied [$box yMin] [list [$box xMin] [$box xMax]]
+        if {[$inst getPlacementStatus] in {FIXED FIRM LOCKED COVER}} {
+            dict lappend ::held [$box yMin] [list [$box xMin] [$box xMax]]
         }
     }
-    if {$best eq ""} {
-        # Where the rows around it are full, the cell takes the nearest sites
-        # in its own row that keep the distance and hold no other held cell,
-        # and the legalizer pushes the cells it lands on aside.
-        set y [$box yMin]
-        for {set step 1} {$step * $site_width <= $reach && $best eq ""} {incr step} {
-            foreach side {1 -1} {
-                set spot [expr {[$box xMin] + $side * $step * $site_width}]
-                if {$spot < [$core xMin] || $spot + $width > [$core xMax]} {
+    dict for {y spans} $::occupied {
+        if {![dict exists $::held $y]} {
+            dict set ::held $y {}
+        }
+    }
+    # Where a macro cuts a row, the cut counts as occupied.
+    dict for {y segments} $row_spans {
+        set left [$core xMin]
+        foreach segment [lsort -integer -index 0 $segments] {
+            lassign $segment low high
+            if {$low > $left} {
+                dict lappend ::occupied $y [list $left $low]
+            }
+            set left $high
+        }
+        if {$left < [$core xMax]} {
+            dict lappend ::occupied $y [list $left [$core xMax]]
+        }
+    }
+    dict for {y spans} $::occupied {
+        dict set ::occupied $y [lsort -integer -index 0 $spans]
+    }
+
+    # Cells with the fewest neighbours go first, so that a buffer with many
+    # loads around it finds them gone by its turn and can mostly stay.
+    set order [lsort -integer -index 1 [lmap name [dict keys $::cell_nets] {list $name [llength [neighbours_of $name]]}]]
+    set moved 0
+    set stuck 0
+    set moved_cells {}
+    foreach entry $order {
+        set name [lindex $entry 0]
+        set inst [$block findInst $name]
+        if {[$inst getPlacementStatus] ne "PLACED"} {
+            continue
+        }
+        set others [neighbours_of $name]
+        set box [$inst getBBox]
+        if {[far_from [$box xMin] [$box yMin] [$box xMax] [$box yMax] $others $spacing]} {
+            continue
+        }
+        set width [$box getDX]
+        set best {}
+        set best_cost {}
+        foreach rows {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6} {
+            set y [expr {[$box yMin] + $rows * $row_height}]
+            if {![dict exists $::occupied $y] || ![dict exists $row_orient $y]} {
+                continue
+            }
+            foreach spot [free_spots $y $width [$box xMin]] {
+                if {abs($spot - [$box xMin]) > $reach} {
                     continue
                 }
                 if {![far_from $spot $y [expr {$spot + $width}] [expr {$y + [$box getDY]}] $others $spacing]} {
                     continue
                 }
-                set free 1
-                foreach span [dict get $::held $y] {
-                    lassign $span low high
-                    if {$spot < $high && $spot + $width > $low} {
-                        set free 0
-                        break
-                    }
-                }
-                if {$free} {
+                set cost [expr {abs($spot - [$box xMin]) + abs($y - [$box yMin])}]
+                if {$best_cost eq "" || $cost < $best_cost} {
                     set best [list $spot $y]
-                    break
+                    set best_cost $cost
                 }
             }
         }
+        if {$best eq ""} {
+            # Where the rows around it are full, the cell takes the nearest sites
+            # in its own row that keep the distance and hold no other held cell,
+            # and the legalizer pushes the cells it lands on aside.
+            set y [$box yMin]
+            for {set step 1} {$step * $site_width <= $reach && $best eq ""} {incr step} {
+                foreach side {1 -1} {
+                    set spot [expr {[$box xMin] + $side * $step * $site_width}]
+                    if {$spot < [$core xMin] || $spot + $width > [$core xMax]} {
+                        continue
+                    }
+                    if {![far_from $spot $y [expr {$spot + $width}] [expr {$y + [$box getDY]}] $others $spacing]} {
+                        continue
+                    }
+                    set free 1
+                    foreach span [dict get $::held $y] {
+                        lassign $span low high
+                        if {$spot < $high && $spot + $width > $low} {
+                            set free 0
+                            break
+                        }
+                    }
+                    if {$free} {
+                        set best [list $spot $y]
+                        break
+                    }
+                }
+            }
+        }
+        if {$best eq ""} {
+            incr stuck
+            continue
+        }
+        lassign $best x y
+        set spans [dict get $::occupied [$box yMin]]
+        set index [lsearch -exact $spans [list [$box xMin] [$box xMax]]]
+        dict set ::occupied [$box yMin] [lreplace $spans $index $index]
+        dict set ::occupied $y [lsort -integer -index 0 [concat [dict get $::occupied $y] [list [list $x [expr {$x + $width}]]]]]
+        dict lappend ::held $y [list $x [expr {$x + $width}]]
+        $inst setOrient [dict get $row_orient $y]
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        lappend moved_cells $inst
+        incr moved
     }
-    if {$best eq ""} {
-        incr stuck
-        continue
+    detailed_placement
+    foreach inst $moved_cells {
+        $inst setPlacementStatus PLACED
     }
-    lassign $best x y
-    set spans [dict get $::occupied [$box yMin]]
-    set index [lsearch -exact $spans [list [$box xMin] [$box xMax]]]
-    dict set ::occupied [$box yMin] [lreplace $spans $index $index]
-    dict set ::occupied $y [lsort -integer -index 0 [concat [dict get $::occupied $y] [list [list $x [expr {$x + $width}]]]]]
-    dict lappend ::held $y [list $x [expr {$x + $width}]]
-    $inst setOrient [dict get $row_orient $y]
-    $inst setLocation $x $y
-    $inst setPlacementStatus FIRM
-    lappend moved_cells $inst
-    incr moved
-}
-detailed_placement
-foreach inst $moved_cells {
-    $inst setPlacementStatus PLACED
-}
-set near 0
-dict for {name nets} $::cell_nets {
-    set box [[$block findInst $name] getBBox]
-    if {![far_from [$box xMin] [$box yMin] [$box xMax] [$box yMax] [neighbours_of $name] $spacing]} {
-        incr near
+    set near 0
+    dict for {name nets} $::cell_nets {
+        set box [[$block findInst $name] getBBox]
+        if {![far_from [$box xMin] [$box yMin] [$box xMax] [$box yMax] [neighbours_of $name] $spacing]} {
+            incr near
+        }
+    }
+    utl::info FLW 58 "clock cells moved apart, pass $pass: $moved, no room for $stuck, $near still near another of their trunk nets"
+    if {$near == 0 || $moved == 0} {
+        break
     }
 }
-utl::info FLW 58 "clock cells moved apart: $moved, no room for $stuck, $near still near another of their trunk nets"
 estimate_parasitics -placement
 
 # Trunk nets under dont_touch

@@ -39,11 +39,12 @@ proc net_pins {net} {
 
 # A net is off its layers when a wire below the trunk lies farther than the
 # stub allowance from every pin, or a connected piece below the trunk
-# touches two pins.
+# touches two pins. The answer names the pins that the fault is nearest to,
+# and is empty for a net on its layers.
 proc off_layers {net low stub} {
     set wire [$net getWire]
     if {$wire eq "NULL"} {
-        return 0
+        return {}
     }
     set pins [net_pins $net]
     set items {}
@@ -67,17 +68,19 @@ proc off_layers {net low stub} {
             continue
         }
         lappend items [list [list [$layer getName]] $box]
-        set near 0
+        set nearest {}
+        set nearest_distance {}
         foreach pin $pins {
             lassign [lindex $pin 1] pxl pyl pxh pyh
             lassign $box xl yl xh yh
-            if {max($pxl - $xl, $xh - $pxh, $pyl - $yl, $yh - $pyh) <= $stub} {
-                set near 1
-                break
+            set distance [expr {max($pxl - $xl, $xh - $pxh, $pyl - $yl, $yh - $pyh)}]
+            if {$nearest_distance eq "" || $distance < $nearest_distance} {
+                set nearest [lindex $pin 2]
+                set nearest_distance $distance
             }
         }
-        if {!$near} {
-            return 1
+        if {$nearest_distance > $stub} {
+            return [list $nearest]
         }
     }
     set count [llength $items]
@@ -112,26 +115,142 @@ proc off_layers {net low stub} {
     }
     dict for {root names} $owners {
         if {[llength [lsort -unique $names]] > 1} {
-            return 1
+            return [lsort -unique $names]
         }
     }
-    return 0
+    return {}
 }
 
-set trunk_nets [lindex [clock_trunk_nets] 0]
-for {set round 1} {$round <= 3} {incr round} {
-    set again {}
-    foreach net $trunk_nets {
-        if {[off_layers $net $low $stub]} {
-            lappend again $net
+# Nearest free sites for a cell within 10 um and four rows, at least the given
+# rows and half a micron from where it stands, and clear of the given boxes by
+# 1 um
+proc free_place {inst keep_clear min_rows} {
+    set block [ord::get_db_block]
+    set unit [$block getDbUnitsPerMicron]
+    set box [$inst getBBox]
+    set width [$box getDX]
+    set height [$box getDY]
+    set best {}
+    set best_cost {}
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        set rows [expr {abs([$row_box yMin] - [$box yMin]) / $height}]
+        if {$rows > 4 || $rows < $min_rows} {
+            continue
+        }
+        set site [[$row getSite] getWidth]
+        set taken {}
+        foreach other [$block getInsts] {
+            set other_box [$other getBBox]
+            if {$other ne $inst && [$other_box yMin] < [$row_box yMax] && [$other_box yMax] > [$row_box yMin]} {
+                lappend taken [list [$other_box xMin] [$other_box xMax]]
+            }
+        }
+        for {set step -185} {$step <= 185} {incr step} {
+            set x [expr {[$box xMin] + $step * $site}]
+            set x [expr {[$row_box xMin] + (($x - [$row_box xMin]) / $site) * $site}]
+            set y [$row_box yMin]
+            set cost [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+            if {$cost < round(0.5 * $unit) || $x < [$row_box xMin] || $x + $width > [$row_box xMax]} {
+                continue
+            }
+            if {$best_cost ne "" && $cost >= $best_cost} {
+                continue
+            }
+            set free 1
+            foreach span $taken {
+                if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
+                    set free 0
+                    break
+                }
+            }
+            foreach other $keep_clear {
+                lassign $other oxl oyl oxh oyh
+                set margin [expr {round(1.0 * $unit)}]
+                if {$x < $oxh + $margin && $x + $width > $oxl - $margin && $y < $oyh + $margin && $y + $height > $oyl - $margin} {
+                    set free 0
+                }
+            }
+            if {$free} {
+                set best [list $x $y [$row getOrient]]
+                set best_cost $cost
+            }
         }
     }
-    utl::info FLW 60 "trunk ECO round $round: [llength $again] trunk nets off $::env(CLOCK_TRUNK_LAYERS)[expr {[llength $again] ? ": [join [lmap net [lrange $again 0 9] {$net getName}] {, }]" : ""}]"
-    if {![llength $again]} {
+    return $best
+}
+
+# A net that stays off its layers once routed again on its own has a clock
+# cell too near another of its pins or under the supply straps, where the
+# way up is held. On the 1.3 layouts two abutting buffers were joined on M2
+# and a buffer under the top's M5 and M6 straps ran 1.8 um along M4, however
+# often the net alone was routed again. From the second round the cell at
+# the fault, a load where there is one, moves to the nearest free sites at
+# least 0.5 um away and 1 um clear of the other cells at the fault, from the
+# third round at least two rows away, since a strap along the row holds the
+# way up in the whole row, and its nets are routed again with the trunk net.
+set trunk_nets [lindex [clock_trunk_nets] 0]
+for {set round 1} {$round <= 5} {incr round} {
+    set again {}
+    foreach net $trunk_nets {
+        set owners [off_layers $net $low $stub]
+        if {[llength $owners]} {
+            dict set again $net $owners
+        }
+    }
+    set names [lmap net [dict keys $again] {$net getName}]
+    utl::info FLW 60 "trunk ECO round $round: [llength $names] trunk nets off $::env(CLOCK_TRUNK_LAYERS)[expr {[llength $names] ? ": [join [lrange $names 0 9] {, }]" : ""}]"
+    if {![llength $names] || $round == 5} {
         break
     }
-    foreach net $again {
-        odb::dbWire_destroy [$net getWire]
+    set taken [dict keys $again]
+    if {$round > 1} {
+        dict for {net owners} $again {
+            set cells {}
+            foreach owner $owners {
+                if {[string match b* $owner]} {
+                    continue
+                }
+                set iterm [odb::dbITerm_getITerm $block $owner]
+                lappend cells [list [$iterm getInst] [$iterm isInputSignal]]
+            }
+            set pick [lindex [lindex $cells 0] 0]
+            foreach cell $cells {
+                if {[lindex $cell 1]} {
+                    set pick [lindex $cell 0]
+                    break
+                }
+            }
+            if {$pick eq "" || [$pick getPlacementStatus] ne "PLACED"} {
+                continue
+            }
+            set keep_clear {}
+            foreach cell $cells {
+                set other [lindex $cell 0]
+                if {$other ne $pick} {
+                    set other_box [$other getBBox]
+                    lappend keep_clear [list [$other_box xMin] [$other_box yMin] [$other_box xMax] [$other_box yMax]]
+                }
+            }
+            lassign [free_place $pick $keep_clear [expr {$round > 2 ? 2 : 0}]] x y orient
+            if {$x eq ""} {
+                continue
+            }
+            utl::info FLW 61 "trunk ECO round $round: [$pick getName] moved from ([expr {[[$pick getBBox] xMin] / double($unit)}] [expr {[[$pick getBBox] yMin] / double($unit)}]) to ([expr {$x / double($unit)}] [expr {$y / double($unit)}]) for [$net getName]"
+            $pick setOrient $orient
+            $pick setLocation $x $y
+            foreach iterm [$pick getITerms] {
+                set other [$iterm getNet]
+                if {$other ne "NULL" && ![$other isSpecial] && $other ni $taken} {
+                    lappend taken $other
+                }
+            }
+        }
+    }
+    foreach net $taken {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
     }
     detailed_route -droute_end_iter 64 -verbose 0
 }
