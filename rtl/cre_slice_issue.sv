@@ -198,9 +198,13 @@ module cre_slice_issue
 
   assign op_anchored = anchored[op_flow];
   assign drain_anchored = anchored[drain_flow];
+  // A flow that a sweep unanchored while its stale trim was in S2 takes a
+  // fresh entry, not the row that the trim writes back, so forwarding needs
+  // the flow anchored.
   assign issue_anchored = issue_drain ? drain_anchored : op_anchored;
-  assign issue_forward = issue_drain ? (s3_store && (s3_flow == drain_flow))
-                                     : (s3_store && (s3_flow == op_flow));
+  assign issue_forward = issue_anchored
+                      && (issue_drain ? (s3_store && (s3_flow == drain_flow))
+                                      : (s3_store && (s3_flow == op_flow)));
 
   // S1 registers
   always_ff @(posedge clk) begin
