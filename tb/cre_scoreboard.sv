@@ -15,6 +15,8 @@ module cre_scoreboard
 );
 
   localparam int HALF = 1 << 23;
+  localparam int SWEEP_FIRST = 6;
+  localparam int SWEEP_SETTLE = 64;
   localparam logic [1:0] BIT_CLEAR = 2'd0;
   localparam logic [1:0] BIT_SET = 2'd1;
   localparam logic [1:0] BIT_MAYBE = 2'd2;
@@ -51,6 +53,15 @@ module cre_scoreboard
   // Reads of this flow are judged on the window fields alone, because they
   // land around the sweep that unanchors it. The test judges the rest itself.
   int loose_flow = -1;
+  // Trims of a held flow are left to the test, for a flow whose trims meet a
+  // sweep at a place where the interface leaves their order free. The model
+  // keeps the flow's entry and stale count as they were, and its requests
+  // and window updates are only collected, until the test releases it.
+  bit held [1024];
+  int held_edges [1024][$];
+  logic [23:0] held_trims [1024][$];
+  logic [23:0] held_requests [1024][$];
+  logic [63:0] held_updates [1024][$];
 
   // Results
   int errors = 0;
@@ -63,6 +74,8 @@ module cre_scoreboard
   longint requests_of [1024];
   int jumps = 0;
   int sweeps = 0;
+  int core_edge = 0;
+  int taken_edge = 0;
   int resets = 0;
   bit x_check = 1'b0;
 
@@ -73,9 +86,24 @@ module cre_scoreboard
   logic [4:0]  sweep_stored;
   logic [15:0] unknown_count;
 
+  // Sweep interval in the slices. A write of sweep_bit reaches them some
+  // cycles after it is taken, so for SWEEP_SETTLE edges either interval may
+  // be in force.
+  int          sweep_interval;
+  int          sweep_pending;
+  int          sweep_write_edge = -1;
+
+  // With sweep_either set, a write of sweep_bit may land where only one of
+  // its intervals sweeps. The ports don't show which one acted, so such an
+  // edge leaves every quiet flow's anchored flag open until two sure sweeps
+  // have passed.
+  bit          sweep_either = 1'b0;
+
   // Flow state
   bit          anchored [1024];
   bit          seen [1024];
+  bit          anchored_open [1024];
+  bit          seen_open [1024];
   bit          window_set [1024];
   logic [15:0] window [1024];
   logic [23:0] base [1024];
@@ -121,6 +149,43 @@ module cre_scoreboard
     return sweep_stored > 19 ? 19 : int'(sweep_stored);
   endfunction
 
+  function automatic int interval_of(logic [4:0] value);
+    return 1 << ((value > 19 ? 19 : int'(value)) + 2);
+  endfunction
+
+  // Sweeps take effect at edges 6 + k x interval, k > 0, counted from the
+  // core reset's release
+  function automatic bit sweep_at(int edge_number, int interval);
+    return edge_number > SWEEP_FIRST && (edge_number - SWEEP_FIRST) % interval == 0;
+  endfunction
+
+  // The interval that holds once any write of sweep_bit has settled
+  function automatic int interval_next();
+    return sweep_write_edge >= 0 ? sweep_pending : sweep_interval;
+  endfunction
+
+  // Edges since the last sweep edge of the interval in force, for the bench
+  function automatic int sweep_phase();
+    if (core_edge <= SWEEP_FIRST) return core_edge - SWEEP_FIRST;
+    return (core_edge - SWEEP_FIRST) % interval_next();
+  endfunction
+
+  function automatic int next_sweep_edge();
+    int e;
+    e = core_edge + 1;
+    while (!sweep_at(e, interval_next())) e++;
+    return e;
+  endfunction
+
+  // Whether a write of sweep_bit taken within 'lead' edges from now settles
+  // without meeting an edge that only one of the two intervals sweeps at
+  function automatic bit sweep_write_clear(logic [4:0] value, int lead);
+    if (sweep_write_edge >= 0) return 1'b0;
+    for (int e = core_edge + 1; e <= core_edge + lead + SWEEP_SETTLE; e++)
+      if (sweep_at(e, sweep_interval) != sweep_at(e, interval_of(value))) return 1'b0;
+    return 1'b1;
+  endfunction
+
   // Model reset
 
   function automatic void reset_model();
@@ -128,10 +193,14 @@ module cre_scoreboard
     min_window = MIN_WINDOW_RESET;
     md_shift = MD_SHIFT_RESET;
     sweep_stored = SWEEP_BIT_RESET;
+    sweep_interval = interval_of(SWEEP_BIT_RESET);
+    sweep_write_edge = -1;
     unknown_count = '0;
     for (int f = 0; f < 1024; f++) begin
       anchored[f] = 1'b0;
       seen[f] = 1'b0;
+      anchored_open[f] = 1'b0;
+      seen_open[f] = 1'b0;
       window_set[f] = 1'b0;
       window[f] = '0;
       base[f] = '0;
@@ -155,6 +224,7 @@ module cre_scoreboard
   initial begin
     reset_model();
     for (int f = 0; f < 1024; f++) begin
+      held[f] = 1'b0;
       requests_of[f] = 0;
       trim_cycle[f] = 0;
       stamp[f] = '0;
@@ -352,17 +422,73 @@ module cre_scoreboard
 
   // Ageing
 
+  // An open flag (anchored_open, seen_open) may be either value, with the
+  // entry kept for the anchored case. A flow owing nothing for certain that
+  // may be quiet at a sweep may be unanchored after it.
+  function automatic bit quiet_owing_nothing(int f);
+    if (!anchored[f] || (seen[f] && !seen_open[f]) || count_set[f] != 0)
+      return 1'b0;
+    if (count_maybe[f] != 0) begin
+      fail($sformatf("sweep finds flow %0d quiet with owed bits that may or may not be set", f));
+      return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
   function automatic void sweep();
     sweeps++;
     for (int f = 0; f < 1024; f++) begin
-      if (anchored[f] && !seen[f]) begin
-        if (count_set[f] == 0 && count_maybe[f] != 0)
-          fail($sformatf("sweep finds flow %0d quiet with owed bits that may or may not be set", f));
-        else if (count_set[f] == 0)
+      if (quiet_owing_nothing(f)) begin
+        if (seen[f]) begin
+          anchored_open[f] = 1'b1;
+        end else begin
           anchored[f] = 1'b0;
+          anchored_open[f] = 1'b0;
+        end
       end
       seen[f] = 1'b0;
+      seen_open[f] = 1'b0;
     end
+  endfunction
+
+  // An edge where only one of the intervals around a write of sweep_bit
+  // sweeps
+  function automatic void open_sweep();
+    for (int f = 0; f < 1024; f++) begin
+      if (quiet_owing_nothing(f))
+        anchored_open[f] = 1'b1;
+      if (seen[f])
+        seen_open[f] = 1'b1;
+    end
+  endfunction
+
+  function automatic void hold(int f);
+    held[f] = 1'b1;
+    held_edges[f].delete();
+    held_trims[f].delete();
+    held_requests[f].delete();
+    held_updates[f].delete();
+  endfunction
+
+  // The test found which held trim wrote a fresh entry (sequence s), or that
+  // none did, and how many were stale. The words of that fresh entry have
+  // left already.
+  function automatic void release_held(int f, bit fresh_entry, logic [23:0] s, int stale_count);
+    held[f] = 1'b0;
+    anchored_open[f] = 1'b0;
+    stale[f & 3] += stale_count;
+    if (!fresh_entry) begin
+      anchored[f] = 1'b1;
+      return;
+    end
+    anchored[f] = 1'b0;
+    do_trim(f, s);
+    void'(exp_wnd[f & 3].pop_back());
+    exp_rtx[f].delete();
+    owed[f].delete();
+    count_set[f] = 0;
+    count_maybe[f] = 0;
+    stamp_jumps[f] = -1;
   endfunction
 
   // Expected output words
@@ -377,6 +503,7 @@ module cre_scoreboard
 
   function automatic void fresh(int f, logic [23:0] s, logic [15:0] w);
     anchored[f] = 1'b1;
+    anchored_open[f] = 1'b0;
     window_set[f] = 1'b1;
     window[f] = w;
     base[f] = s - (TRACK_WINDOW - 1);
@@ -387,6 +514,10 @@ module cre_scoreboard
     int sl;
     logic [23:0] d;
     sl = f & 3;
+    if (anchored_open[f]) begin
+      fail($sformatf("bench sent a trim of flow %0d while the sweeps around a write of sweep_bit leave it anchored or not", f));
+      anchored_open[f] = 1'b0;
+    end
     if (!anchored[f])
       fresh(f, s, window_set[f] ? window[f] : init_window);
     if (measure_latency) begin
@@ -399,6 +530,7 @@ module cre_scoreboard
       stale[sl]++;
     end else begin
       seen[f] = 1'b1;
+      seen_open[f] = 1'b0;
       if (d >= TRACK_WINDOW) begin
         base[f] = s - (TRACK_WINDOW - 1);
         drop_outside(f, base[f], 1'b0);
@@ -427,6 +559,7 @@ module cre_scoreboard
     stamp[f] = ts_count - 20'd4;
     stamp_jumps[f] = stamp_era();
     seen[f] = 1'b1;
+    seen_open[f] = 1'b0;
   endfunction
 
   function automatic void do_flow_read(logic [7:0] tag, int f, bit select);
@@ -464,6 +597,14 @@ module cre_scoreboard
       x.check = '0;
       if (!select) x.mask[35:0] = '0;
       else x.mask[51:1] = '0;
+    end else if (anchored_open[f]) begin
+      x.check = '0;
+      if (!select) begin
+        x.mask[35:12] = '0;
+        x.mask[1] = 1'b0;
+      end else begin
+        x.mask[51:8] = '0;
+      end
     end
     exp_wnd[f & 3].push_back(x);
   endfunction
@@ -485,7 +626,15 @@ module cre_scoreboard
       REG_INIT_WINDOW: init_window = value[15:0];
       REG_MIN_WINDOW: min_window = value[15:0];
       REG_MD_SHIFT: md_shift = value[2:0];
-      REG_SWEEP_BIT: sweep_stored = value[4:0];
+      REG_SWEEP_BIT: begin
+        sweep_stored = value[4:0];
+        if (interval_of(value[4:0]) != interval_next()) begin
+          if (sweep_write_edge >= 0)
+            fail("sweep_bit written again before the previous write settled");
+          sweep_pending = interval_of(value[4:0]);
+          sweep_write_edge = core_edge;
+        end
+      end
       default: ;
     endcase
   endfunction
@@ -522,6 +671,12 @@ module cre_scoreboard
     kind = w[NTF_KIND_HI:NTF_KIND_LO];
     f = int'(w[NTF_FLOW_HI:NTF_FLOW_LO]);
     accepted++;
+    taken_edge = core_edge;
+    if (kind == KIND_TRIM && held[f]) begin
+      held_edges[f].push_back(core_edge);
+      held_trims[f].push_back(w[NTF_SEQ_HI:NTF_SEQ_LO]);
+      return;
+    end
     case (kind)
       KIND_TRIM: do_trim(f, w[NTF_SEQ_HI:NTF_SEQ_LO]);
       KIND_GLOBAL_WRITE: do_global_write(w[NTF_ADDR_HI:NTF_ADDR_LO], w[NTF_VALUE_HI:NTF_VALUE_LO]);
@@ -584,6 +739,10 @@ module cre_scoreboard
     requests_of[f]++;
     if (log_flow == f)
       log_seqs.push_back(s);
+    if (held[f]) begin
+      held_requests[f].push_back(s);
+      return;
+    end
     if (measure_latency && latency_open[f]) begin
       int latency;
       latency = int'(cycle - trim_cycle[f]);
@@ -638,7 +797,9 @@ module cre_scoreboard
       TYPE_WINDOW_UPDATE: begin
         int sl;
         sl = int'(w[49:48]);
-        if (exp_wnd[sl].size() == 0)
+        if (held[w[57:48]])
+          held_updates[w[57:48]].push_back(w);
+        else if (exp_wnd[sl].size() == 0)
           fail($sformatf("window update %h, nothing expected from slice %0d", w, sl));
         else if (!fits(w, exp_wnd[sl][0])) begin
           fail($sformatf("window update %h, slice %0d expected %h", w, sl, exp_wnd[sl][0].word));
@@ -681,15 +842,11 @@ module cre_scoreboard
   always @(posedge clk_core) begin
     cycle++;
 
+    // Time-base jumps matter only to cut-time stamps
     if (ts_count != ts_prev) begin
-      if (ts_count == ts_prev + 20'd1) begin
-        if (ts_count[sweep_bit()] != ts_prev[sweep_bit()])
-          sweep();
-      end else begin
+      if (ts_count != ts_prev + 20'd1) begin
         jumps++;
         jump_cycle = cycle;
-        for (int f = 0; f < 1024; f++)
-          seen[f] = 1'b1;
       end
       ts_prev = ts_count;
     end
@@ -705,6 +862,7 @@ module cre_scoreboard
     end
 
     if (!rst_core_n) begin
+      core_edge = 0;
       reset_cycles++;
       if (trace)
         $display("TRACE %0d reset cycle %0d ntf_valid %b ntf_ready %b rtx_valid %b wnd_valid %b",
@@ -730,7 +888,8 @@ module cre_scoreboard
         x_check = 1'b1;
     end else begin
       // A pulse shorter than three cycles resets the engine too, two edges
-      // after it was first sampled low, as a longer one does
+      // after it was first sampled low, as a longer one does. A word taken
+      // at edge 1 after a pulse low at one edge is lost with the rest.
       if (reset_cycles == 1 || reset_cycles == 2)
         pulse_left = 3 - reset_cycles;
       reset_cycles = 0;
@@ -740,6 +899,22 @@ module cre_scoreboard
           reset_model();
           resets++;
         end
+      end
+
+      core_edge++;
+      if (sweep_write_edge >= 0 && core_edge - sweep_write_edge > SWEEP_SETTLE) begin
+        sweep_interval = sweep_pending;
+        sweep_write_edge = -1;
+      end
+      if (sweep_write_edge >= 0 && sweep_at(core_edge, sweep_interval) != sweep_at(core_edge, sweep_pending)
+          && sweep_either) begin
+        open_sweep();
+      end else begin
+        if (sweep_write_edge >= 0 && sweep_at(core_edge, sweep_interval) != sweep_at(core_edge, sweep_pending))
+          fail($sformatf("sweep_bit written %0d edges before edge %0d, where only one of its intervals sweeps",
+                         core_edge - sweep_write_edge, core_edge));
+        if (sweep_at(core_edge, sweep_interval))
+          sweep();
       end
       if (ntf_valid === 1'b1 && ntf_ready === 1'b1)
         take_word(ntf_data);

@@ -627,14 +627,27 @@ module cre_tb;
       end
   endtask
 
-  // Keeps an operation away from a toggle of time-base bit 'bit_index'
-  task automatic away_from_toggle(int bit_index);
-    int phase;
-    forever begin
-      phase = int'(ts_count & ((20'd1 << bit_index) - 1));
-      if (phase >= 3 && phase <= (1 << bit_index) - 9) break;
+  // Sweeps, placed as the scoreboard counts them. An operation taken fewer
+  // than SWEEP_BEFORE edges ahead of a sweep may still be in the pipeline
+  // when the sweep takes effect, and either order is allowed then.
+  localparam int SWEEP_BEFORE = 32;
+  localparam int SWEEP_AFTER = 4;
+
+  // Keeps the next few operations clear of the sweeps
+  task automatic away_from_sweep();
+    while (sb.sweep_phase() < SWEEP_AFTER || sb.sweep_phase() > sb.interval_next() - SWEEP_BEFORE)
       @(posedge clk_core);
-    end
+  endtask
+
+  // A write of sweep_bit goes in where the change settles before either the
+  // old or the new interval has a sweep of its own
+  task automatic write_sweep_bit(int value);
+    while (!sb.sweep_write_clear(5'(value), 8)) @(posedge clk_core);
+    send(w_global_write(REG_SWEEP_BIT, 32'(value)));
+  endtask
+
+  task automatic wait_edge(int edge_number);
+    while (sb.core_edge < edge_number) @(posedge clk_core);
   endtask
 
   // Requests after a blocked request path opens again. Each flow's listed
@@ -788,15 +801,13 @@ module cre_tb;
     check_owed(where, opened, total, total + total / 4 + 400);
   endtask
 
-  // Sweeps on time-base bit 5 for 'toggles' toggles. Each write goes in
-  // early in a half period, so that it takes effect before the next toggle.
-  task automatic sweep_toggles(int toggles);
-    logic [19:0] toggled;
-    while ((ts_count & 20'd31) < 3 || (ts_count & 20'd31) > 12) @(posedge clk_core);
-    send(w_global_write(REG_SWEEP_BIT, 32'd5));
-    toggled = ((ts_count >> 5) + 20'(toggles)) << 5;
-    while (ts_count < toggled + 20'd4) @(posedge clk_core);
-    send(w_global_write(REG_SWEEP_BIT, 32'd19));
+  // Sweeps every 128 cycles (sweep_bit 5) until 'count' of them have passed
+  task automatic sweep_run(int count);
+    int target;
+    write_sweep_bit(5);
+    target = sb.sweeps + count;
+    while (sb.sweeps < target) @(posedge clk_core);
+    write_sweep_bit(19);
   endtask
 
   //--------------------------------------------------------------------------
@@ -979,13 +990,13 @@ module cre_tb;
     settle_ops(4'b1111);
 
     // A flow that owes never ages, however long it is quiet
-    sweep_toggles(3);
+    sweep_run(3);
     idle(100);
     release_owed("stranded requests");
 
-    // Every flow ages out. After three quiet toggles a trim before the
+    // Every flow ages out. After three quiet sweeps a trim before the
     // flow's old base must anchor it afresh, cut its window and be requested.
-    sweep_toggles(3);
+    sweep_run(3);
     for (int f = 0; f < 1024; f++) send_trim(f, sb.base[f] - 24'd100);
     quiesce("every flow aged");
 
@@ -1383,21 +1394,350 @@ module cre_tb;
     $display("find sweep: %0d words", words);
   endtask
 
-  // Ageing with sweep_bit 5: a flow is unanchored 32 to 64 ticks after it
-  // goes quiet, about 110 to 220 cycles.
+  // Longest latency from a taken word to its first request, and so an
+  // upper bound on the time from the port to any stage of the slices
+  localparam int LATENCY_MAX = 18;
+
+  // A trim that expects a fresh entry: one request, one window update with
+  // the cut of the stored window, and no stale count
+  task automatic expect_fresh(int flow, logic [23:0] seq, string where);
+    logic [63:0] word;
+    logic [23:0] stale;
+    logic [15:0] window;
+    int updates;
+    longint requests;
+    read_counters(flow % 4, word);
+    stale = word[47:24];
+    window = cut_of(sb.window_set[flow] ? sb.window[flow] : sb.init_window);
+    updates = updates_of[flow];
+    requests = sb.requests_of[flow];
+    send_trim(flow, seq);
+    idle(60);
+    if (updates_of[flow] != updates + 1)
+      fail($sformatf("%s: flow %0d sent %0d window updates for trim %h, expected 1",
+                     where, flow, updates_of[flow] - updates, seq));
+    else if (update_window[flow] != window)
+      fail($sformatf("%s: flow %0d cut to window %0d, expected %0d", where, flow, update_window[flow], window));
+    if (sb.requests_of[flow] != requests + 1)
+      fail($sformatf("%s: flow %0d sent %0d requests for trim %h, expected 1",
+                     where, flow, sb.requests_of[flow] - requests, seq));
+    read_counters(flow % 4, word);
+    if (word[47:24] != stale)
+      fail($sformatf("%s: slice %0d stale count rose from %0d to %0d with trim %h of flow %0d",
+                     where, flow % 4, stale, word[47:24], seq, flow));
+  endtask
+
+  // Stale trims of three flows, one word a cycle in turn, from 22 edges
+  // ahead of a sweep to 3 edges after it. Each slice then holds its flow's
+  // trims three cycles apart, and whatever the depth from the port to S1,
+  // one of the three flows has a trim due in S1 in the sweep cycle. With
+  // 'reads' set, the words from 3 edges ahead of the sweep are flow reads.
+  logic [23:0] stale_next [3];
+
+  task automatic stale_train(int flows [3], int sweep_edge, bit reads);
+    wait_edge(sweep_edge - 23);
+    for (int j = 0; sb.core_edge < sweep_edge + 3; j++) begin
+      int k;
+      k = j % 3;
+      if (reads && sb.core_edge >= sweep_edge - 4) begin
+        send(w_flow_read(new_tag(), flows[k], 1'b0));
+      end else begin
+        send(w_trim(flows[k], stale_next[k]));
+        stale_next[k] -= 24'd600;
+      end
+    end
+  endtask
+
+  // A1: a quiet flow that is sent only stale trims still ages. Flows 84 to
+  // 86 are trimmed once, then sent stale trims around the next two sweeps,
+  // the first train ending in flow reads. Each trim lies 600 below the one
+  // before, so it is stale against the old entry and against any entry a
+  // later one of them writes. The second sweep must unanchor every flow,
+  // whatever its trims in flight, so the first of them handled after that
+  // sweep writes a fresh entry, and the rest count as stale. That trim
+  // cannot have been taken more than LATENCY_MAX edges ahead of the sweep,
+  // and no trim taken after the sweep may come before it. A flow that a
+  // trim in flight kept anchored sends nothing for its trims instead.
+  task automatic stale_trims_at_sweeps();
+    int flows [3] = '{84, 85, 86};
+    logic [63:0] word;
+    int stale_before [3];
+    int fresh_at [3];
+    logic [23:0] fresh_seq [3];
+    int first_sweep;
+    int second_sweep;
+    int interval;
+
+    foreach (flows[k]) begin
+      read_counters(k, word);
+      stale_before[k] = word[47:24];
+    end
+
+    // Last activity well ahead of the first sweep, with its words out
+    // before the flows are held
+    interval = sb.interval_next();
+    while (sb.sweep_phase() < SWEEP_AFTER || sb.sweep_phase() > interval - 72) @(posedge clk_core);
+    foreach (flows[k]) begin
+      send_trim(flows[k], 24'h100000 * (k + 1));
+      stale_next[k] = 24'h100000 * (k + 1) - 24'd1000;
+    end
+    first_sweep = sb.next_sweep_edge();
+    second_sweep = first_sweep + interval;
+    idle(30);
+    foreach (flows[k]) begin
+      if (sb.anchored[flows[k]] !== 1'b1 || sb.count_set[flows[k]] + sb.count_maybe[flows[k]] != 0)
+        fail($sformatf("A1: flow %0d is not anchored and clear before its stale trims", flows[k]));
+      sb.hold(flows[k]);
+    end
+
+    stale_train(flows, first_sweep, 1'b1);
+    stale_train(flows, second_sweep, 1'b0);
+    wait_edge(second_sweep + 40);
+
+    foreach (flows[k]) begin
+      int f;
+      int count;
+      int late;
+      int place;
+      string where;
+      f = flows[k];
+      where = $sformatf("A1: flow %0d, stale trims around sweeps at edges %0d and %0d", f, first_sweep, second_sweep);
+      count = sb.held_trims[f].size();
+      place = -1;
+      if (sb.held_updates[f].size() == 1)
+        for (int i = 0; i < count; i++)
+          if (sb.held_trims[f][i] == sb.held_updates[f][0][23:0]) place = i;
+      fresh_at[k] = place >= 0 ? sb.held_edges[f][place] : -1;
+      fresh_seq[k] = place >= 0 ? sb.held_trims[f][place] : 24'h100000 * (k + 1);
+      late = 0;
+      foreach (sb.held_edges[f][i])
+        if (sb.held_edges[f][i] >= second_sweep) late++;
+      if (late == 0)
+        fail($sformatf("%s: no trim taken after the second sweep", where));
+      if (sb.held_updates[f].size() == 0) begin
+        fail($sformatf("%s: %0d trims, the last %0d taken after the second sweep, sent no window update, so that sweep left the flow anchored",
+                       where, count, late));
+      end else if (place < 0) begin
+        fail($sformatf("%s: %0d window updates, first %h, expected one for a trim of the train",
+                       where, sb.held_updates[f].size(), sb.held_updates[f][0]));
+      end else begin
+        if (fresh_at[k] < second_sweep - LATENCY_MAX)
+          fail($sformatf("%s: the trim taken at edge %0d wrote a fresh entry, before the second sweep", where, fresh_at[k]));
+        if (place > 0 && sb.held_edges[f][place - 1] >= second_sweep)
+          fail($sformatf("%s: the trim taken at edge %0d, after the second sweep, found the flow still anchored",
+                         where, sb.held_edges[f][place - 1]));
+        if (sb.held_updates[f][0][47:32] != cut_of(sb.window[f]))
+          fail($sformatf("%s: fresh entry cut to window %0d, expected %0d", where,
+                         sb.held_updates[f][0][47:32], cut_of(sb.window[f])));
+      end
+      if (sb.held_requests[f].size() != sb.held_updates[f].size()
+          || (place >= 0 && sb.held_requests[f][0] != fresh_seq[k]))
+        fail($sformatf("%s: %0d requests, expected one for the fresh entry", where, sb.held_requests[f].size()));
+      $display("%s: %0d trims, taken at edges %0d to %0d, %s", where, count, sb.held_edges[f][0],
+               sb.held_edges[f][count - 1], place >= 0 ? $sformatf("fresh entry from the one taken at edge %0d", fresh_at[k])
+                                                       : "no fresh entry");
+      sb.release_held(f, place >= 0, fresh_seq[k], place >= 0 ? count - 1 : count);
+      read_counters(k, word);
+      if (word[47:24] != 24'(stale_before[k] + count - 1))
+        fail($sformatf("%s: stale count rose from %0d to %0d, expected %0d of its %0d trims",
+                       where, stale_before[k], word[47:24], count - 1, count));
+    end
+
+    // Quiet since the fresh entry: still anchored after one sweep,
+    // unanchored by the second, and then fresh again half the range ahead
+    wait_edge(second_sweep + interval + 24);
+    foreach (flows[k])
+      if (fresh_at[k] >= 0) expect_anchored(flows[k], 1'b1, "A1: one quiet sweep after the fresh entry");
+    wait_edge(second_sweep + 2 * interval + 24);
+    foreach (flows[k])
+      expect_anchored(flows[k], 1'b0, "A1: two quiet sweeps after the fresh entry");
+    foreach (flows[k])
+      expect_fresh(flows[k], fresh_seq[k] + 24'h800000 + 24'd1000, "A1: trim half the range ahead");
+  endtask
+
+  // Writes of sweep_bit at any phase. Each write is taken at edge
+  // write_at, and the word after it at a later edge. Sweeps up to
+  // LATENCY_MAX edges after that word may still follow the old interval,
+  // and beyond them the new one holds. Meanwhile the scoreboard leaves the
+  // anchored flag of every quiet flow open across such an edge.
+  int    retime_base;
+  int    retime_interval;
+  int    retime_write_at [$];
+  int    retime_settled_at [$];
+  int    retime_old [$];
+  int    retime_new [$];
+  int    retime_active [int];
+  int    retime_tags [$];
+  int    retime_flows [$];
+  int    retime_want [$];
+  int    retime_edges [$];
+  string retime_rules [$];
+
+  // 1 at a sweep edge, 0 at an edge without one, -1 where either is allowed
+  function automatic int retimed_sweep(int edge_number);
+    int interval;
+    interval = retime_interval;
+    foreach (retime_write_at[i]) begin
+      if (edge_number <= retime_write_at[i]) break;
+      if (edge_number <= retime_settled_at[i]
+          && sb.sweep_at(edge_number, retime_old[i]) != sb.sweep_at(edge_number, retime_new[i]))
+        return -1;
+      interval = retime_new[i];
+    end
+    return int'(sb.sweep_at(edge_number, interval));
+  endfunction
+
+  // The anchored flag that a read taken at edge 'read' must show for a
+  // quiet flow last active at edge 'active', or -1 if either is allowed.
+  // An operation is handled within LATENCY_MAX edges of being taken.
+  function automatic int retimed_anchored(int active, int read);
+    int fewest;
+    int most;
+    fewest = 0;
+    most = 0;
+    for (int e = active + 1; e <= read + LATENCY_MAX; e++) begin
+      int state;
+      state = retimed_sweep(e);
+      if (state != 0) most++;
+      if (state == 1 && e > active + LATENCY_MAX && e <= read) fewest++;
+    end
+    if (most < 2) return 1;
+    if (fewest >= 2) return 0;
+    return -1;
+  endfunction
+
+  task automatic retime_wait(int offset);
+    wait_edge(retime_base + offset - 1);
+  endtask
+
+  task automatic retime_activity(int flow);
+    send(w_flow_write(flow, 24'h400000 + 24'(flow * 4096), 16'd100));
+    @(negedge clk_core);
+    retime_active[flow] = sb.taken_edge;
+  endtask
+
+  task automatic retime_write(int value);
+    retime_old.push_back(retime_new.size() == 0 ? retime_interval : retime_new[$]);
+    send(w_global_write(REG_SWEEP_BIT, 32'(value)));
+    send(w_global_read(new_tag(), REG_SWEEP_BIT));
+    @(negedge clk_core);
+    retime_new.push_back(sb.interval_of(5'(value)));
+    retime_write_at.push_back(sb.sweep_write_edge);
+    retime_settled_at.push_back(sb.taken_edge + LATENCY_MAX);
+  endtask
+
+  task automatic retime_read(int flow, string rule);
+    logic [7:0] tag;
+    int want;
+    tag = new_tag();
+    response_in[tag] = 1'b0;
+    send(w_flow_read(tag, flow, 1'b0));
+    @(negedge clk_core);
+    want = retimed_anchored(retime_active[flow], sb.taken_edge);
+    if (want < 0)
+      fail($sformatf("A2: read of flow %0d at edge %0d is placed where either answer is allowed", flow, sb.taken_edge));
+    retime_tags.push_back(tag);
+    retime_flows.push_back(flow);
+    retime_want.push_back(want);
+    retime_edges.push_back(sb.taken_edge);
+    retime_rules.push_back(rule);
+  endtask
+
+  // A2: sweep_bit from 5 to 4 and back at three phases, each time with
+  // quiet flows read on both sides of the sweeps that follow. Offsets are
+  // in edges from a sweep edge of both values, so sweeps of 4 alone fall
+  // at odd multiples of 64.
+  task automatic sweep_bit_phases();
+    localparam string NOT_A_SWEEP = "a write is not itself a sweep";
+    localparam string NEXT_SWEEP = "the next sweep fits the new interval";
+    localparam string NEW_BOUNDS = "the new bounds hold from the first sweep under the new value";
+    retime_base = sb.next_sweep_edge();
+    if (retime_base - sb.core_edge < 60) retime_base += sb.interval_next();
+    retime_interval = sb.interval_next();
+    retime_write_at.delete();
+    retime_settled_at.delete();
+    retime_old.delete();
+    retime_new.delete();
+    retime_tags.delete();
+    sb.sweep_either = 1'b1;
+
+    // Lowered just ahead of a sweep of 5, raised ahead of one of 4 alone
+    retime_wait(-40);  retime_activity(100);
+    retime_wait(-5);   retime_write(4);
+    retime_wait(20);   retime_read(100, NOT_A_SWEEP);
+    retime_wait(84);   retime_read(100, NEXT_SWEEP);
+    retime_wait(100);  retime_activity(101);
+    retime_wait(150);  retime_read(101, NOT_A_SWEEP);
+    retime_wait(187);  retime_write(5);
+    retime_wait(215);  retime_activity(102);
+    retime_wait(276);  retime_read(101, NEXT_SWEEP);
+    retime_wait(340);  retime_read(102, NEW_BOUNDS);
+
+    // Lowered and raised just after a sweep of the old value
+    retime_wait(345);  retime_activity(103);
+    retime_wait(388);  retime_write(4);
+    retime_wait(404);  retime_read(102, NEW_BOUNDS);
+    retime_wait(420);  retime_read(103, NOT_A_SWEEP);
+    retime_wait(468);  retime_read(103, NEXT_SWEEP);
+    retime_wait(540);  retime_activity(104);
+    retime_wait(580);  retime_write(5);
+    retime_wait(600);  retime_activity(105);
+    retime_wait(612);  retime_read(104, NOT_A_SWEEP);
+    retime_wait(660);  retime_read(104, NEXT_SWEEP);
+    retime_wait(724);  retime_read(105, NEW_BOUNDS);
+
+    // Lowered ahead of a sweep of 4 alone, raised ahead of one of both
+    retime_wait(780);  retime_activity(106);
+    retime_wait(788);  retime_read(105, NEW_BOUNDS);
+    retime_wait(827);  retime_write(4);
+    retime_wait(850);  retime_activity(107);
+    retime_wait(862);  retime_read(106, NOT_A_SWEEP);
+    retime_wait(940);  retime_read(107, NEW_BOUNDS);
+    retime_wait(980);  retime_read(106, NEXT_SWEEP);
+    retime_wait(982);  retime_read(107, NEW_BOUNDS);
+    retime_wait(990);  retime_activity(108);
+    retime_wait(1019); retime_write(5);
+    retime_wait(1060); retime_read(108, NOT_A_SWEEP);
+    retime_wait(1100); retime_read(108, NEW_BOUNDS);
+    retime_wait(1172); retime_read(108, NEW_BOUNDS);
+
+    idle(40);
+    foreach (retime_tags[i])
+      if (!response_in[retime_tags[i]])
+        fail($sformatf("A2: flow %0d: no answer to the read at edge %0d", retime_flows[i], retime_edges[i]));
+      else if (int'(response_of[retime_tags[i]][1]) != retime_want[i])
+        fail($sformatf("A2, %s: flow %0d, last active at edge %0d, reads anchored %0d at edge %0d, expected %0d",
+                       retime_rules[i], retime_flows[i], retime_active[retime_flows[i]],
+                       response_of[retime_tags[i]][1], retime_edges[i], retime_want[i]));
+    foreach (retime_write_at[i]) begin
+      string open_edges;
+      open_edges = "";
+      for (int e = retime_write_at[i] + 1; e <= retime_settled_at[i]; e++)
+        if (retimed_sweep(e) < 0)
+          open_edges = {open_edges, $sformatf(", edge %0d open", e)};
+      $display("A2: sweep_bit written at edge %0d (base %0d), interval %0d to %0d, the new one certain from edge %0d%s",
+               retime_write_at[i], retime_base, retime_old[i], retime_new[i], retime_settled_at[i] + 1, open_edges);
+    end
+    $display("A2: %0d reads judged", retime_tags.size());
+    wait_edge(retime_write_at[$] + 70);
+    sb.sweep_either = 1'b0;
+  endtask
+
+  // Ageing with sweep_bit 5: sweeps come every 128 cycles, so a flow is
+  // unanchored 128 to 256 cycles after it goes quiet.
   task automatic test_ageing();
     int flows [12] = '{60, 61, 62, 63, 64, 65, 66, 67, 129, 258, 387, 516};
     start(16, 16, 2);
-    send(w_global_write(REG_SWEEP_BIT, 32'd5));
+    write_sweep_bit(5);
     idle(300);
 
     // Quiet flow keeps its window
-    away_from_toggle(5);
+    away_from_sweep();
     send(w_flow_write(70, 24'h000200, 16'd20));
     send_trim(70, 24'h000200);
     send(w_flow_read(new_tag(), 70, 1'b0));
     idle(320);
-    away_from_toggle(5);
+    away_from_sweep();
     send(w_flow_read(new_tag(), 70, 1'b0));
     send(w_flow_read(new_tag(), 70, 1'b1));
     send_trim(70, 24'h000201);
@@ -1406,13 +1746,13 @@ module cre_tb;
       fail($sformatf("flow 70 window %0d after re-anchoring, expected 8", sb.window[70]));
 
     // R18: windows cut by trims from 256 down to 8 survive two quiet sweeps
-    away_from_toggle(5);
+    away_from_sweep();
     for (int k = 0; k < 5; k++) begin
       expect_cut(72, k == 0 ? 24'h001000 : sb.last_cut[72], 16'(128 >> k), "cut down");
       expect_cut(73, k == 0 ? 24'h002000 : sb.last_cut[73], 16'(128 >> k), "cut down");
     end
     idle(320);
-    away_from_toggle(5);
+    away_from_sweep();
     expect_anchored(72, 1'b0, "two quiet sweeps");
     expect_cut(72, 24'h001800, 16'd8, "re-anchored at min_window 8");
     send(w_global_write(REG_MIN_WINDOW, 32'd2));
@@ -1429,40 +1769,46 @@ module cre_tb;
     core_reset(8);
     wait_ready(200);
     @(posedge clk_core);
-    send(w_global_write(REG_SWEEP_BIT, 32'd5));
-    away_from_toggle(5);
+    write_sweep_bit(5);
+    away_from_sweep();
     send(w_flow_write(74, 24'h004800, 16'd40));
     expect_cut(74, 24'h004800, 16'd20, "flow write after the core reset");
     send(w_flow_write(75, 24'h005000, 16'd40));
     idle(320);
-    away_from_toggle(5);
+    away_from_sweep();
     expect_anchored(75, 1'b0, "flow write and two quiet sweeps");
     expect_cut(75, 24'h005400, 16'd20, "re-anchored after a flow write");
     expect_cut(76, 24'h006800, 16'd128, "first trim after the core reset");
 
     // R20: polling and stale trims are not activity. Flow 80 is read every
     // other cycle across four sweeps, so a read is in the pipeline at every
-    // sweep. Its reads near the sweep that unanchors it are not judged. The
+    // sweep. Its reads near the sweep that unanchors it are not judged. A
+    // read is taken one or two edges after the edge at which it is set up,
+    // and one taken fewer than POLL_BEFORE edges ahead of the sweep, the
+    // longest latency from a trim to its request, may see either state. The
     // far trims go in before the next sweep after the polling.
     begin
+      localparam int POLL_BEFORE = 18;
       int polled [3] = '{80, 81, 82};
-      logic [19:0] due;
-      away_from_toggle(5);
+      int due;
+      int interval;
+      away_from_sweep();
       foreach (polled[k]) send_trim(polled[k], 24'h010000 * (k + 1));
-      due = ((ts_count >> 5) + 20'd2) << 5;
+      interval = sb.interval_next();
+      due = sb.next_sweep_edge() + interval;
       sb.loose_flow = 80;
-      for (int i = 0; ts_count < due + 20'd72; i++) begin
+      for (int i = 0; sb.core_edge < due + 2 * interval + 24; i++) begin
         logic [7:0] tag;
         int want;
         int phase;
-        want = ts_count + 20'd4 <= due ? 1 : (ts_count >= due + 20'd8 ? 0 : -1);
+        want = sb.core_edge + 2 <= due - POLL_BEFORE ? 1 : (sb.core_edge >= due + 1 ? 0 : -1);
         tag = new_tag();
         poll_flow[tag] = 80;
         poll_want[tag] = i % 2 == 0 ? want : -1;
         send(w_flow_read(tag, 80, 1'(i % 2)));
-        phase = int'(ts_count & 20'd31);
-        if (i % 6 == 3 && phase >= 3 && phase <= 23) begin
-          if (ts_count + 20'd6 <= due) send_trim(82, 24'h030000 - 24'd700);
+        phase = sb.sweep_phase();
+        if (i % 6 == 3 && phase >= SWEEP_AFTER && phase <= interval - SWEEP_BEFORE) begin
+          if (sb.core_edge + 2 <= due - POLL_BEFORE) send_trim(82, 24'h030000 - 24'd700);
           tag = new_tag();
           poll_flow[tag] = 81 + i / 6 % 2;
           poll_want[tag] = want;
@@ -1490,11 +1836,14 @@ module cre_tb;
                    "far ahead after polling");
     end
 
+    stale_trims_at_sweeps();
+    sweep_bit_phases();
+
     // R2: a flow quiet across two sweeps, trimmed half the range ahead
-    away_from_toggle(5);
+    away_from_sweep();
     send_trim(71, 24'h000100);
     idle(320);
-    away_from_toggle(5);
+    away_from_sweep();
     send_trim(71, 24'h800105);
     send(w_flow_read(new_tag(), 71, 1'b0));
 
@@ -1502,7 +1851,7 @@ module cre_tb;
     for (int i = 0; i < 70; i++) begin
       int flow;
       flow = flows[$urandom % 12];
-      away_from_toggle(5);
+      away_from_sweep();
       case ($urandom % 6)
         0: send(w_flow_read(new_tag(), flow, 1'($urandom)));
         1: send(w_flow_write(flow, 24'($urandom), 16'(1 + $urandom % 300)));
@@ -1514,7 +1863,7 @@ module cre_tb;
     end
     if (sb.sweeps < 12)
       fail($sformatf("only %0d sweeps seen", sb.sweeps));
-    send(w_global_write(REG_SWEEP_BIT, 32'd19));
+    write_sweep_bit(19);
     finish_test();
   endtask
 
@@ -1706,6 +2055,103 @@ module cre_tb;
     end
   endtask
 
+  // One-edge core reset pulses while words wait at both output ports. Trims
+  // of fresh flows, one a cycle over all four slices, each send a request
+  // and a window update, and the receivers return credits a cycle after
+  // each word. Counting from the pulse's low edge as edge 0, no port may
+  // move a word at edges 2 to 8, and every word that leaves must be of a
+  // type the interface defines.
+  bit     pulse_watch = 1'b0;
+  int     pulse_edge = -1;
+  int     pulse_number = 0;
+  int     pulse_busy_rtx = 0;
+  int     pulse_busy_wnd = 0;
+  int     pulse_open_errors = 0;
+  int     pulse_word_errors = 0;
+
+  function automatic bit well_formed(bit request_port, logic [63:0] word);
+    if (request_port)
+      return word[63:60] == TYPE_RETRANSMIT && word[59:42] == '0 && word[31:24] == '0;
+    case (word[63:60])
+      TYPE_WINDOW_UPDATE: return word[59:58] == '0 && word[31:24] == '0;
+      TYPE_GLOBAL_RESPONSE: return word[51:32] == '0;
+      TYPE_FLOW_RESPONSE: return 1'b1;
+      TYPE_COUNTER_RESPONSE: return word[51:48] == '0;
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  always @(posedge clk_core)
+    if (pulse_watch) begin
+      if (rst_core_n === 1'b0) pulse_edge = 0;
+      else if (pulse_edge >= 0) pulse_edge++;
+      if (pulse_edge < 0) begin
+        pulse_busy_rtx = rtx_valid === 1'b1 ? pulse_busy_rtx + 1 : 0;
+        pulse_busy_wnd = wnd_valid === 1'b1 ? pulse_busy_wnd + 1 : 0;
+      end
+      if (pulse_edge >= 2 && pulse_edge <= 8
+          && (rtx_valid !== 1'b0 || wnd_valid !== 1'b0 || ntf_ready !== 1'b0)) begin
+        pulse_open_errors++;
+        fail($sformatf("one-edge reset %0d, edge %0d: port open, ntf_ready %b rtx_valid %b %h wnd_valid %b %h",
+                       pulse_number, pulse_edge, ntf_ready, rtx_valid, rtx_data, wnd_valid, wnd_data));
+      end
+      if (rtx_valid === 1'b1 && !well_formed(1'b1, rtx_data)) begin
+        pulse_word_errors++;
+        fail($sformatf("one-edge reset %0d, edge %0d: malformed word %h on rtx", pulse_number, pulse_edge, rtx_data));
+      end
+      if (wnd_valid === 1'b1 && !well_formed(1'b0, wnd_data)) begin
+        pulse_word_errors++;
+        fail($sformatf("one-edge reset %0d, edge %0d: malformed word %h on wnd", pulse_number, pulse_edge, wnd_data));
+      end
+    end
+
+  task automatic pulses_with_words();
+    int next_flow;
+    bit stop;
+    strap_rtx_credits = 8'd32;
+    strap_wnd_credits = 8'd32;
+    rx_rtx.delay = 1;
+    rx_wnd.delay = 1;
+    rx_rtx.jitter = 0;
+    rx_wnd.jitter = 0;
+    next_flow = 400;
+    stop = 1'b0;
+    pulse_edge = -1;
+    pulse_watch = 1'b1;
+    fork
+      while (!stop) begin
+        send_trim(next_flow, 24'h0B0000 + 24'(next_flow));
+        next_flow = next_flow == 799 ? 400 : next_flow + 1;
+      end
+      for (int k = 0; k < 8; k++) begin
+        int busy_rtx;
+        int busy_wnd;
+        idle(80);
+        pulse_number = k;
+        // Fall at (2k + 1)/16 of the cycle before edge 0, rise at an odd
+        // sixteenth of the cycle after it, each phase once
+        #(period_ns * (2 * k + 1) / 16.0);
+        busy_rtx = pulse_busy_rtx;
+        busy_wnd = pulse_busy_wnd;
+        rst_core_n = 1'b0;
+        @(posedge clk_core);
+        #(period_ns * (2 * ((5 * k + 3) % 8) + 1) / 16.0);
+        rst_core_n = 1'b1;
+        repeat (12) @(posedge clk_core);
+        pulse_edge = -1;
+        $display("one-edge reset %0d: fell at %0d/16 and rose at %0d/16 of a cycle, after %0d rtx and %0d wnd words in a row",
+                 k, 2 * k + 1, 2 * ((5 * k + 3) % 8) + 1, busy_rtx, busy_wnd);
+        if (busy_rtx < 4 || busy_wnd < 4)
+          fail($sformatf("one-edge reset %0d: the ports were not busy before the pulse (%0d rtx and %0d wnd words in a row)",
+                         k, busy_rtx, busy_wnd));
+        if (k == 7) stop = 1'b1;
+      end
+    join
+    pulse_watch = 1'b0;
+    $display("one-edge resets with words waiting: %0d edges with a port open, %0d malformed words, receivers dropped %0d rtx and %0d wnd words at edge 1",
+             pulse_open_errors, pulse_word_errors, rx_rtx.dropped, rx_wnd.dropped);
+  endtask
+
   task automatic test_core_reset();
     start(24, 24, 2);
     sb.set_exact(1'b0);
@@ -1719,6 +2165,7 @@ module cre_tb;
     credit_from_edge(CREDIT_EDGE - 1);
     credit_from_edge(CREDIT_EDGE);
     short_resets();
+    pulses_with_words();
     if (sb.resets < 4) fail($sformatf("only %0d core resets seen", sb.resets));
     finish_test();
   endtask
@@ -1802,8 +2249,94 @@ module cre_tb;
     quiesce("after both resets");
   endtask
 
+  function automatic logic [15:0] cut_of(logic [15:0] window);
+    logic [15:0] cut;
+    cut = window - (window >> sb.md_shift);
+    return cut < sb.min_window ? sb.min_window : cut;
+  endfunction
+
+  // Counter read that waits for its answer
+  task automatic read_counters(int slice, output logic [63:0] word);
+    logic [7:0] tag;
+    int waited;
+    tag = new_tag();
+    response_in[tag] = 1'b0;
+    send(w_counter_read(tag, slice));
+    waited = 0;
+    while (!response_in[tag] && waited < 400) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (!response_in[tag]) fail($sformatf("slice %0d: no answer to a counter read", slice));
+    word = response_in[tag] ? response_of[tag] : 64'd0;
+  endtask
+
+  // A fresh flow is cut once and then left quiet for about 1,900 cycles
+  // while the time base is reset, either twelve times after 45 ticks each
+  // or once for 540 ticks. Neither may keep the flow anchored, so a trim
+  // 2^23 + 1000 past its sequence is fresh again: one request and one
+  // update, and no stale count.
+  task automatic quiet_across_time_resets(int flow, logic [23:0] seq, bit held);
+    string where;
+    logic [63:0] word;
+    logic [23:0] stale;
+    logic [15:0] window;
+    int updates;
+    longint requests;
+    int sweeps;
+    where = held ? "time base held in reset" : "time base reset every 47 ticks";
+    if (sb.anchored[flow])
+      fail($sformatf("%s: flow %0d is anchored before its first trim", where, flow));
+    expect_cut(flow, seq, cut_of(sb.window_set[flow] ? sb.window[flow] : sb.init_window), where);
+    sweeps = sb.sweeps;
+
+    @(negedge clk_ts);
+    if (held) begin
+      rst_ts_n = 1'b0;
+      repeat (540) @(posedge clk_ts);
+      @(negedge clk_ts);
+      rst_ts_n = 1'b1;
+    end else begin
+      repeat (12) begin
+        repeat (45) @(posedge clk_ts);
+        @(negedge clk_ts);
+        rst_ts_n = 1'b0;
+        repeat (2) @(posedge clk_ts);
+        @(negedge clk_ts);
+        rst_ts_n = 1'b1;
+      end
+    end
+
+    sweeps = sb.sweeps - sweeps;
+    read_flow(flow, 1'b0, word);
+    if (word[1] != 1'b0)
+      fail($sformatf("%s: flow %0d reads anchored %0d after %0d quiet sweeps, expected 0",
+                     where, flow, word[1], sweeps));
+    read_counters(flow % 4, word);
+    stale = word[47:24];
+
+    window = cut_of(sb.window[flow]);
+    updates = updates_of[flow];
+    requests = sb.requests_of[flow];
+    send_trim(flow, seq + 24'h800000 + 24'd1000);
+    idle(60);
+    if (updates_of[flow] != updates + 1)
+      fail($sformatf("%s: flow %0d sent %0d window updates for its trim past half the range, expected 1",
+                     where, flow, updates_of[flow] - updates));
+    else if (update_window[flow] != window)
+      fail($sformatf("%s: flow %0d cut to window %0d, expected %0d", where, flow, update_window[flow], window));
+    if (sb.requests_of[flow] != requests + 1)
+      fail($sformatf("%s: flow %0d sent %0d requests for its trim past half the range, expected 1",
+                     where, flow, sb.requests_of[flow] - requests));
+    read_counters(flow % 4, word);
+    $display("%s: flow %0d quiet across %0d sweeps, then its trim past half the range sent %0d updates and %0d requests, stale count %0d to %0d",
+             where, flow, sweeps, updates_of[flow] - updates, sb.requests_of[flow] - requests, stale, word[47:24]);
+    if (word[47:24] != stale)
+      fail($sformatf("%s: slice %0d stale count rose from %0d to %0d with the trim of flow %0d",
+                     where, flow % 4, stale, word[47:24], flow));
+  endtask
+
   task automatic test_ts_reset();
-    int phase;
     real core_period;
     int jump_phases [4] = '{1, 2, 4, 9};
     start(32, 32, 2);
@@ -1818,41 +2351,53 @@ module cre_tb;
     repeat (20) @(posedge clk_core);
     send(w_global_read(new_tag(), REG_TIME_NOW));
 
-    // R22: a jump just after a toggle of the sweep bit. Flows 90 to 93 are
-    // cut at phase 24 and owe nothing when the time base is reset 1 to 9
-    // ticks after the toggle at 32. A second trim of the same round trip
-    // must not cut again. Flows 100 to 103 are left alone and must stay
-    // anchored for the full quiet interval after the jump, to the second
-    // toggle at 64.
-    send(w_global_write(REG_SWEEP_BIT, 32'd5));
+    // R22: a time-base reset just after a sweep. Flows 90 to 93 are cut 40
+    // cycles ahead of a sweep and owe nothing when the time base is reset 1
+    // to 9 ticks after it. A second trim of the same round trip must not cut
+    // again. Flows 100 to 103 are left alone. The reset must neither
+    // unanchor them early nor give them a longer quiet interval, so they
+    // are still anchored halfway to the next sweep and unanchored just
+    // after it.
+    write_sweep_bit(5);
     idle(400);
     foreach (jump_phases[k]) begin
       int updates;
+      int swept;
       logic [23:0] seq;
       seq = 24'h001000 + 24'(k * 24'h001000);
-      while (ts_count % 64 != 32 - 8) @(posedge clk_core);
+      swept = sb.next_sweep_edge();
+      if (sb.core_edge > swept - 44) swept += sb.interval_next();
+      wait_edge(swept - 40);
       send_trim(90 + k, seq);
       send_trim(100 + k, seq);
-      phase = 32 + jump_phases[k];
-      while (ts_count % 64 != phase) @(posedge clk_core);
+      wait_edge(swept);
+      repeat (jump_phases[k]) @(posedge clk_ts);
       updates = updates_of[90 + k];
+      @(negedge clk_ts);
       rst_ts_n = 1'b0;
       repeat (3) @(posedge clk_ts);
+      @(negedge clk_ts);
       rst_ts_n = 1'b1;
-      while (ts_count < 44) @(posedge clk_core);
+      wait_edge(swept + 60);
       send_trim(90 + k, seq + 24'd1);
-      expect_anchored(90 + k, 1'b1, $sformatf("jump %0d ticks after a toggle", jump_phases[k]));
-      expect_anchored(100 + k, 1'b1, $sformatf("jump %0d ticks after a toggle", jump_phases[k]));
+      expect_anchored(90 + k, 1'b1, $sformatf("time-base reset %0d ticks after a sweep", jump_phases[k]));
+      expect_anchored(100 + k, 1'b1, $sformatf("time-base reset %0d ticks after a sweep", jump_phases[k]));
       if (updates_of[90 + k] != updates)
-        fail($sformatf("flow %0d cut again after a time-base reset %0d ticks after a toggle",
+        fail($sformatf("flow %0d cut again after a time-base reset %0d ticks after a sweep",
                        90 + k, jump_phases[k]));
-      while (ts_count < 64 + 8) @(posedge clk_core);
-      expect_anchored(100 + k, 1'b0, "second toggle after the jump");
+      wait_edge(swept + sb.interval_next() + 2);
+      expect_anchored(100 + k, 1'b0, "second sweep after its trim, with a time-base reset between");
     end
     if (sb.jumps < 6) fail($sformatf("only %0d time jumps seen", sb.jumps));
     idle(40);
-    send(w_global_write(REG_SWEEP_BIT, 32'd19));
-    quiesce("time-base resets after toggles");
+
+    // Ageing goes on through time-base resets, here with sweeps every 256
+    // cycles (sweep_bit 6)
+    write_sweep_bit(6);
+    quiet_across_time_resets(110, 24'h123456, 1'b0);
+    quiet_across_time_resets(115, 24'h654321, 1'b1);
+    write_sweep_bit(19);
+    quiesce("time-base resets after sweeps");
     ts_reset_alone();
     both_resets();
 
