@@ -259,7 +259,7 @@ handled as above, so it is marked, requested and cuts:
 
 A flow goes back to unanchored when it has been quiet across two sweeps.
 Sweeps come every 2^(``sweep_bit`` + 2) core cycles. They are counted from
-the last core reset and take effect at each edge ``e`` for which ``e - 7`` is
+the last core reset and take effect at each edge ``e`` for which ``e - 6`` is
 a positive multiple of the interval, with edges numbered as in Edges after a
 core reset. At each sweep every anchored flow with neither seen nor
 owed set is unanchored, and then every seen flag is cleared. Quiet means no

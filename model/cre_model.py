@@ -55,7 +55,7 @@ TIME_NOW_MASK = FULL_MASK & ~((1 << 32) - 1)
 
 # Edges after a core reset
 OPEN_EDGE = 9
-SWEEP_EDGE = 7
+SWEEP_EDGE = 6
 
 # Slack in cycles between two operations of one flow in the slice pipeline
 AGEING_MARGIN = 12

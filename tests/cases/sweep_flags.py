@@ -10,7 +10,7 @@ HEADER = """\
 # to {group_last}). Each group's 16 flows are written in one burst and read back
 # at once: a group mate's write never unanchors a flow, even when a sweep has
 # cleared its seen flag. At sweep_bit 5 sweeps come every 128 cycles from the
-# core reset, so those at edges 135 and 391 fall inside the write bursts of the
+# core reset, so those at edges 134 and 390 fall inside the write bursts of the
 # third and eighth groups. After the last group every flow has been quiet
 # across two sweeps, so the second reads find each one unanchored with its own
 # window. One write every two cycles keeps pace with the slice, so its queue
