@@ -503,8 +503,9 @@ proc free_spots {y width x} {
 }
 
 # A cell that found no free site, or that the legalizer pushed back beside
-# a neighbour, gets another pass once the rows are legal again.
-for {set pass 1} {$pass <= 3} {incr pass} {
+# a neighbour, gets another pass once the rows are legal again. In the
+# slice's full rows the count of such cells fell by about half a pass.
+for {set pass 1} {$pass <= 6} {incr pass} {
     set ::occupied {}
     set ::held {}
     foreach inst [$block getInsts] {

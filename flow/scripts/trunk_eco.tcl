@@ -199,7 +199,7 @@ for {set round 1} {$round <= 5} {incr round} {
         }
     }
     set names [lmap net [dict keys $again] {$net getName}]
-    utl::info FLW 60 "trunk ECO round $round: [llength $names] trunk nets off $::env(CLOCK_TRUNK_LAYERS)[expr {[llength $names] ? ": [join [lrange $names 0 9] {, }]" : ""}]"
+    utl::info FLW 63 "trunk ECO round $round: [llength $names] trunk nets off $::env(CLOCK_TRUNK_LAYERS)[expr {[llength $names] ? ": [join [lrange $names 0 9] {, }]" : ""}]"
     if {![llength $names] || $round == 5} {
         break
     }
@@ -214,29 +214,94 @@ for {set round 1} {$round <= 5} {incr round} {
                 set iterm [odb::dbITerm_getITerm $block $owner]
                 lappend cells [list [$iterm getInst] [$iterm isInputSignal]]
             }
-            set pick [lindex [lindex $cells 0] 0]
+            # Loads first, then the driver, until one finds free sites
+            set loads {}
+            set drivers {}
             foreach cell $cells {
                 if {[lindex $cell 1]} {
-                    set pick [lindex $cell 0]
+                    lappend loads [lindex $cell 0]
+                } else {
+                    lappend drivers [lindex $cell 0]
+                }
+            }
+            set picks [concat $loads $drivers]
+
+            # Two cells of the fault in one row: mirroring one of them in
+            # place takes its pin to its far side, with no cell moved
+            set flipped ""
+            if {[llength $cells] == 2} {
+                set first [lindex [lindex $cells 0] 0]
+                set second [lindex [lindex $cells 1] 0]
+                set first_box [$first getBBox]
+                set second_box [$second getBBox]
+                if {[$first_box yMin] == [$second_box yMin]} {
+                    foreach candidate $picks {
+                        set other [expr {$candidate eq $first ? $second : $first}]
+                        set box [$candidate getBBox]
+                        set other_box [$other getBBox]
+                        set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+                        set other_centre [expr {([$other_box xMin] + [$other_box xMax]) / 2}]
+                        set pin_x {}
+                        foreach owner $owners {
+                            set iterm [odb::dbITerm_getITerm $block $owner]
+                            if {[$iterm getInst] eq $candidate} {
+                                set pin_x [lindex [$iterm getAvgXY] 1]
+                            }
+                        }
+                        if {$pin_x eq "" || [$candidate getPlacementStatus] ne "PLACED"} {
+                            continue
+                        }
+                        set toward [expr {($pin_x - $centre) * ($other_centre - $centre) > 0}]
+                        if {$toward} {
+                            set mirror [dict get {R0 MY MY R0 MX R180 R180 MX} [$candidate getOrient]]
+                            utl::info FLW 66 "trunk ECO round $round: [$candidate getName] mirrored to $mirror for [$net getName]"
+                            set left [$box xMin]
+                            set bottom [$box yMin]
+                            $candidate setOrient $mirror
+                            set box [$candidate getBBox]
+                            lassign [$candidate getLocation] origin_x origin_y
+                            $candidate setLocation [expr {$origin_x + $left - [$box xMin]}] [expr {$origin_y + $bottom - [$box yMin]}]
+                            set flipped $candidate
+                            break
+                        }
+                    }
+                }
+            }
+            if {$flipped ne ""} {
+                foreach iterm [$flipped getITerms] {
+                    set other [$iterm getNet]
+                    if {$other ne "NULL" && ![$other isSpecial] && $other ni $taken} {
+                        lappend taken $other
+                    }
+                }
+                continue
+            }
+
+            set pick ""
+            set x ""
+            foreach candidate $picks {
+                if {[$candidate getPlacementStatus] ne "PLACED"} {
+                    continue
+                }
+                set keep_clear {}
+                foreach cell $cells {
+                    set other [lindex $cell 0]
+                    if {$other ne $candidate} {
+                        set other_box [$other getBBox]
+                        lappend keep_clear [list [$other_box xMin] [$other_box yMin] [$other_box xMax] [$other_box yMax]]
+                    }
+                }
+                lassign [free_place $candidate $keep_clear [expr {$round > 2 ? 2 : 0}]] x y orient
+                if {$x ne ""} {
+                    set pick $candidate
                     break
                 }
             }
-            if {$pick eq "" || [$pick getPlacementStatus] ne "PLACED"} {
+            if {$pick eq ""} {
+                utl::info FLW 65 "trunk ECO round $round: no free sites for the cells at the fault of [$net getName]"
                 continue
             }
-            set keep_clear {}
-            foreach cell $cells {
-                set other [lindex $cell 0]
-                if {$other ne $pick} {
-                    set other_box [$other getBBox]
-                    lappend keep_clear [list [$other_box xMin] [$other_box yMin] [$other_box xMax] [$other_box yMax]]
-                }
-            }
-            lassign [free_place $pick $keep_clear [expr {$round > 2 ? 2 : 0}]] x y orient
-            if {$x eq ""} {
-                continue
-            }
-            utl::info FLW 61 "trunk ECO round $round: [$pick getName] moved from ([expr {[[$pick getBBox] xMin] / double($unit)}] [expr {[[$pick getBBox] yMin] / double($unit)}]) to ([expr {$x / double($unit)}] [expr {$y / double($unit)}]) for [$net getName]"
+            utl::info FLW 64 "trunk ECO round $round: [$pick getName] moved from ([expr {[[$pick getBBox] xMin] / double($unit)}] [expr {[[$pick getBBox] yMin] / double($unit)}]) to ([expr {$x / double($unit)}] [expr {$y / double($unit)}]) for [$net getName]"
             $pick setOrient $orient
             $pick setLocation $x $y
             foreach iterm [$pick getITerms] {
