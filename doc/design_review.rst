@@ -374,8 +374,13 @@ Those cases held except as below.
      - Serious
      - S0 issues nothing in the cycle before a sweep either, so S1 is empty
        at every sweep, and only activity in S2 holds it. Stale trims,
-       drains and reads never hold a sweep.
-     - ageing (stale trims in S1 at two sweeps in a row)
+       drains and reads never hold a sweep. The bench's case then showed the
+       next trim, three cycles behind a stale one in S2 at the sweep, taking
+       the forwarded row instead of a fresh entry, so forwarding now needs
+       the flow anchored.
+     - ageing (stale trims of three flows around two sweeps in a row, at
+       every phase of the pipeline); the pipeline model's check that a quiet
+       flow owing nothing is unanchored at its second sweep
    * - A2
      - The plan defined the sweep twice, once as a carry into bit
        ``sweep_bit + 2``, which a 21-bit count lacks at bit 19, and read as a
@@ -385,8 +390,9 @@ Those cases held except as below.
      - One definition: the low ``sweep_bit + 2`` bits of the count all ones.
        Every sweep then falls on a count of 3 modulo 4, four cycles apart at
        least, and the register holds the value to 19.
-     - ageing (writes of ``sweep_bit`` between sweeps); config (a write
-       above 19 reads 19)
+     - ageing (``sweep_bit`` from 5 to 4 and back at three phases of the
+       count); config (a write above 19 reads 19). The four-cycle spacing
+       itself has no test at the ports.
    * - A3
      - The bounds were given as more than 2.00 ms and 4.77 million
        sequences, where the shortest quiet time is 2^21 + 1 cycles

@@ -306,7 +306,9 @@ stale trims do not hold a sweep, so a flow that is only polled, or only sent
 late notifications, still ages. A stale trim that passes S2 at the sweep may
 write back the entry of a flow that the sweep has just unanchored, which is
 harmless, since the flow owed nothing and its next trim writes a fresh
-entry. This guard relies on sweeps being at least three cycles apart (the
+entry. That trim can issue three cycles behind the stale one, where the
+forwarding select would take the stale trim's row, so the select forwards
+only for an anchored flow and the fresh entry wins. This guard relies on sweeps being at least three cycles apart (the
 pipeline model loses an owed bit when sweeps come in consecutive cycles), and
 the age count gives at least four. The two blocked issue slots cost one slot
 in 2^20 at the default bit.
@@ -740,15 +742,26 @@ trunk on its layers. Once the tree stands, the flow moves each clock cell
 that stands within 0.6 um of another clock cell of its trunk nets to the
 nearest free sites within 5 um, in its row or up to six rows away, where it
 is 0.6 um from all of them, or in a full row to the nearest sites at that
-distance, where the legalizer moves the cells it lands on. Before detailed
+distance, where the legalizer moves the cells it lands on. A cell that
+found no room, or that the legalizer pushed back beside a neighbour, gets
+up to five more passes once the rows are legal again. Before detailed
 routing, the trunk nets lose their guides below the trunk layers, and the
 router then climbs from each pin straight to the trunk.
 The router may still hop a trunk wire through the layer below to change
 tracks (0.12 um of M4 between two M5 vias, four times in one slice layout).
 On the routed level, after the timing ECO, each trunk net that has a wire
 below the trunk layers beyond its stubs, or a piece there that joins two
-pins, loses its wire and is routed again on its own, and the search
-repeats up to three times.
+pins, loses its wire and is routed again on its own. A net that is still
+off its layers after that is mended at the cell. Where the two cells of a
+join abut in one row, the one whose pin faces the other is mirrored in
+place, which takes its pin to its far side. Otherwise the clock cell at the
+fault, a load where there is one, moves to the nearest free sites at least
+0.5 um away and 1 um clear of the other cells at the fault, from the second
+move two rows away or more, because a strap along the row holds the way up
+in the whole row. At the top a buffer under the M6 strap pair ran 1.8 um
+along M4 to reach a free stack, however often its net alone was routed
+again. The search runs five rounds. The repair after the tree legalizes
+the rows again, so two clock cells can abut once more by then.
 
 A cell's clock pin is on M1 and a port's on M3, so every trunk net must leave
 the trunk layers at each of its pins. The router climbs from the pin through
