@@ -656,6 +656,48 @@ foreach net [$block getNets] {
 # budgets count from, so the constraints are read once more.
 time_corners_apart {estimate_parasitics -placement}
 
+# Clock buffers too small for their nets
+# Repair leaves clock nets alone, and the tree builder left a BUFx2 on four
+# BUFx12f inputs at the top, 76 ps at the slow corner. Sign-off holds the
+# clock pins to the 45 ps clock limit at the typical corner and to the
+# 75 ps data limit at the slow one, which failed. Each clock buffer whose
+# output slews past 70 ps at the slow corner, 5 ps kept for extraction,
+# takes the next larger buffer, up to three steps.
+set slew_limit 70.0
+set buffer_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
+lassign [clock_trunk_nets] slew_trunk slew_leaf_count slew_leaves
+for {set step 1} {$step <= 3} {incr step} {
+    set resized 0
+    foreach net [concat $slew_trunk $slew_leaves] {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {![regexp {^(BUFx[0-9a-z]+)(_ASAP7.*)$} [[$inst getMaster] getName] -> size suffix]} {
+                continue
+            }
+            set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+            set index [lsearch -exact $buffer_sizes $size]
+            if {$pin eq "" || [get_property $pin slew_max] <= $slew_limit || $index < 0 || $index == [llength $buffer_sizes] - 1} {
+                continue
+            }
+            set bigger [lindex $buffer_sizes [expr {$index + 1}]]$suffix
+            utl::info FLW 67 "clock buffer [$inst getName] $size to $bigger, [format %.1f [get_property $pin slew_max]] ps"
+            replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$bigger] 0]
+            incr resized
+        }
+    }
+    if {!$resized} {
+        break
+    }
+    estimate_parasitics -placement
+    set resized_any 1
+}
+if {[info exists resized_any]} {
+    detailed_placement
+}
+
 repair_timing_helper
 detailed_placement
 check_placement
