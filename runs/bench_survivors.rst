@@ -311,3 +311,26 @@ runs happen to use that flow. We copied only flag 209's owed flag, in its
 two forms. The empty drains that a false owed flag brings also take an issue
 slot from a ready operation once in nine issues, which no case measures.
 Gate-level runs and coverage were not run here.
+
+Release 1.3
+-----------
+
+The bench's runs for release 1.3 (one-edge core resets with words waiting,
+time-base resets repeated and held, stale trims at two sweeps in a row,
+``sweep_bit`` writes at three phases of the count) and the RTL changes of
+that release moved the draw. The checks of the working tree on 3a91309's RTL
+with the bench of 1d127d9, before the release run, read:
+
+================  ===================  ==================
+Level             Whole draw           Control logic
+================  ===================  ==================
+``cre_slice``     29 of 30             20 of 20
+``cre_top``       30 of 30             20 of 20
+================  ===================  ==================
+
+The one survivor, slice 25, is release 1.0's 25 again: a bit of the fresh
+base in S1 stuck at 0 takes the base-advance path, which writes the same
+entry. Release 1.2's survivor 19 lay on the S1 write term of the sweep
+guard, which release 1.3 removes. Coverage read 100% of lines and
+branches at the slice. Gate-level runs passed at both levels on the final
+netlists of the working build.
