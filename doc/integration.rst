@@ -36,7 +36,7 @@ synchronously inside.
 
 The block has its own clock trees from its pins. The table gives the mean
 arrival of each clock at the block's registers, counted from the pin, at
-each corner of the release run (commit 8a41e92, release 1.2). The ports are
+each corner of the release run (commit 586bd51, release 1.3). The ports are
 timed against that mean (see Port timing), so the chip's tree must bring the
 clock edge to the registers that face our ports at the same time, within the
 uncertainty above: its insertion to those registers must exceed its
@@ -53,17 +53,17 @@ the chip does not see.
      - TT
      - FF
    * - ``clk_core``, top registers
-     - 459.2 ps
-     - 339.2 ps
-     - 280.9 ps
+     - 459.3 ps
+     - 328.5 ps
+     - 271.4 ps
    * - ``clk_core`` inside a slice, from the slice's pin (published by the slice)
-     - 250.4 (flat 252.6) ps
-     - 193.9 ps
-     - 162.9 (flat 163.9) ps
+     - 245.6 (flat 247.9) ps
+     - 190.3 ps
+     - 160.3 (flat 161.3) ps
    * - ``clk_ts``
-     - 66.2 ps
+     - 65.3 ps
      - 49.2 ps
-     - 41.1 ps
+     - 41.6 ps
 
 Release 1.1's figures were later than release 1.0's (396.8, 287.3 and
 233.0 ps at the top), because the slices' tap trees reach the clock gates
@@ -190,7 +190,7 @@ Outline and pins
 ----------------
 
 The figures in this section come from the routed top of the release run
-(commit 8a41e92, release 1.2). The die is 596.5 by 193.9 um, with its origin
+(commit 586bd51, release 1.3). The die is 596.5 by 193.9 um, with its origin
 at the lower left corner. The tables list the pins of each side in order
 along it, west to east or south to north, with the adjacent bits of a bus in
 one row. A position is the centre of the pin along its side.
@@ -221,15 +221,15 @@ bump pattern, or drop in the package, is not covered.
    :header-rows: 1
    :widths: 46 27 27
 
-   * - Figure, release run on commit 8a41e92 (release 1.2)
+   * - Figure, release run on commit 586bd51 (release 1.3)
      - Slice
      - Top
    * - Static IR drop, worst rail
      - 0.38% (limit 0.6%)
      - 1.16% (limit 2.4%)
    * - Power in the bench's workload, typical
-     - 53.6 mW (53.5 at release 1.1)
-     - 246.8 mW, slices included (the same at release 1.1)
+     - 53.5 mW (53.6 at release 1.2)
+     - 246.6 mW, slices included (246.8 at release 1.2)
 
 The memories have typical-only views, and their power is what the
 configuration states for them, so the power and the drop are estimates.

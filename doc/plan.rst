@@ -1212,11 +1212,11 @@ level.
 Measured
 --------
 
-These come from the release run of 1.2 on commit 8a41e92 (``make signoff``
+These come from the release run of 1.3 on commit 586bd51 (``make signoff``
 from a clean checkout with the sign-off command's release bars,
 runs/signoff_one_commit.rst and runs/signoff.csv), from our own scripts in
 that run and from the testbench. Both levels gave SIGNOFF PASS. Release
-1.1's figure (commit ce6eca9) stands in brackets where it moved. Memory
+1.2's figure (commit 8a41e92) stands in brackets where it moved. Memory
 figures rest on abstract and typical-only views, so the drop, the memory
 read times and the power are estimates.
 
@@ -1229,19 +1229,19 @@ read times and the power are estimates.
      - Measured
    * - Slice cells after synthesis
      - 62,000
-     - 43,640 (46,410)
+     - 43,630 (43,640)
    * - Top cells after synthesis (slice as a box)
      - 26,000
-     - 13,630 (23,371)
+     - 13,574 (13,630)
    * - Slice instances as placed (no fill, decap or tap)
      - 62,000
-     - 66,647 (66,867)
+     - 64,704 (66,647)
    * - Top instances as placed
      - 26,000
-     - 27,935 (27,894)
+     - 27,317 (27,935)
    * - Slice cell and tap area
      - 6,850 um2
-     - 8,240 um2, 63.6% of the core less the macros (8,216 um2, 63.5%)
+     - 8,051 um2, 62.2% of the core less the macros (8,240 um2, 63.6%)
    * - Slice outline
      - 128 x 139 um
      - 139.59 x 146.61 um
@@ -1250,42 +1250,42 @@ read times and the power are estimates.
      - 596.5 x 193.9 um (3.1:1), channels 8.0 um
    * - Setup slack, SS aged
      - 0 or more
-     - slice +14.4 ps (+25.6), top +65.4 ps (+83.2), flat +0.6 ps (+11.9)
+     - slice +24.4 ps (+14.4), top +97.3 ps (+65.4), flat +11.5 ps (+0.6)
    * - Hold slack, FF
      - 0 or more
-     - slice +8.9 ps (+9.2), top +11.6 ps, flat +9.5 ps (+9.6)
+     - slice +10.5 ps (+8.9), top +11.5 ps (+11.6), flat +10.2 ps (+9.5)
    * - Hold buffers
      - 810 memory inputs x 5 in the slice
-     - slice 2,445 (3,429), top 3,864 (3,021), counted by name
+     - slice 2,425 (2,445), top 3,459 (3,864), counted by name
    * - SLVT share
      - 28% at most
-     - slice 14.7% (18.9%), top 6.5% (5.9%)
+     - slice 23.1% (14.7%), top 7.5% (6.5%)
    * - Static IR drop
      - 0.6% slice, 2.4% top
      - slice 0.378%, top 1.16%
    * - Power in the bench's workload, typical
      - 57.5 mW slice, 266.0 mW top (goals)
-     - slice 53.6 mW (53.5), top 246.8 mW, slices included
+     - slice 53.5 mW (53.6), top 246.6 mW, slices included (246.8)
    * - Clock gates
      - 109 a slice, 74 at the top
-     - 109 a slice, 74 at the top; 5,685 of 6,398 slice flops and 4,828 of
-       6,436 top flops behind them
+     - 109 a slice, 74 at the top, behind which 5,685 of the slice's then
+       6,398 flops and 4,828 of the top's 6,436 were counted at release 1.1;
+       the slice now has 6,399 flops, and the gated counts were not redone
    * - Scan chains
      - one domain a chain
      - slice 4 of 1599 to 1600 flops; top 16 through the slices, 16 to
        18 of 2131 to 2132 clk_core flops, 19 of 42 clk_ts flops
    * - Slice clock insertion, SS / FF
      - published by the slice
-     - 250.4 / 162.9 ps published, 252.6 / 163.9 ps flat (248.1 / 161.7,
-       250.3 / 162.5)
+     - 245.6 / 160.3 ps published, 247.9 / 161.3 ps flat (250.4 / 162.9,
+       252.6 / 163.9)
    * - Slice registers against their top neighbours
      - within 15 ps
-     - -8.9 to -0.4 ps SS, +0.7 to +7.3 ps FF (+8.6 to +13.4, +11.9 to
-       +15.0)
+     - -3.0 to +1.6 ps SS, +5.3 to +9.4 ps FF (-8.9 to -0.4, +0.7 to
+       +7.3)
    * - Trunk wire below the trunk layers, beyond pin stubs
      - none
-     - none at either level (803 um in the slice, 1,775 um at the top,
-       where only the nets to the taps were trunk)
+     - none at either level
    * - Idle latency
      - 16 cycles
      - 16 cycles

@@ -71,3 +71,10 @@ Release 1.2 added about 4 minutes to the slice's detailed routing, where
 every trunk pin now climbs to the trunk layers, and the two sweep cases to
 the bench, so CI grew from 11 min 56 s to 16 min 39 s on 8a41e92, still
 inside the 30 minutes.
+
+On 586bd51 (release 1.3), in a fresh clone with an empty HOME, alone on the
+machine after the release run, CI passed in 6 minutes 37 seconds (``ci:
+every step passed``), against 16 min 39 s on 8a41e92. No check was dropped
+or shortened. The slice's first detailed routing took 56 s in this run and
+81 s in the release run, where release 1.2's took 270 s; we did not look
+further into the rest of the difference.

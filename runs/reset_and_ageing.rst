@@ -122,3 +122,52 @@ estimate the wires from placement, did not show it, and only the final
 extraction and sign-off's electrical check did. The legalization now runs
 only when a buffer changed, and the slice's routed DEF is byte for byte the
 one before the step.
+
+Results
+-------
+
+The release run on 586bd51 gave SIGNOFF PASS at both levels, and every own
+script passed (runs/signoff_one_commit.rst, tenth run).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.2 (8a41e92)
+     - Release 1.3 (586bd51)
+   * - Setup, SS aged: slice / top / flat
+     - +14.4 / +65.4 / +0.6 ps
+     - +24.4 / +97.3 / +11.5 ps
+   * - Hold, FF: slice / top / flat
+     - +8.9 / +11.6 / +9.5 ps
+     - +10.5 / +11.5 / +10.2 ps
+   * - Instances as placed, slice / top
+     - 66,647 / 27,935
+     - 64,704 / 27,317
+   * - Hold buffers, slice / top
+     - 2,445 / 3,864
+     - 2,425 / 3,459
+   * - SLVT share, slice / top
+     - 14.7% / 6.5%
+     - 23.1% / 7.5%
+   * - Slice utilization
+     - 63.6%
+     - 62.2%
+   * - Power, slice / top
+     - 53.6 / 246.8 mW
+     - 53.5 / 246.6 mW
+   * - Trunk below the trunk layers beyond stubs, slice / top
+     - none / none
+     - none / none
+   * - Clock balance, SS / FF
+     - -8.9 to -0.4 / +0.7 to +7.3 ps
+     - -3.0 to +1.6 / +5.3 to +9.4 ps
+   * - Mutants, slice / top
+     - 28 of 30, 20 of 20 / 30 of 30, 20 of 20
+     - 29 of 30, 20 of 20 / 30 of 30, 20 of 20
+
+The slice's SLVT share rose with the new netlist, and stays well inside the
+28% limit. What went unchecked: the four-cycle spacing of sweeps and the
+exact edge of a sweep have no test at the ports; the DRC deck ran on the
+sign-off runs' own sampled windows only.

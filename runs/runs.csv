@@ -80,3 +80,10 @@ clock_trunk_layers,cre_slice,final,14.4,0.0,8.9,,0,8155,"whole trunk on M5-M6: 0
 clock_trunk_layers,cre_top,final,65.4,0.0,11.6,,0,4768,"whole trunk on M6-M7: 0 um below beyond stubs (1.1: 1,775 um, 247 pieces); flat balance -8.9 to +7.3 ps over both corners; flat +0.6 / +9.5 ps"
 signoff_one_commit,cre_slice,final,14.4,0.0,8.9,,0,8155,"release run on 8a41e92 (release 1.2), release bars, SIGNOFF PASS; power 53.62 mW against the 57.5 mW goal"
 signoff_one_commit,cre_top,final,65.4,0.0,11.6,,0,4768,"release run on 8a41e92 (release 1.2), release bars, SIGNOFF PASS; power 246.80 mW against 266.0; own scripts pass, trunk report passes at both levels, flat +0.6 / +9.5 ps"
+reset_and_ageing,cre_slice,final,8.1,0.0,,,0,,"new RTL, first layout (flow report): trunk report failed, two pieces joining abutting or 0.43 um apart buffers on M2"
+reset_and_ageing,cre_top,final,53.6,0.0,,,0,,"new RTL, first layout (flow report): trunk report failed, two nets 1.8 um along M4 under the M6 strap pair"
+reset_and_ageing,cre_slice,route,,,,,0,,"trunk ECO routing stubborn nets with their 2,092 neighbours (dropped): 13 trunk nets off M5-M6, mostly M4 hops"
+reset_and_ageing,cre_slice,signoff,24.4,0.0,10.5,,0,7967,"third layout of the new RTL: spacing in up to six passes, one buffer mirrored by the trunk ECO; trunk report passes"
+reset_and_ageing,cre_top,signoff,,,,,0,,"electrical failed: BUFx2 on four BUFx12f clock inputs at 76.1 ps, slow corner; fixed by the clock buffer sizing step (55.3 ps)"
+signoff_one_commit,cre_slice,final,24.4,0.0,10.5,,0,7967,"release run on 586bd51 (release 1.3), release bars, SIGNOFF PASS; power 53.54 mW against the 57.5 mW goal"
+signoff_one_commit,cre_top,final,97.3,0.0,11.5,,0,4722,"release run on 586bd51 (release 1.3), release bars, SIGNOFF PASS; power 246.58 mW against 266.0; own scripts pass, trunk report passes at both levels, flat +11.5 / +10.2 ps"

@@ -415,3 +415,54 @@ S3 group counts read on the flow's extraction, where sign-off's slice run
 reads +14.4 ps. The pictures in runs/ come from the same layouts.
 After the run, ``make check-pin-table`` found the committed pin table equal
 to the routed top's DEF.
+
+
+Tenth run, commit 586bd51: release 1.3
+--------------------------------------
+
+``make -j4 signoff SIGNOFF_ARGS="-j 10 --release"`` from a clean checkout of
+586bd51 with an empty build folder, with the release bars and nothing in
+signoff/pending, took 42 minutes 30 seconds and make ended with exit 0.
+
+=========  ===========================================================  ===========
+Level      Sign-off command                                             Own scripts
+=========  ===========================================================  ===========
+cre_slice  SIGNOFF PASS: 29 passed; not applicable: frozen, antenna,    pass
+           rebuilt, levels, faults
+cre_top    SIGNOFF PASS: 30 passed; not applicable: frozen, antenna,    pass
+           rebuilt, faults
+=========  ===========================================================  ===========
+
+Commit 586bd51 is therefore release 1.3, with the RTL of the reset and
+ageing repairs (runs/reset_and_ageing.rst). The power goals stay met:
+53.54 mW against 57.5 at the slice and 246.58 mW against 266.0 at the top.
+Both routed DEFs of the run are byte for byte those of the working build
+whose checks the run record gives. Figures lines, as reported::
+
+    cre_slice: synth_cells=43630 die_area_um2=20465 core_area_um2=19852 cell_area_um2=7966.8
+      wire_length_um=4.3457e+05 power_mw=53.54 period_ns=0.952 setup_slack_ns=0.024432
+      hold_slack_ns=0.010549 timed_endpoints=33990 exceptions=1 excepted_endpoints=0
+    cre_top: synth_cells=13574 die_area_um2=1.1564e+05 core_area_um2=26159 cell_area_um2=4722.3
+      wire_length_um=2.9204e+05 power_mw=246.58 period_ns=0.952 setup_slack_ns=0.097299
+      hold_slack_ns=0.011513 timed_endpoints=34244 exceptions=13 excepted_endpoints=88 max_delays_ns=1.428
+
+Own scripts::
+
+    check_aging: pass, late cell derate 1.1235 on data and clock (both levels, both modes)
+    XCHECK PASS at both levels; scan flush: 24 chain lines, 0 of 96 bits wrong each
+    pass utilization 62.2% (8051 um2 of cells and taps over 12946 um2)
+    PASS: 377 trunk nets on M5-M6 apart from stubs within 1.0 um of their pins, 463 leaf nets
+    PASS: 371 trunk nets on M6-M7 apart from stubs within 1.0 um of their pins, 618 leaf nets
+    pass flat timing func SS: 0.0115 ns      pass flat timing func FF: 0.0102 ns
+    pass flat timing shift SS: 0.2518 ns     pass flat timing shift FF: 0.0102 ns
+    pass clock balance u_slice0..3 SS: -3.0 to +1.6 ps (limit 15.0)
+    pass clock balance u_slice0..3 FF: +5.3 to +9.4 ps (limit 15.0)
+    PASS check-views (worst +1.06 ps slow, +1.97 ps aged slow, +0.65 ps fast)
+    PASS check-handoff-sdc
+
+The record check passed at both levels against runs/signoff.csv as renewed
+on 586bd51. The top's power row there kept release 1.2's 246.8 mW, since
+the partial run that renewed the rest had no slice run to take the slices'
+power from; the release run's 246.58 mW lies within the check's 2%. The
+pictures in runs/ come from the working build, whose layouts the run
+reproduced.

@@ -8,68 +8,67 @@ requests, and cuts the flow's window at most once per round trip. It tracks
 level (`cre_top`) that classifies, dispatches, merges and spills. It is built
 on ASAP7 for 1.05 GHz at SS (0.63 V, 100 C) with a 7% late aging derate.
 
-![Routed top level of release 1.2: four slices along the north, top logic and spill queues in the south strip](runs/cre_top_final.png)
+![Routed top level of release 1.3: four slices along the north, top logic and spill queues in the south strip](runs/cre_top_final.png)
 
-**Release 1.2 is commit 8a41e92.** It puts the whole clock trunk on the trunk
-layers, M5 and M6 in each slice and M6 and M7 at the top, from the clock pin
-to the input of the last buffer or gate above the registers and memories
-(doc/plan.rst, Clock trunk layers). `make -j4 signoff SIGNOFF_ARGS="-j 10
---release"` from a clean checkout of that commit, with an empty build
-folder and nothing in signoff/pending, gave SIGNOFF PASS at `cre_slice`
-(29 checks passed) and at `cre_top` (30 passed) with the sign-off
-command's release bars, and every own script passed, the trunk layer
-report at both levels among them, in 56 minutes
-(runs/signoff_one_commit.rst, ninth run). The chip team's entry point is
-doc/integration.rst.
+**Release 1.3 is commit 586bd51.** It mends two faults of release 1.2's RTL.
+After a core reset pin low at a single edge, the credit ports sent a word of
+all zeros on `rtx_*` and `wnd_*` at edge 4. Time-base resets, repeated or
+held low, stopped the ageing of flows, so a quiet flow stayed anchored and
+its later trims were taken as stale. Ageing now counts core cycles, and the
+time base plays no part in it (doc/interface.rst, Anchoring and ageing).
+Both levels were laid out again from synthesis. `make -j4 signoff
+SIGNOFF_ARGS="-j 10 --release"` from a clean checkout of that commit, with
+an empty build folder and nothing in signoff/pending, gave SIGNOFF PASS at
+`cre_slice` (29 checks passed) and at `cre_top` (30 passed) with the
+sign-off command's release bars, and every own script passed, the trunk
+layer report at both levels among them, in 43 minutes (runs/signoff_one_commit.rst, tenth run; runs/reset_and_ageing.rst).
+The chip team's entry point is doc/integration.rst.
 
-Releases 1.0 and 1.1 routed the trunk only from the clock pin to the tap
-buffers. Their tap trees, clock gates and gated subtrees, memory clock
-feeds, the top's branches to the slices and the `clk_ts` tree ran in the
-clock routing range from M4 up. Read by release 1.2's trunk layer report,
-release 1.1 leaves 803 um of trunk wire below M5 in the slice and 1,775 um
-below M6 at the top beyond the pin stubs (runs/clock_trunk_layers.rst).
-
-Release 1.1 (commit ce6eca9) and release 1.0 (commit 0120f7c) stay
-rebuildable: the same command from a clean checkout of either commit, with
-an empty build folder, rebuilds and signs it off as before.
+Release 1.2 (commit 8a41e92) put the whole clock trunk on the trunk layers,
+M5 and M6 in each slice and M6 and M7 at the top, from the clock pin to the
+input of the last buffer or gate above the registers and memories
+(doc/plan.rst, Clock trunk layers; runs/clock_trunk_layers.rst). Releases
+1.0 and 1.1 routed the trunk only from the clock pin to the tap buffers.
+Release 1.2, release 1.1 (commit ce6eca9) and release 1.0 (commit 0120f7c)
+stay rebuildable: the same command from a clean checkout of any of them,
+with an empty build folder, rebuilds and signs it off as before.
 
 ## Targets and results
 
-Figures come from the release run on 8a41e92 (runs/signoff_one_commit.rst,
+Figures come from the release run on 586bd51 (runs/signoff_one_commit.rst,
 excerpts in runs/signoff_excerpts.txt), from our own scripts in that run,
-and from the testbench. Where a figure moved from release 1.1, the 1.1
+and from the testbench. Where a figure moved from release 1.2, the 1.2
 figure stands beside it in brackets. Memory timing, power and the IR drop
-at the memories rest on the kit's abstract and typical-only memory views, so they are
-estimates.
+at the memories rest on the kit's abstract and typical-only memory views,
+so they are estimates.
 
 | Target (hand-off sheet or locked goal) | Limit | Slice | Top |
 |---|---|---|---|
-| Power in the bench's workload (estimate) | 57.5 mW slice, 266.0 mW top | 53.6 mW (53.5) | 246.8 mW, slices included |
-| Setup at 0.952 ns, SS, aged 1.05 x 1.07 | 0 ps or more | +14.4 ps (+25.6) | +65.4 ps (+83.2); flat +0.6 ps (+11.9) |
-| Hold at FF, unaged | 0 ps or more | +8.9 ps (+9.2) | +11.6 ps; flat +9.5 ps (+9.6) |
+| Power in the bench's workload (estimate) | 57.5 mW slice, 266.0 mW top | 53.5 mW (53.6) | 246.6 mW, slices included (246.8) |
+| Setup at 0.952 ns, SS, aged 1.05 x 1.07 | 0 ps or more | +24.4 ps (+14.4) | +97.3 ps (+65.4); flat +11.5 ps (+0.6) |
+| Hold at FF, unaged | 0 ps or more | +10.5 ps (+8.9) | +11.5 ps (+11.6); flat +10.2 ps (+9.5) |
 | Transition, data / clock; fanout | 75 / 45 ps; 24 | pass | pass |
 | Spread throughput (bench) | 1000 per 1000 cycles | 1000 | |
 | Single-flow throughput (bench) | 333 per 1000 cycles | 333 | |
 | Idle latency, trim to request (bench) | 18 cycles at most | 16 | |
-| Instances as placed | about 62,000 / 26,000 | 66,647 (66,867) | 27,935 (27,894) |
+| Instances as placed | about 62,000 / 26,000 | 64,704 (66,647) | 27,317 (27,935) |
 | SRAMs | 31 | 7 a slice | 3 (31 in all) |
-| Slice utilization (cells and taps over the core less the macros) | 62% | 63.6% (63.5%) | |
+| Slice utilization (cells and taps over the core less the macros) | 62% | 62.2% (63.6%) | |
 | Channels between slices | 10 um at most | | 8.0 um |
 | Outline | about 3:1 | 139.59 x 146.61 um | 596.5 x 193.9 um (3.1:1) |
-| SLVT share | 28% at most | 14.7% (18.9%) | 6.5% (5.9%) |
-| Clock trunk layers, root to the last buffer or gate above the leaves | M5-M6 slice, M6-M7 top, only via stacks and pin stubs below | pass: 420 trunk nets, 198 um of stubs, none longer than 0.39 um (1.1 reached only the 5 nets to the taps: 803 um below M5 beyond stubs) | pass: 374 trunk nets, 359 um of stubs, none longer than 0.87 um (1.1 reached only the 28 nets to the taps: 1,775 um below M6 beyond stubs) |
-| Slice clock insertion (published, SS / FF) | | 250.4 / 162.9 (248.1 / 161.7) ps | flat 252.6 / 163.9 (250.3 / 162.5) ps |
-| Clock balance, slice registers against their top neighbours (our limit) | 15 ps | | -8.9 to -0.4 ps SS, +0.7 to +7.3 ps FF (+8.6 to +13.4, +11.9 to +15.0) |
-| Top's views against flat timing (our limit) | 5 ps | | slow +1.19, aged slow +1.92, fast -0.48 ps (+1.37, +1.86, -0.49) |
+| SLVT share | 28% at most | 23.1% (14.7%) | 7.5% (6.5%) |
+| Clock trunk layers, root to the last buffer or gate above the leaves | M5-M6 slice, M6-M7 top, only via stacks and pin stubs below | pass: 377 trunk nets, 188 um of stubs, none longer than 0.38 um (1.2: 420 nets, 198 um, 0.39 um) | pass: 371 trunk nets, 357 um of stubs, none longer than 0.68 um (1.2: 374 nets, 359 um, 0.87 um) |
+| Slice clock insertion (published, SS / FF) | | 245.6 / 160.3 (250.4 / 162.9) ps | flat 247.9 / 161.3 (252.6 / 163.9) ps |
+| Clock balance, slice registers against their top neighbours (our limit) | 15 ps | | -3.0 to +1.6 ps SS, +5.3 to +9.4 ps FF (-8.9 to -0.4, +0.7 to +7.3) |
+| Top's views against flat timing (our limit) | 5 ps | | slow +1.06, aged slow +1.97, fast +0.65 ps (+1.19, +1.92, -0.48) |
 | Static IR drop | 0.6% slice, 2.4% top | 0.378% | 1.16% |
 | Router DRC, opens, shorts, antennas | none | none | none |
 | DRC deck, LVS | no error beyond a stock block's | pass (42 of 210 windows), LVS pass | pass (240 of 1200 windows), LVS pass |
 | Coverage, lines and branches | 90% | 100%, 100% | 100%, 100% |
-| Mutants caught, design's own bench | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 (27 of 30) | 30 of 30, 20 of 20 (19 of 20) |
+| Mutants caught, design's own bench | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (28 of 30) | 30 of 30, 20 of 20 |
 | Gate-level runs | all pass | pass | pass |
 | Equivalence, routed netlist to RTL, scan_en at 0 | proved | proved | proved |
-| Equivalence with release 1.0, gates read as enables | proved | not proved: no answer in three runs, the last with stage invariants | proved in 21 s before; no answer on c76fe7b in two runs of 17 min |
-| CI, fresh clone | 30 minutes | 16 min 39 s (11 min 56 s) | |
+| CI, fresh clone | 30 minutes | 6 min 37 s (16 min 39 s) | |
 
 ## RTL freeze
 
@@ -78,7 +77,12 @@ RTL change needs a reason from a report, a review or a failing test. Release
 1.1 changed it once for that reason: commit 0831e1e adds the clock gates,
 with release 1.0's power table and the plan's clock gating section as its
 reason, and 06b0cf4 writes the gated arrays entry by entry so that the
-sign-off command's RTL read maps them. The slice outline, unchanged in 1.1:
+sign-off command's RTL read maps them. Release 1.3 changes it for two
+failing tests and one review finding: 8655b0c takes the datapath reset
+into the credit ports' valid flop and counts the age sweep in core cycles,
+with S0 idle in the cycle before a sweep (review A1), and 3a91309 forwards
+from S4 only for an anchored flow, which the bench's case for A1 showed to
+be needed. The slice outline, unchanged since 1.1:
 
 | Figure | Value |
 |---|---|
@@ -93,13 +97,19 @@ Both outlines stay inside the locked die-area goals.
 
 ## What is closed and what stays open
 
-Closed at release 1.2: the whole clock trunk on the trunk layers, read by
-the trunk layer report at both levels (runs/clock_trunk_layers.rst, and the
-review's G1 and T1 to T4 in doc/design_review.rst), and the balance of the
-slices against their top neighbours judged at both corners, now -8.9 to
-+7.3 ps against +15.0 ps at FF in 1.1. The two mutants that release 1.1's
-bench let through, slice 1 and top 107, fail directed cases
-(runs/bench_survivors.rst).
+Closed at release 1.3: the all-zero word after a one-edge core reset and the
+ageing that time-base resets stopped, each with a bench case that fails on
+release 1.2's RTL (runs/reset_and_ageing.rst). The review of the new ageing
+(A1 to A6 in doc/design_review.rst) found that stale trims could hold a
+quiet flow anchored, which the plan and the RTL now exclude, and the
+pipeline model checks it. The two faults' bench cases, the review's
+stale-trim case and `sweep_bit` writes at three phases of the count are in
+the ageing, core_reset and ts_reset runs.
+
+Closed at release 1.2 and kept: the whole clock trunk on the trunk layers,
+read by the trunk layer report at both levels (runs/clock_trunk_layers.rst,
+and the review's G1 and T1 to T4), and the balance of the slices against
+their top neighbours judged at both corners.
 
 Closed at release 1.1 and kept: sign-off at both levels with the release
 bars and both power goals, our own scripts (aging derate, four-state reset
@@ -107,65 +117,64 @@ check, scan flush through all 20 chains, floorplan and scan, trunk layers,
 flat timing with the clock balance, the views of the top against flat
 timing, and the hand-off SDC of every level, mode and corner read in a
 session of the hand-off views alone), and the hand-off views (`make
-handoff`, listed in doc/integration.rst). Sign-off's shift checks had passed
-on 4e1ed47 although, with `scan_en` held at 1, no path behind a clock gate
-was timed in shift mode. Our hand-off SDC check, which reads every file in
-a timing session, caught it, and the shift constraints leave `scan_en` free
-since (runs/clock_gating.rst, Shift mode). The clock gating is recorded in
-runs/clock_gating.rst, the hand-off SDC in runs/handoff_sdc.rst and the
-repair buffers by cause in runs/repair_buffers.rst.
+handoff`, listed in doc/integration.rst). The shift constraints leave
+`scan_en` free, since held at 1 it would leave every path behind a clock
+gate untimed (runs/clock_gating.rst, Shift mode). The clock gating is
+recorded in runs/clock_gating.rst, the hand-off SDC in runs/handoff_sdc.rst
+and the repair buffers by cause in runs/repair_buffers.rst.
 
 These stay open, and each is written down where it is measured:
 
-- The slice's equivalence with release 1.0 was not proved. The top's was
-  (`make equivalence-release`, gates read as enables), in 21 s, but two
-  runs on c76fe7b with the same inputs ended after 17 minutes with no
-  answer, and the cause is not known. In the slice the 3,172
-  stage registers that a valid bit now gates equal their release 1.0
-  partners only while their stage holds an operation, and two runs of an
-  hour each ended with no answer and no difference found
-  (runs/clock_gating.rst). A third run, on c76fe7b, gave the checker an
-  invariant for each stage register, equal to its partner while its
-  stage's valid bit is set (`make equivalence-release-hints`). Its
-  induction step left 10,308 of 40,006 goals undecided, and the run ended
-  after 61 minutes with no answer. A candidate with one stage bit inverted
-  failed the same target with a difference. The testbench, the proof of
-  the routed netlist against this RTL and the mutant bars cover the slice
-  instead.
+- Release 1.3 changes the function of both levels (the ports after a
+  one-edge reset, the ageing, forwarding to an unanchored flow), so it is
+  no longer compared with release 1.0 by equivalence. `make
+  equivalence-release` and `make equivalence-release-hints` stay in the
+  tree, outside CI and `make signoff`, and run on commit c76fe7b, the
+  release 1.2 RTL's. There the top's proof took 21 s once and gave no
+  answer in two later runs of 17 minutes, and the slice's gave no answer
+  in three runs, the last with an invariant for each gated stage register
+  (10,308 of 40,006 induction goals undecided after 61 minutes;
+  runs/clock_gating.rst). The proof of each routed netlist against this RTL
+  (`make equivalence-final`, in CI), the testbench and the mutant bars
+  cover the design.
+- The interface's four-cycle minimum between sweeps, also across a write of
+  `sweep_bit`, and the exact edge of a sweep have no test at the ports. The
+  bench fixes a sweep's effect only to within the pipeline's depth, and a
+  white-box check is not allowed in the bench. The plan derives the spacing
+  from the count (every sweep on a count of 3 modulo 4), and the pipeline
+  model holds for sweeps three or more cycles apart.
 - The top's balance adds an offset of the placement estimate against
   extraction (5.9 ps at SS, 2.3 ps at FF) that was measured on this clock
   flow's layouts. A change of the clock flow needs it measured again, which
   the flat balance check shows. The spread of the top's
   taps, up to 13 ps between the slices' neighbours at SS, now limits the
   balance (runs/clock_trunk_layers.rst).
-- Flat setup reads +0.6 ps, on a path inside the slices (``s2_row`` to the
-  S3 group counts), on the flow's own extraction. Sign-off reads the same
-  slice at +14.4 ps. The difference lies between the two extractions and
-  was not traced.
 - DRC runs on sampled windows, 42 of 210 in the slice and 240 of 1200 at
   the top. An earlier top run found M4.W.3 markers that the slice's own
   windows had missed. On release 1.1's layouts, eight further draws of the
   slice and four of the top passed besides the release run's own
   (runs/drc_review.rst). The draws may overlap; drawn at random they would
   reach about 87% of the slice's windows and 67% of the top's, and the rest
-  is unchecked. On release 1.2's layouts only the sign-off runs' own draw
-  ran.
-- Sign-off's rtl check rests 155 of the slice's 20,143 compare points (the
+  is unchecked. On the layouts of releases 1.2 and 1.3 only the sign-off
+  runs' own draw ran.
+- Sign-off's rtl check rests 155 of the slice's compare points (the
   drop-count logic) on 20,000 random cycles rather than a full proof. Our
   own equivalence run (`make equivalence-final`, in CI) proves the routed
-  netlist of each level equal to the RTL with `scan_en` held at 0, and
-  passed on 0120f7c.
-- Slice mutants 19 and 27 of the whole draw survive within the bars. In
-  release 1.1 slice 1 and top 107 survived too. 19 and 27 are release
-  1.0's 18 and 25 in the new draw: the S1 write term of the sweep guard
-  orders a toggle after an operation in flight, an order that the
-  specification leaves free, and a bit of the fresh base in S1 takes the
-  base-advance path, which writes the same entry. 1 inverts the sweep term
-  of the anchored flag of local flow 253, and 107 inverts the held value
-  of local flow 209's owed flag. Since 57e572e the bench catches both: the
-  sweep cases read every flow of slice 0 before and after two sweeps, and
-  `owed_high_flow` now really trims flow 209 with no request slot free
-  (runs/bench_survivors.rst, Release 1.2).
+  netlist of each level equal to the RTL with `scan_en` held at 0.
+- Slice mutant 25 of the whole draw survives within the bars: a bit of the
+  fresh base in S1 stuck at 0 takes the base-advance path, which writes the
+  same entry (release 1.0's 25; runs/bench_survivors.rst). Release 1.2's
+  survivor 19, on the S1 write term of the sweep guard, went with that
+  term.
+- The trunk ECO mirrors or moves clock cells on the routed level when
+  routing a net alone again leaves it off its layers; on release 1.3's
+  layouts it mirrored one buffer in the slice. A net whose cells find no
+  free sites and no mirror would stay off its layers, and the trunk report
+  would fail.
+- At the slow corner the flow's own report reads clock pins in the slice up
+  to 62 ps, over the 45 ps clock limit that sign-off judges at the typical
+  corner, where they pass. Sign-off holds the slow corner's clock pins to
+  the 75 ps data limit.
 - The memories have typical-only views. Paths that end on a memory, the
   power figures and the drop at the memories are estimates.
 - ASAP7 has no LVS deck, so sign-off's LVS traces the GDS's metal and vias
@@ -207,13 +216,12 @@ These stay open, and each is written down where it is measured:
 | `make check-memory-enables` | the flow memories' enables against issue and write-back cycles, in the simulator |
 
 CI (`.ci/run` in a fresh clone, empty HOME, empty build folder) passed on
-8a41e92, release 1.2, in 16 minutes 39 seconds (runs/ci_time.rst). The
+586bd51, release 1.3, in 6 minutes 37 seconds (runs/ci_time.rst). The
 whole sign-off at each level, flat timing, the clock balance, the view check
 and the hand-off SDC check do not fit there and run in `make signoff`, which
-took 56 minutes for the release run. In
-sign-off's own build the twelve bench runs take 28.6 s in all, the limits
-run 9.6 s of it, and 36.7 s on a machine fully loaded by another sign-off
-(runs/bench_survivors.rst; `make bench` prints each run's time).
+took 43 minutes for the release run. In that run's sign-off builds the
+twelve bench runs took 5.3 s in all at the slice and 5.0 s at the top, the
+limits run 1.4 s of it (`make bench` prints each run's time).
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the
 committed files, and a stage runs again only when the content of its inputs
