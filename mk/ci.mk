@@ -24,10 +24,10 @@ ci-mutants-%:
 	signoff run signoff/$*.toml --only mutants -j $(MUTANT_JOBS_$*) --out $(BUILD)/signoff/$*.mutants
 
 # The flow at full size through detailed routing, with the stage gate on
-# every level, the floorplan and trunk checks
+# every level, the floorplan, trunk and clock transition checks
 ci-layout: layout
 	$(MAKE) --no-print-directory $(foreach level,$(SIGNOFF_LEVELS),check-stage-$(level)-final)
-	$(MAKE) --no-print-directory check-floorplan check-trunk
+	$(MAKE) --no-print-directory check-floorplan check-trunk check-clock-slew
 
 # Constraints and taps of the placed layouts
 ci-early: ci-layout
@@ -60,5 +60,5 @@ signoff: layout
 	    signoff run signoff/$$level.toml $(SIGNOFF_ARGS) || failed=1; \
 	done; \
 	python3 scripts/check_aging.py $(foreach level,$(SIGNOFF_LEVELS),$(BUILD)/signoff/$(level)) || failed=1; \
-	$(MAKE) --no-print-directory check-floorplan check-trunk flat-timing check-views check-handoff-sdc scan-flush xcheck || failed=1; \
+	$(MAKE) --no-print-directory check-floorplan check-trunk check-clock-slew flat-timing check-views check-handoff-sdc scan-flush xcheck || failed=1; \
 	test $$failed -eq 0
