@@ -86,6 +86,9 @@ export CLOCK_MEMORY_CELL = BUFx12f_ASAP7_75t_L
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_pre_slice.tcl
+# Clock nets that the global route's paths leave over the clock transition
+# limit get a larger driver or a repeater beside the late load.
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/clock_slew_grt.tcl
 
 # Detailed route
 # The trunk nets lose their guides below the trunk layers, so that the router

@@ -432,6 +432,167 @@ if {[info exists ::env(CLOCK_BLOCK_INSERTION)] && $::env(CLOCK_BLOCK_INSERTION) 
     }
 }
 
+# Clock buffers too small for their nets
+# Repair leaves clock nets alone, and the tree builder drives a memory's
+# clock buffer and two or three leaf buffers from one BUFx3 where they lie
+# close: the routed slice read 62 ps at the slow corner at the inputs of two
+# memory clock buffers (BUFx12f) on such a net, and the top 55 ps. The
+# specification's 45 ps clock limit holds at every corner. Each clock net
+# whose worst pin, driver or load, slews past 35 ps at the slow corner here
+# has its driving buffer take the next larger size. Routed wires read up to
+# 7 ps slower than this step's estimate (a BUFx4f net of two memory feed
+# buffers and five leaf buffers: 40 ps here, 47 ps routed), so 10 ps are
+# kept for routing and extraction.
+#
+# A net whose driver is already the largest buffer, or with a load more
+# than split_reach from its driver, spans too much wire, which a larger
+# driver does not mend: a gated net in the slice had one BUFx24 for eleven
+# leaf buffers over 66 um (43 ps here, 45.5 ps routed), and a BUFx16f drove
+# four buffers up to 48 um away (under 35 ps here, 47.7 ps routed at the far
+# one, and near that at every corner). Such a net is split across its longer
+# side, and a copy of its driver, on the same input net, drives the far half
+# from the middle of its loads. Up to six steps. This comes before the clock
+# cells are moved apart, so that the larger and the new buffers are spaced
+# from their neighbours too.
+set slew_limit 35.0
+set buffer_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+set split_reach [expr {35 * [$block getDbUnitsPerMicron]}]
+proc farthest_load {net output} {
+    lassign [pin_centre $output] x y
+    set farthest 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lassign [pin_centre $iterm] load_x load_y
+            set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+            if {$distance > $farthest} {
+                set farthest $distance
+            }
+        }
+    }
+    return $farthest
+}
+proc net_worst_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        if {$pin eq ""} {
+            continue
+        }
+        set slew [get_property $pin slew_max]
+        if {$slew > $worst} {
+            set worst $slew
+        }
+    }
+    return $worst
+}
+proc split_clock_net {net driver} {
+    set block [ord::get_db_block]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lassign [pin_centre $iterm] x y
+            lappend loads [list $iterm $x $y]
+        }
+    }
+    if {[llength $loads] < 2} {
+        return 0
+    }
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$span_x >= $span_y ? 1 : 2}]
+    set sorted [lsort -real -index $axis $loads]
+    set half [expr {[llength $sorted] / 2}]
+    lassign [pin_centre [$driver findITerm Y]] driver_x driver_y
+    set driver_at [expr {$axis == 1 ? $driver_x : $driver_y}]
+    set low [lrange $sorted 0 [expr {$half - 1}]]
+    set high [lrange $sorted $half end]
+    # The driver keeps the half on its own side
+    set low_mean [expr {[tcl::mathop::+ {*}[lmap load $low {lindex $load $axis}]] / double([llength $low])}]
+    set high_mean [expr {[tcl::mathop::+ {*}[lmap load $high {lindex $load $axis}]] / double([llength $high])}]
+    set far [expr {abs($low_mean - $driver_at) > abs($high_mean - $driver_at) ? $low : $high}]
+    # A driver split before gets a further copy under a new name
+    set name [$driver getName]_split
+    for {set index 1} {[$block findInst $name] ne "NULL"} {incr index} {
+        set name [$driver getName]_split$index
+    }
+    set copy [odb::dbInst_create $block [$driver getMaster] $name]
+    [$copy findITerm A] connect [[$driver findITerm A] getNet]
+    set copy_net [odb::dbNet_create $block ${name}_net]
+    $copy_net setSigType CLOCK
+    [$copy findITerm Y] connect $copy_net
+    foreach load $far {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $copy_net
+    }
+    set mean_x [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]] / double([llength $far])}]
+    set mean_y [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / double([llength $far])}]
+    $copy setLocation [expr {int($mean_x)}] [expr {int($mean_y)}]
+    $copy setPlacementStatus PLACED
+    utl::info FLW 70 "clock net [$net getName] split: [$copy getName] drives [llength $far] of its [llength $loads] loads"
+    return $copy_net
+}
+estimate_parasitics -placement
+lassign [clock_trunk_nets] slew_trunk slew_leaf_count slew_leaves
+set slew_nets [concat $slew_trunk $slew_leaves]
+for {set step 1} {$step <= 6} {incr step} {
+    set resized 0
+    foreach net $slew_nets {
+        set worst [net_worst_slew $net]
+        if {$worst <= $slew_limit} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {![regexp {^(BUFx[0-9a-z]+)(_ASAP7.*)$} [[$inst getMaster] getName] -> size suffix]} {
+                utl::warn FLW 68 "clock net [$net getName] slews [format %.1f $worst] ps, and its driver [$inst getName] is no buffer"
+                continue
+            }
+            if {[$inst isDoNotTouch]} {
+                # The trunk's own buffers, placed and sized for the trunk
+                # layers, stay as they are; the check after routing judges them.
+                continue
+            }
+            set index [lsearch -exact $buffer_sizes $size]
+            if {$index < 0} {
+                utl::warn FLW 69 "clock net [$net getName] slews [format %.1f $worst] ps, and [$inst getName] is no size of the list"
+                continue
+            }
+            if {$index == [llength $buffer_sizes] - 1 || [farthest_load $net $iterm] > $split_reach} {
+                set copy_net [split_clock_net $net $inst]
+                if {$copy_net ne 0} {
+                    lappend slew_nets $copy_net
+                    incr resized
+                }
+                continue
+            }
+            set bigger [lindex $buffer_sizes [expr {$index + 1}]]$suffix
+            utl::info FLW 67 "clock buffer [$inst getName] $size to $bigger, net [$net getName] [format %.1f $worst] ps"
+            replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$bigger] 0]
+            incr resized
+        }
+    }
+    if {!$resized} {
+        break
+    }
+    estimate_parasitics -placement
+    set resized_any 1
+}
+foreach net $slew_nets {
+    set worst [net_worst_slew $net]
+    if {$worst > $slew_limit} {
+        utl::warn FLW 71 "clock net [$net getName] still slews [format %.1f $worst] ps"
+    }
+}
+if {[info exists resized_any]} {
+    detailed_placement
+}
+
 # Clock cells apart
 # Two pins of one trunk net within about two routing cells of each other get
 # pin guides that touch, and the router then joins them on the layers below
@@ -655,48 +816,6 @@ foreach net [$block getNets] {
 # The balance buffers moved the registers' mean arrival, which the port
 # budgets count from, so the constraints are read once more.
 time_corners_apart {estimate_parasitics -placement}
-
-# Clock buffers too small for their nets
-# Repair leaves clock nets alone, and the tree builder left a BUFx2 on four
-# BUFx12f inputs at the top, 76 ps at the slow corner. Sign-off holds the
-# clock pins to the 45 ps clock limit at the typical corner and to the
-# 75 ps data limit at the slow one, which failed. Each clock buffer whose
-# output slews past 70 ps at the slow corner, 5 ps kept for extraction,
-# takes the next larger buffer, up to three steps.
-set slew_limit 70.0
-set buffer_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
-lassign [clock_trunk_nets] slew_trunk slew_leaf_count slew_leaves
-for {set step 1} {$step <= 3} {incr step} {
-    set resized 0
-    foreach net [concat $slew_trunk $slew_leaves] {
-        foreach iterm [$net getITerms] {
-            if {![$iterm isOutputSignal]} {
-                continue
-            }
-            set inst [$iterm getInst]
-            if {![regexp {^(BUFx[0-9a-z]+)(_ASAP7.*)$} [[$inst getMaster] getName] -> size suffix]} {
-                continue
-            }
-            set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
-            set index [lsearch -exact $buffer_sizes $size]
-            if {$pin eq "" || [get_property $pin slew_max] <= $slew_limit || $index < 0 || $index == [llength $buffer_sizes] - 1} {
-                continue
-            }
-            set bigger [lindex $buffer_sizes [expr {$index + 1}]]$suffix
-            utl::info FLW 67 "clock buffer [$inst getName] $size to $bigger, [format %.1f [get_property $pin slew_max]] ps"
-            replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$bigger] 0]
-            incr resized
-        }
-    }
-    if {!$resized} {
-        break
-    }
-    estimate_parasitics -placement
-    set resized_any 1
-}
-if {[info exists resized_any]} {
-    detailed_placement
-}
 
 repair_timing_helper
 detailed_placement

@@ -80,6 +80,7 @@ proc off_layers {net low stub} {
             }
         }
         if {$nearest_distance > $stub} {
+            set ::trunk_jogs([$net getName]) [list $layer $box]
             return [list $nearest]
         }
     }
@@ -192,6 +193,7 @@ proc free_place {inst keep_clear min_rows} {
 set trunk_nets [lindex [clock_trunk_nets] 0]
 for {set round 1} {$round <= 5} {incr round} {
     set again {}
+    array unset ::trunk_jogs
     foreach net $trunk_nets {
         set owners [off_layers $net $low $stub]
         if {[llength $owners]} {
@@ -204,8 +206,21 @@ for {set round 1} {$round <= 5} {incr round} {
         break
     }
     set taken [dict keys $again]
+    set blocked {}
     if {$round > 1} {
         dict for {net owners} $again {
+            # A piece below the trunk far from every pin is a jog of the
+            # route itself, which no cell move mends: the top's net of one
+            # leaf buffer ran 0.17 um along M5 between two M6 tracks, 4.8 um
+            # from its pins, and stayed so while the buffer moved back and
+            # forth. The jog's place on that layer is blocked while the net
+            # is routed again, and free once more after.
+            if {[info exists ::trunk_jogs([$net getName])]} {
+                lassign $::trunk_jogs([$net getName]) layer box
+                lappend blocked [odb::dbObstruction_create $block $layer {*}$box]
+                utl::info FLW 77 "trunk ECO round $round: [$layer getName] blocked at ([join [lmap value $box {expr {$value / double($unit)}}] { }]) while [$net getName] is routed again"
+                continue
+            }
             set cells {}
             foreach owner $owners {
                 if {[string match b* $owner]} {
@@ -318,4 +333,7 @@ for {set round 1} {$round <= 5} {incr round} {
         }
     }
     detailed_route -droute_end_iter 64 -verbose 0
+    foreach obstruction $blocked {
+        odb::dbObstruction_destroy $obstruction
+    }
 }
