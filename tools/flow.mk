@@ -54,7 +54,7 @@ SCRIPTS_place := scan_stitch.tcl
 SCRIPTS_place_cre_slice := global_place_pre_slice.tcl global_place_post_slice.tcl
 SCRIPTS_grt_cre_slice := global_route_pre_slice.tcl
 SCRIPTS_cts := clock_trunk.tcl clock_tree_post.tcl clock_nets.tcl
-SCRIPTS_grt := trunk_routing.tcl global_route_top.tcl clock_nets.tcl
+SCRIPTS_grt := trunk_routing.tcl global_route_top.tcl clock_nets.tcl clock_slew_grt.tcl
 SCRIPTS_route := trunk_guides.tcl trunk_eco.tcl clock_nets.tcl
 SCRIPTS_final := write_def.tcl ir_report.tcl final_layers.tcl
 # Hooks and commands of the layout tool itself, kept in tools/
