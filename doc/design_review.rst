@@ -115,8 +115,14 @@ check, flow run or sign-off step.
    * - R13
      - Sign-off judges the 45 ps clock transition only at TT.
      - Minor
-     - The SDC sets it on the clock path, so every corner checks it.
-     - Sign-off timing
+     - The SDC sets it on the clock path. Sign-off reads it at TT on the
+       registers' clock pins and holds the other corners' clock pins to the
+       75 ps data limit, so our clock transition check holds every pin of
+       every clock net of each level to 45 ps at SS, TT and FF. The tree
+       step sizes and splits clock nets for it, and the step after global
+       routing adds repeaters where a route's detour would break it.
+     - Clock transition check (``make check-clock-slew``, in CI and
+       ``make signoff``; runs/clock_slew.rst)
    * - R14
      - The SRAM read figure comes from a typical-only view.
      - Minor

@@ -681,7 +681,9 @@ directly below it.
      - M5 and M6 in slices, M6 and M7 at the top, from the root to the last
        buffer above the leaves
    * - Transition and fanout
-     - 75 ps on data, 45 ps on clock nets, fanout 24
+     - 75 ps on data, 45 ps on clock nets, fanout 24, at every corner. The
+       clock limit is held on every pin of every clock net at SS, TT and FF
+       by our clock transition check (Clock transition).
    * - Threshold voltage
      - LVT and RVT freely. SLVT on at most 28% of instances, counted by our
        script.
@@ -842,6 +844,29 @@ balance takes most of it back, and the paths from the strip into a slice
 gain as much. The top's hold repair reads the slice's fast view, whose
 arcs include the slice's insertion, so it sees both, and flat timing checks
 the result.
+
+Clock transition
+~~~~~~~~~~~~~~~~
+
+The 45 ps clock limit holds on every pin of every clock net, drivers and
+loads, at SS, TT and FF. Sign-off reads it only at TT and only at the
+registers' clock pins, so our clock transition check reads the rest. A
+memory clock buffer's input (2.3 fF for a ``BUFx12f`` at SS) or a large
+clock gate's clock pin (5.9 fF for an ``ICGx6p67DC``) is a heavy load,
+and at SS a small tree buffer driving two or three of them slews past the
+limit. The layout holds it in two steps:
+
+- After the tree, each clock net whose worst pin slews past 35 ps at SS on
+  the placement estimate has its driver sized up, one buffer size a step.
+  A net whose driver is already the largest buffer, or whose loads lie
+  more than 35 um from it, is split: a copy of its driver, on the same
+  input net, takes the far half of the loads. This comes before the clock
+  cells are spaced apart for the trunk layers. The 10 ps in hand cover the
+  routed wires, which read up to 7 ps slower than the estimate.
+- After global routing the clock nets are timed again on the routes. A net
+  over 43 ps gets a larger driver, and each late load a repeater beside it,
+  since a route that detours round the gates (a 28 um net took 72 um)
+  slows the far load's edge more than any driver mends.
 
 Sizes and margins
 -----------------
