@@ -36,7 +36,7 @@ synchronously inside.
 
 The block has its own clock trees from its pins. The table gives the mean
 arrival of each clock at the block's registers, counted from the pin, at
-each corner of the release run (commit 586bd51, release 1.3). The ports are
+each corner of the release run (commit b4e72b3, release 1.4). The ports are
 timed against that mean (see Port timing), so the chip's tree must bring the
 clock edge to the registers that face our ports at the same time, within the
 uncertainty above: its insertion to those registers must exceed its
@@ -53,17 +53,17 @@ the chip does not see.
      - TT
      - FF
    * - ``clk_core``, top registers
-     - 459.3 ps
-     - 328.5 ps
-     - 271.4 ps
+     - 468.9 ps
+     - 335.8 ps
+     - 277.8 ps
    * - ``clk_core`` inside a slice, from the slice's pin (published by the slice)
-     - 245.6 (flat 247.9) ps
-     - 190.3 ps
-     - 160.3 (flat 161.3) ps
+     - 249.2 (flat 251.5) ps
+     - 193.4 ps
+     - 163.0 (flat 164.0) ps
    * - ``clk_ts``
-     - 65.3 ps
-     - 49.2 ps
-     - 41.6 ps
+     - 65.9 ps
+     - 50.0 ps
+     - 42.4 ps
 
 Release 1.1's figures were later than release 1.0's (396.8, 287.3 and
 233.0 ps at the top), because the slices' tap trees reach the clock gates
@@ -72,7 +72,14 @@ ahead of their registers and the top's tree was delayed to match. Release
 top's registers are now balanced against the slices at both corners, which
 holds them about 18 ps later at SS. From release 1.2 every clock net from
 the pin to the last buffer or gate above the registers runs on M5 and M6 in
-the slices and on M6 and M7 at the top.
+the slices and on M6 and M7 at the top. Release 1.4's are 6 to 10 ps
+later than release 1.3's (459.3, 328.5 and 271.4 ps), with the larger
+drivers, split nets and repeaters that now keep the 45 ps clock transition
+at every corner in both levels' trees; the slices' published insertion is
+3.6 ps later at SS. Every pin of every clock net inside the block meets
+45 ps at SS, TT and FF, at worst 41.0, 34.8 and 33.4 ps in a slice and
+41.5, 37.6 and 37.3 ps at the top (our clock
+transition check in the release run).
 
 ``clk_ts`` needs no alignment, since only the Gray-coded count crosses to
 ``clk_core``.
@@ -190,7 +197,7 @@ Outline and pins
 ----------------
 
 The figures in this section come from the routed top of the release run
-(commit 586bd51, release 1.3). The die is 596.5 by 193.9 um, with its origin
+(commit b4e72b3, release 1.4). The die is 596.5 by 193.9 um, with its origin
 at the lower left corner. The tables list the pins of each side in order
 along it, west to east or south to north, with the adjacent bits of a bus in
 one row. A position is the centre of the pin along its side.
@@ -221,15 +228,15 @@ bump pattern, or drop in the package, is not covered.
    :header-rows: 1
    :widths: 46 27 27
 
-   * - Figure, release run on commit 586bd51 (release 1.3)
+   * - Figure, release run on commit b4e72b3 (release 1.4)
      - Slice
      - Top
    * - Static IR drop, worst rail
      - 0.38% (limit 0.6%)
      - 1.16% (limit 2.4%)
    * - Power in the bench's workload, typical
-     - 53.5 mW (53.6 at release 1.2)
-     - 246.6 mW, slices included (246.8 at release 1.2)
+     - 53.4 mW (53.5 at release 1.3)
+     - 246.4 mW, slices included (246.6 at release 1.3)
 
 The memories have typical-only views, and their power is what the
 configuration states for them, so the power and the drop are estimates.

@@ -1237,11 +1237,11 @@ level.
 Measured
 --------
 
-These come from the release run of 1.3 on commit 586bd51 (``make signoff``
+These come from the release run of 1.4 on commit b4e72b3 (``make signoff``
 from a clean checkout with the sign-off command's release bars,
 runs/signoff_one_commit.rst and runs/signoff.csv), from our own scripts in
 that run and from the testbench. Both levels gave SIGNOFF PASS. Release
-1.2's figure (commit 8a41e92) stands in brackets where it moved. Memory
+1.3's figure (commit 586bd51) stands in brackets where it moved. Memory
 figures rest on abstract and typical-only views, so the drop, the memory
 read times and the power are estimates.
 
@@ -1254,19 +1254,19 @@ read times and the power are estimates.
      - Measured
    * - Slice cells after synthesis
      - 62,000
-     - 43,630 (43,640)
+     - 43,630
    * - Top cells after synthesis (slice as a box)
      - 26,000
-     - 13,574 (13,630)
+     - 13,574
    * - Slice instances as placed (no fill, decap or tap)
      - 62,000
-     - 64,704 (66,647)
+     - 64,235 (64,704)
    * - Top instances as placed
      - 26,000
-     - 27,317 (27,935)
+     - 27,667 (27,317)
    * - Slice cell and tap area
      - 6,850 um2
-     - 8,051 um2, 62.2% of the core less the macros (8,240 um2, 63.6%)
+     - 8,062 um2, 62.3% of the core less the macros (8,051 um2, 62.2%)
    * - Slice outline
      - 128 x 139 um
      - 139.59 x 146.61 um
@@ -1275,22 +1275,22 @@ read times and the power are estimates.
      - 596.5 x 193.9 um (3.1:1), channels 8.0 um
    * - Setup slack, SS aged
      - 0 or more
-     - slice +24.4 ps (+14.4), top +97.3 ps (+65.4), flat +11.5 ps (+0.6)
+     - slice +19.3 ps (+24.4), top +36.0 ps (+97.3), flat +7.1 ps (+11.5)
    * - Hold slack, FF
      - 0 or more
-     - slice +10.5 ps (+8.9), top +11.5 ps (+11.6), flat +10.2 ps (+9.5)
+     - slice +10.0 ps (+10.5), top +5.5 ps (+11.5), flat +6.9 ps (+10.2)
    * - Hold buffers
      - 810 memory inputs x 5 in the slice
-     - slice 2,425 (2,445), top 3,459 (3,864), counted by name
+     - slice 2,614 (2,425), top 3,679 (3,459), counted by name
    * - SLVT share
      - 28% at most
-     - slice 23.1% (14.7%), top 7.5% (6.5%)
+     - slice 15.3% (23.1%), top 8.0% (7.5%)
    * - Static IR drop
      - 0.6% slice, 2.4% top
      - slice 0.378%, top 1.16%
    * - Power in the bench's workload, typical
      - 57.5 mW slice, 266.0 mW top (goals)
-     - slice 53.5 mW (53.6), top 246.6 mW, slices included (246.8)
+     - slice 53.4 mW (53.5), top 246.4 mW, slices included (246.6)
    * - Clock gates
      - 109 a slice, 74 at the top
      - 109 a slice, 74 at the top, behind which 5,685 of the slice's then
@@ -1302,15 +1302,19 @@ read times and the power are estimates.
        18 of 2131 to 2132 clk_core flops, 19 of 42 clk_ts flops
    * - Slice clock insertion, SS / FF
      - published by the slice
-     - 245.6 / 160.3 ps published, 247.9 / 161.3 ps flat (250.4 / 162.9,
-       252.6 / 163.9)
+     - 249.2 / 163.0 ps published, 251.5 / 164.0 ps flat (245.6 / 160.3,
+       247.9 / 161.3)
    * - Slice registers against their top neighbours
      - within 15 ps
-     - -3.0 to +1.6 ps SS, +5.3 to +9.4 ps FF (-8.9 to -0.4, +0.7 to
-       +7.3)
+     - -6.5 to -3.6 ps SS, +2.9 to +5.8 ps FF (-3.0 to +1.6, +5.3 to
+       +9.4)
    * - Trunk wire below the trunk layers, beyond pin stubs
      - none
      - none at either level
+   * - Clock transition, every pin of every clock net, SS / TT / FF
+     - 45 ps at most
+     - slice 41.0 / 34.8 / 33.4 ps, top 41.5 / 37.6 / 37.3 ps (slice
+       62.1 / 46.8 / 39.6 ps, top 55.3 / 37.2 / 33.1 ps)
    * - Idle latency
      - 16 cycles
      - 16 cycles

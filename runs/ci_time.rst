@@ -78,3 +78,11 @@ every step passed``), against 16 min 39 s on 8a41e92. No check was dropped
 or shortened. The slice's first detailed routing took 56 s in this run and
 81 s in the release run, where release 1.2's took 270 s; we did not look
 further into the rest of the difference.
+
+On b4e72b3 (release 1.4), in a fresh clone with an empty HOME, alone on the
+machine after the release run, CI passed in 8 minutes 20 seconds (``ci:
+every step passed``), against 6 min 37 s on 586bd51. The clock transition
+check, twelve timer sessions after the layout, joined CI in this release
+(``PASS check-clock-slew``), and the layout gained the step after global
+routing; we did not time the steps apart. No check was dropped or
+shortened.

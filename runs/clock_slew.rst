@@ -141,3 +141,60 @@ levels. Flat timing read +7.1 ps of setup at SS aged and +6.9 ps of hold at
 FF (release 1.3: +11.5 and +10.2 ps), the slices' balance against their
 top neighbours -6.5 to -3.6 ps at SS and +2.9 to +5.8 ps at FF, and the
 view check, the hand-off SDC check and the scan flush passed.
+
+Results
+-------
+
+Whole sign-off runs of both levels on run 7's layouts renewed the record
+(runs/signoff.csv), and the release run on b4e72b3 then gave SIGNOFF PASS
+at both levels with every own script passing, the clock transition check
+among them (runs/signoff_one_commit.rst, eleventh run). Its routed DEFs are
+those of run 7, byte for byte.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.3 (586bd51)
+     - Release 1.4 (b4e72b3)
+   * - Clock transition, worst clock pin, slice SS / TT / FF
+     - 62.1 / 46.8 / 39.6 ps (fail)
+     - 41.0 / 34.8 / 33.4 ps
+   * - Clock transition, worst clock pin, top SS / TT / FF
+     - 55.3 / 37.2 / 33.1 ps (fail)
+     - 41.5 / 37.6 / 37.3 ps
+   * - Setup, SS aged: slice / top / flat
+     - +24.4 / +97.3 / +11.5 ps
+     - +19.3 / +36.0 / +7.1 ps
+   * - Hold, FF: slice / top / flat
+     - +10.5 / +11.5 / +10.2 ps
+     - +10.0 / +5.5 / +6.9 ps
+   * - Instances as placed, slice / top
+     - 64,704 / 27,317
+     - 64,235 / 27,667
+   * - Hold buffers, slice / top
+     - 2,425 / 3,459
+     - 2,614 / 3,679
+   * - SLVT share, slice / top
+     - 23.1% / 7.5%
+     - 15.3% / 8.0%
+   * - Power, slice / top
+     - 53.5 / 246.6 mW
+     - 53.4 / 246.4 mW
+   * - Slice insertion published, SS / FF
+     - 245.6 / 160.3 ps
+     - 249.2 / 163.0 ps
+   * - Clock balance, SS / FF
+     - -3.0 to +1.6 / +5.3 to +9.4 ps
+     - -6.5 to -3.6 / +2.9 to +5.8 ps
+
+Sign-off's own clock slew figure, read at TT on the registers' clock pins,
+went from 24.9 to 23.6 ps in the slice and from 22.3 to 22.6 ps at the top. Its
+electrical check read the top's worst clock buffer input at 38.1 ps at TT,
+where our check, on the flow's extraction, reads 37.6 ps. The top's setup
+slack fell from +97.3 to +36.0 ps and its hold from +11.5 to +5.5 ps; the
+worst hold path runs from one entry of a strip's request FIFO to the next.
+What went unchecked: the thresholds of the two layout steps rest on these
+layouts' gaps between estimated and routed wire; the DRC deck ran on the
+sign-off runs' own sampled windows only.

@@ -87,3 +87,17 @@ reset_and_ageing,cre_slice,signoff,24.4,0.0,10.5,,0,7967,"third layout of the ne
 reset_and_ageing,cre_top,signoff,,,,,0,,"electrical failed: BUFx2 on four BUFx12f clock inputs at 76.1 ps, slow corner; fixed by the clock buffer sizing step (55.3 ps)"
 signoff_one_commit,cre_slice,final,24.4,0.0,10.5,,0,7967,"release run on 586bd51 (release 1.3), release bars, SIGNOFF PASS; power 53.54 mW against the 57.5 mW goal"
 signoff_one_commit,cre_top,final,97.3,0.0,11.5,,0,4722,"release run on 586bd51 (release 1.3), release bars, SIGNOFF PASS; power 246.58 mW against 266.0; own scripts pass, trunk report passes at both levels, flat +11.5 / +10.2 ps"
+clock_slew,cre_slice,final,,,,,0,,"release 1.3 layout under the new clock transition check: 62.1 ps SS, 46.8 ps TT, 39.6 ps FF against 45 (fail)"
+clock_slew,cre_top,final,,,,,0,,"release 1.3 layout under the new clock transition check: 55.3 ps SS, 37.2 ps TT, 33.1 ps FF (fail at SS)"
+clock_slew,cre_slice,final,,,,,0,,"run 1: tree step sizes clock drivers past 40 ps, splits BUFx24 nets: 47.2 ps SS (fail, estimate 7 ps under routed)"
+clock_slew,cre_slice,final,,,,,0,,"run 2: sizing past 35 ps: 47.7 ps SS at one pin (fail, load 48 um from its BUFx16f)"
+clock_slew,cre_slice,final,,,,,0,,"run 3: split nets with loads over 35 um away: 54.4 ps SS (fail, 28 um net routed 72 um round the bitmap gates)"
+clock_slew,cre_slice,final,,,,,0,,"run 4: repeaters after global route past 40 ps (14 repeaters): 42.7 ps SS; trunk report failed, two buffer-gate joins"
+clock_slew,cre_slice,final,,,,,0,,"run 5: repeaters past 43 ps (2 nets): 42.3 ps SS; trunk report failed, sizing came after the spacing step"
+clock_slew,cre_top,final,,,,,0,,"run 6: sizing before spacing: 41.5 ps SS; trunk report failed on a 0.17 um M5 jog 4.8 um from the pins"
+clock_slew,cre_slice,final,7.1,0.0,14.0,,0,,"run 7: trunk ECO blocks the jog's layer: clock transition 41.0 / 34.8 / 33.4 ps SS/TT/FF; trunk report passes"
+clock_slew,cre_top,final,27.2,0.0,20.9,,0,,"run 7: clock transition 41.5 / 37.6 / 37.3 ps SS/TT/FF; trunk report passes"
+clock_slew,cre_slice,signoff,19.3,0.0,10.0,,0,7978,"whole sign-off run, --record: SIGNOFF PASS, 53.45 mW"
+clock_slew,cre_top,signoff,36.0,0.0,5.5,,0,4723,"whole sign-off run, --record: SIGNOFF PASS, 246.38 mW"
+signoff_one_commit,cre_slice,final,19.3,0.0,10.0,,0,7978,"release run on b4e72b3 (release 1.4), release bars, SIGNOFF PASS; power 53.45 mW against the 57.5 mW goal; clock transition 41.0 ps at SS"
+signoff_one_commit,cre_top,final,36.0,0.0,5.5,,0,4723,"release run on b4e72b3 (release 1.4), release bars, SIGNOFF PASS; power 246.38 mW against 266.0; own scripts pass, clock transition 41.5 ps at SS, flat +7.1 / +6.9 ps"

@@ -466,3 +466,53 @@ the partial run that renewed the rest had no slice run to take the slices'
 power from; the release run's 246.58 mW lies within the check's 2%. The
 pictures in runs/ come from the working build, whose layouts the run
 reproduced.
+
+
+Eleventh run, commit b4e72b3: release 1.4
+-----------------------------------------
+
+``make -j4 signoff SIGNOFF_ARGS="-j 10 --release"`` from a clean checkout of
+b4e72b3 with an empty build folder, with the release bars and nothing in
+signoff/pending, took 40 minutes 38 seconds and make ended with exit 0.
+
+=========  ===========================================================  ===========
+Level      Sign-off command                                             Own scripts
+=========  ===========================================================  ===========
+cre_slice  SIGNOFF PASS: 29 passed; not applicable: frozen, antenna,    pass
+           rebuilt, levels, faults
+cre_top    SIGNOFF PASS: 30 passed; not applicable: frozen, antenna,    pass
+           rebuilt, faults
+=========  ===========================================================  ===========
+
+Commit b4e72b3 is therefore release 1.4, with release 1.3's RTL and the
+layouts that hold the 45 ps clock transition on every clock pin at SS, TT
+and FF (runs/clock_slew.rst). The power goals stay met: 53.45 mW against
+57.5 at the slice and 246.38 mW against 266.0 at the top. Both routed DEFs
+of the run are byte for byte those of the working build whose checks the
+run record gives. Figures lines, as reported::
+
+    cre_slice: synth_cells=43630 die_area_um2=20465 core_area_um2=19852 cell_area_um2=7977.6
+      wire_length_um=4.3085e+05 power_mw=53.448 period_ns=0.952 setup_slack_ns=0.019262
+      hold_slack_ns=0.009977 timed_endpoints=33990 exceptions=1 excepted_endpoints=0
+    cre_top: synth_cells=13574 die_area_um2=1.1564e+05 core_area_um2=26159 cell_area_um2=4722.5
+      wire_length_um=2.9299e+05 power_mw=246.38 period_ns=0.952 setup_slack_ns=0.036024
+      hold_slack_ns=0.005515 timed_endpoints=34244 exceptions=13 excepted_endpoints=88 max_delays_ns=1.428
+
+Own scripts::
+
+    check_aging: pass, late cell derate 1.1235 on data and clock (both levels, both modes)
+    XCHECK PASS at both levels; scan flush: 24 chain lines, 0 of 96 bits wrong each
+    pass utilization 62.3% (8062 um2 of cells and taps over 12946 um2)
+    PASS: 387 trunk nets on M5-M6 apart from stubs within 1.0 um of their pins, 463 leaf nets
+    PASS: 394 trunk nets on M6-M7 apart from stubs within 1.0 um of their pins, 609 leaf nets
+    PASS check-clock-slew: worst 41.0 / 34.8 / 33.4 ps (slice), 41.5 / 37.6 / 37.3 ps (top) at SS / TT / FF
+    pass flat timing func SS: 0.0071 ns      pass flat timing func FF: 0.0069 ns
+    pass flat timing shift SS: 0.2168 ns     pass flat timing shift FF: 0.0069 ns
+    pass clock balance u_slice0..3 SS: -6.5 to -3.6 ps (limit 15.0)
+    pass clock balance u_slice0..3 FF: +2.9 to +5.8 ps (limit 15.0)
+    PASS check-views (worst +1.02 ps slow, +1.78 ps aged slow, +0.57 ps fast)
+    PASS check-handoff-sdc
+
+The record check passed at both levels against runs/signoff.csv as renewed
+by whole runs of both levels on the same layouts. The pictures in runs/
+come from the working build, whose layouts the run reproduced.

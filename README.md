@@ -8,67 +8,78 @@ requests, and cuts the flow's window at most once per round trip. It tracks
 level (`cre_top`) that classifies, dispatches, merges and spills. It is built
 on ASAP7 for 1.05 GHz at SS (0.63 V, 100 C) with a 7% late aging derate.
 
-![Routed top level of release 1.3: four slices along the north, top logic and spill queues in the south strip](runs/cre_top_final.png)
+![Routed top level of release 1.4: four slices along the north, top logic and spill queues in the south strip](runs/cre_top_final.png)
 
-**Release 1.3 is commit 586bd51.** It mends two faults of release 1.2's RTL.
-After a core reset pin low at a single edge, the credit ports sent a word of
-all zeros on `rtx_*` and `wnd_*` at edge 4. Time-base resets, repeated or
-held low, stopped the ageing of flows, so a quiet flow stayed anchored and
-its later trims were taken as stale. Ageing now counts core cycles, and the
-time base plays no part in it (doc/interface.rst, Anchoring and ageing).
-Both levels were laid out again from synthesis. `make -j4 signoff
-SIGNOFF_ARGS="-j 10 --release"` from a clean checkout of that commit, with
-an empty build folder and nothing in signoff/pending, gave SIGNOFF PASS at
-`cre_slice` (29 checks passed) and at `cre_top` (30 passed) with the
-sign-off command's release bars, and every own script passed, the trunk
-layer report at both levels among them, in 43 minutes (runs/signoff_one_commit.rst, tenth run; runs/reset_and_ageing.rst).
+**Release 1.4 is commit b4e72b3.** It holds the 45 ps clock transition
+on every pin of every clock net at SS, TT and FF. Release 1.3 held it only
+where sign-off reads it, at the registers' clock pins at TT; our clock
+transition check (`make check-clock-slew`) failed on its layouts at 62.1 ps
+at SS and 46.8 ps at TT in the slice and 55.3 ps at SS at the top, at the
+inputs of memory clock buffers, and reads 41.0 and 41.5 ps at SS now
+(runs/clock_slew.rst). The RTL is release 1.3's. Both levels were laid out
+again from the clock tree: the tree step sizes and splits clock nets, the
+step after global routing puts repeaters at the loads that a route's
+detour leaves late, and the trunk ECO blocks the layer under a jog while
+its net is routed again. `make -j4 signoff SIGNOFF_ARGS="-j 10
+--release"` from a clean checkout of that commit, with an empty build
+folder and nothing in signoff/pending, gave SIGNOFF PASS at `cre_slice`
+(29 checks passed) and at `cre_top` (30 passed) with the
+sign-off command's release bars, and every own script passed, the clock
+transition check and the trunk layer report at both levels among them, in
+41 minutes (runs/signoff_one_commit.rst, eleventh run).
 The chip team's entry point is doc/integration.rst.
 
-Release 1.2 (commit 8a41e92) put the whole clock trunk on the trunk layers,
+Release 1.3 (commit 586bd51) mended two faults of release 1.2's RTL: an
+all-zero word on the credit ports after a one-edge core reset, and ageing
+that time-base resets stopped (doc/interface.rst, Anchoring and ageing;
+runs/reset_and_ageing.rst). Release 1.2 (commit 8a41e92) put the whole
+clock trunk on the trunk layers,
 M5 and M6 in each slice and M6 and M7 at the top, from the clock pin to the
 input of the last buffer or gate above the registers and memories
 (doc/plan.rst, Clock trunk layers; runs/clock_trunk_layers.rst). Releases
 1.0 and 1.1 routed the trunk only from the clock pin to the tap buffers.
-Release 1.2, release 1.1 (commit ce6eca9) and release 1.0 (commit 0120f7c)
-stay rebuildable: the same command from a clean checkout of any of them,
+Releases 1.3, 1.2, 1.1 (commit ce6eca9) and 1.0 (commit 0120f7c) stay
+rebuildable: the same command from a clean checkout of any of them,
 with an empty build folder, rebuilds and signs it off as before.
 
 ## Targets and results
 
-Figures come from the release run on 586bd51 (runs/signoff_one_commit.rst,
+Figures come from the release run on b4e72b3 (runs/signoff_one_commit.rst,
 excerpts in runs/signoff_excerpts.txt), from our own scripts in that run,
-and from the testbench. Where a figure moved from release 1.2, the 1.2
+and from the testbench. Where a figure moved from release 1.3, the 1.3
 figure stands beside it in brackets. Memory timing, power and the IR drop
 at the memories rest on the kit's abstract and typical-only memory views,
 so they are estimates.
 
 | Target (hand-off sheet or locked goal) | Limit | Slice | Top |
 |---|---|---|---|
-| Power in the bench's workload (estimate) | 57.5 mW slice, 266.0 mW top | 53.5 mW (53.6) | 246.6 mW, slices included (246.8) |
-| Setup at 0.952 ns, SS, aged 1.05 x 1.07 | 0 ps or more | +24.4 ps (+14.4) | +97.3 ps (+65.4); flat +11.5 ps (+0.6) |
-| Hold at FF, unaged | 0 ps or more | +10.5 ps (+8.9) | +11.5 ps (+11.6); flat +10.2 ps (+9.5) |
-| Transition, data / clock; fanout | 75 / 45 ps; 24 | pass | pass |
+| Power in the bench's workload (estimate) | 57.5 mW slice, 266.0 mW top | 53.4 mW (53.5) | 246.4 mW, slices included (246.6) |
+| Setup at 0.952 ns, SS, aged 1.05 x 1.07 | 0 ps or more | +19.3 ps (+24.4) | +36.0 ps (+97.3); flat +7.1 ps (+11.5) |
+| Hold at FF, unaged | 0 ps or more | +10.0 ps (+10.5) | +5.5 ps (+11.5); flat +6.9 ps (+10.2) |
+| Transition, data (sign-off, worst corner) | 75 ps | 72.1 ps at SS | 54.9 ps at SS |
+| Transition, clock nets, every pin, SS / TT / FF (our clock transition check) | 45 ps | 41.0 / 34.8 / 33.4 ps (1.3: 62.1 / 46.8 / 39.6, a miss) | 41.5 / 37.6 / 37.3 ps (1.3: 55.3 / 37.2 / 33.1, a miss at SS) |
+| Fanout | 24 | 24 | 24 |
 | Spread throughput (bench) | 1000 per 1000 cycles | 1000 | |
 | Single-flow throughput (bench) | 333 per 1000 cycles | 333 | |
 | Idle latency, trim to request (bench) | 18 cycles at most | 16 | |
-| Instances as placed | about 62,000 / 26,000 | 64,704 (66,647) | 27,317 (27,935) |
+| Instances as placed | about 62,000 / 26,000 | 64,235 (64,704) | 27,667 (27,317) |
 | SRAMs | 31 | 7 a slice | 3 (31 in all) |
-| Slice utilization (cells and taps over the core less the macros) | 62% | 62.2% (63.6%) | |
+| Slice utilization (cells and taps over the core less the macros) | 62% | 62.3% (62.2%) | |
 | Channels between slices | 10 um at most | | 8.0 um |
 | Outline | about 3:1 | 139.59 x 146.61 um | 596.5 x 193.9 um (3.1:1) |
-| SLVT share | 28% at most | 23.1% (14.7%) | 7.5% (6.5%) |
-| Clock trunk layers, root to the last buffer or gate above the leaves | M5-M6 slice, M6-M7 top, only via stacks and pin stubs below | pass: 377 trunk nets, 188 um of stubs, none longer than 0.38 um (1.2: 420 nets, 198 um, 0.39 um) | pass: 371 trunk nets, 357 um of stubs, none longer than 0.68 um (1.2: 374 nets, 359 um, 0.87 um) |
-| Slice clock insertion (published, SS / FF) | | 245.6 / 160.3 (250.4 / 162.9) ps | flat 247.9 / 161.3 (252.6 / 163.9) ps |
-| Clock balance, slice registers against their top neighbours (our limit) | 15 ps | | -3.0 to +1.6 ps SS, +5.3 to +9.4 ps FF (-8.9 to -0.4, +0.7 to +7.3) |
-| Top's views against flat timing (our limit) | 5 ps | | slow +1.06, aged slow +1.97, fast +0.65 ps (+1.19, +1.92, -0.48) |
+| SLVT share | 28% at most | 15.3% (23.1%) | 8.0% (7.5%) |
+| Clock trunk layers, root to the last buffer or gate above the leaves | M5-M6 slice, M6-M7 top, only via stacks and pin stubs below | pass: 387 trunk nets, 189 um of stubs, none longer than 0.41 um (1.3: 377 nets, 188 um, 0.38 um) | pass: 394 trunk nets, 364 um of stubs, none longer than 0.57 um (1.3: 371 nets, 357 um, 0.68 um) |
+| Slice clock insertion (published, SS / FF) | | 249.2 / 163.0 (245.6 / 160.3) ps | flat 251.5 / 164.0 (247.9 / 161.3) ps |
+| Clock balance, slice registers against their top neighbours (our limit) | 15 ps | | -6.5 to -3.6 ps SS, +2.9 to +5.8 ps FF (-3.0 to +1.6, +5.3 to +9.4) |
+| Top's views against flat timing (our limit) | 5 ps | | slow +1.02, aged slow +1.78, fast +0.57 ps (+1.06, +1.97, +0.65) |
 | Static IR drop | 0.6% slice, 2.4% top | 0.378% | 1.16% |
 | Router DRC, opens, shorts, antennas | none | none | none |
 | DRC deck, LVS | no error beyond a stock block's | pass (42 of 210 windows), LVS pass | pass (240 of 1200 windows), LVS pass |
 | Coverage, lines and branches | 90% | 100%, 100% | 100%, 100% |
-| Mutants caught, design's own bench | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (28 of 30) | 30 of 30, 20 of 20 |
+| Mutants caught, design's own bench | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | 30 of 30, 20 of 20 |
 | Gate-level runs | all pass | pass | pass |
 | Equivalence, routed netlist to RTL, scan_en at 0 | proved | proved | proved |
-| CI, fresh clone | 30 minutes | 6 min 37 s (16 min 39 s) | |
+| CI, fresh clone | 30 minutes | 8 min 20 s (6 min 37 s) | |
 
 ## RTL freeze
 
@@ -97,7 +108,15 @@ Both outlines stay inside the locked die-area goals.
 
 ## What is closed and what stays open
 
-Closed at release 1.3: the all-zero word after a one-edge core reset and the
+Closed at release 1.4: the 45 ps clock transition on every pin of every
+clock net at SS, TT and FF, drivers and memory clock buffers' inputs among
+them. Release 1.3 met it only at the registers' clock pins at TT, where
+sign-off reads it (review R13, doc/design_review.rst). Our clock transition
+check reads every clock pin of each level in both modes at SS, TT and FF;
+it fails on release 1.3's layouts and passes on release 1.4's, and it runs
+in CI and in `make signoff` (runs/clock_slew.rst).
+
+Closed at release 1.3 and kept: the all-zero word after a one-edge core reset and the
 ageing that time-base resets stopped, each with a bench case that fails on
 release 1.2's RTL (runs/reset_and_ageing.rst). The review of the new ageing
 (A1 to A6 in doc/design_review.rst) found that stale trims could hold a
@@ -114,7 +133,7 @@ their top neighbours judged at both corners.
 Closed at release 1.1 and kept: sign-off at both levels with the release
 bars and both power goals, our own scripts (aging derate, four-state reset
 check, scan flush through all 20 chains, floorplan and scan, trunk layers,
-flat timing with the clock balance, the views of the top against flat
+clock transition since release 1.4, flat timing with the clock balance, the views of the top against flat
 timing, and the hand-off SDC of every level, mode and corner read in a
 session of the hand-off views alone), and the hand-off views (`make
 handoff`, listed in doc/integration.rst). The shift constraints leave
@@ -155,7 +174,7 @@ These stay open, and each is written down where it is measured:
   slice and four of the top passed besides the release run's own
   (runs/drc_review.rst). The draws may overlap; drawn at random they would
   reach about 87% of the slice's windows and 67% of the top's, and the rest
-  is unchecked. On the layouts of releases 1.2 and 1.3 only the sign-off
+  is unchecked. On the layouts of releases 1.2 to 1.4 only the sign-off
   runs' own draw ran.
 - Sign-off's rtl check rests 155 of the slice's compare points (the
   drop-count logic) on 20,000 random cycles rather than a full proof. Our
@@ -167,14 +186,28 @@ These stay open, and each is written down where it is measured:
   survivor 19, on the S1 write term of the sweep guard, went with that
   term.
 - The trunk ECO mirrors or moves clock cells on the routed level when
-  routing a net alone again leaves it off its layers; on release 1.3's
-  layouts it mirrored one buffer in the slice. A net whose cells find no
-  free sites and no mirror would stay off its layers, and the trunk report
-  would fail.
-- At the slow corner the flow's own report reads clock pins in the slice up
-  to 62 ps, over the 45 ps clock limit that sign-off judges at the typical
-  corner, where they pass. Sign-off holds the slow corner's clock pins to
-  the 75 ps data limit.
+  routing a net alone again leaves it off its layers, and blocks the layer
+  under a jog far from every pin while the net is routed again; on release
+  1.4's layouts it moved one buffer in the slice and blocked one 0.17 um
+  M5 jog at the top. A net whose cells find no free sites and no mirror
+  would stay off its layers, and the trunk report would fail.
+- The 45 ps clock transition at SS and FF rests on our own check. Sign-off's
+  clock check reads only the registers' clock pins, only at TT, and its
+  electrical check holds every pin at SS and FF to the 75 ps data limit,
+  though the constraints set 45 ps on the clock path. Our check reads the
+  flow's extraction, which gave 37.6 ps at the top's worst clock pin at TT
+  where sign-off's own extraction gave 38.1 ps; the worst pins at SS, 41.0
+  and 41.5 ps, keep about 3.5 ps against the limit. The tree step's 35 ps
+  and the route step's 43 ps thresholds come from these layouts' gaps
+  between estimate and routed wire (up to 7 ps after placement), and a
+  change of netlist or floorplan may need them read again, which the check
+  shows.
+- The clock nets' new repeaters, sizes and split buffers come after the
+  tree builder's balancing. On release 1.4 the slices' registers sit 6.5 to
+  3.6 ps before their top neighbours at SS (release 1.3: -3.0 to +1.6),
+  within the 15 ps limit. The top's worst hold at FF, from one entry of a
+  strip's request FIFO to the next, is +5.5 ps (release 1.3: +11.5 ps);
+  the repair after routing aims at 2 ps.
 - The memories have typical-only views. Paths that end on a memory, the
   power figures and the drop at the memories are estimates.
 - ASAP7 has no LVS deck, so sign-off's LVS traces the GDS's metal and vias
@@ -209,6 +242,7 @@ These stay open, and each is written down where it is measured:
 | `make equivalence-release` | the RTL against release 1.0's, with each clock gate read as the enable of its flops (outside CI and `make signoff`) |
 | `make equivalence-release-hints` | the slice again, with an invariant for each stage register, which the checker has to prove along with the rest (outside CI and `make signoff`) |
 | `make check-handoff-sdc` | each hand-off SDC read once in a timing session that holds only the hand-off views and the kit's libraries |
+| `make check-clock-slew` | every pin of every clock net of each routed level, in both modes at SS, TT and FF, against the 45 ps clock limit |
 | `make check-floorplan`, `make check-trunk` | floorplan, scan, utilization, SLVT and channel checks; the trunk layer report, which classes every clock net of each routed level as trunk or leaf and fails on trunk wire below the trunk layers beyond the pin stubs |
 | `make pictures` | the routed pictures of both levels and each level's trunk and leaf clock nets apart, into runs/ |
 | `make report-repair-buffers` | the buffers that repair added to each routed level, by repair step and by net group, from the stage databases as they stand |
@@ -216,12 +250,13 @@ These stay open, and each is written down where it is measured:
 | `make check-memory-enables` | the flow memories' enables against issue and write-back cycles, in the simulator |
 
 CI (`.ci/run` in a fresh clone, empty HOME, empty build folder) passed on
-586bd51, release 1.3, in 6 minutes 37 seconds (runs/ci_time.rst). The
-whole sign-off at each level, flat timing, the clock balance, the view check
-and the hand-off SDC check do not fit there and run in `make signoff`, which
-took 43 minutes for the release run. In that run's sign-off builds the
-twelve bench runs took 5.3 s in all at the slice and 5.0 s at the top, the
-limits run 1.4 s of it (`make bench` prints each run's time).
+b4e72b3, release 1.4, in 8 minutes 20 seconds (runs/ci_time.rst); it runs
+the clock transition check after the layout. The whole sign-off at each
+level, flat timing, the clock balance, the view check and the hand-off SDC
+check do not fit there and run in `make signoff`, which took 41 minutes for
+the release run. In that run's sign-off builds the twelve bench runs took
+5.1 s in all at each level, the limits run 1.3 s of it at the slice and
+1.4 s at the top (`make bench` prints each run's time).
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the
 committed files, and a stage runs again only when the content of its inputs
@@ -241,7 +276,7 @@ versions in `tools/README.rst`. Verilator, Python 3, KLayout and OpenROAD
 | `tb/`, `tests/`, `model/` | testbench, directed cases, scan and reset checks, Python reference model, Murphi models |
 | `constraints/` | SDC by level and mode |
 | `flow/` | floorplan, pins, power grid, scan, clock trunk, routing and ECO scripts, by level |
-| `scripts/` | our own checks (floorplan and scan, trunk layers, aging derate, flat timing and clock balance, views, hand-off SDC, scan flush, flow stage gate), the pin table, the library aging for the aged views and the writer of the hand-off SDC |
+| `scripts/` | our own checks (floorplan and scan, trunk layers, clock transition, aging derate, flat timing and clock balance, views, hand-off SDC, scan flush, flow stage gate), the pin table, the library aging for the aged views and the writer of the hand-off SDC |
 | `signoff/` | sign-off configurations, locked limits, pending items |
 | `doc/` | the plan, the interface, the design review, the models, integration notes |
 | `runs/` | run table, run records, pictures and sign-off excerpts |
