@@ -1,17 +1,17 @@
 # After global routing: clock transition on the routed paths
 #
 # The tree step sizes and splits clock nets on wires estimated from
-# placement, which cannot see a detour. In the slice a leaf buffer's net to
-# one clock gate 28 um away took 72 um of trunk-layer wire round the gates
-# of the bitmap rows, and read 54 ps at SS and 47 ps at FF once routed,
-# against the specification's 45 ps clock limit at every corner. Here the
-# global route's own paths are timed. A clock net whose driver slews past
+# placement, which cannot see a detour: a route that goes round crowded
+# trunk layers can be two or three times the pins' distance, and slows the
+# far load's edge more than any driver mends. Here the global route's own
+# paths are timed at the slow corner. A clock net whose driver slews past
 # the limit below takes the next larger buffer. A load that slews past it
-# at the end of a long wire gets a repeater beside it, which then drives
-# that load and any other late load within repeater_reach of it, so that the
+# gets a repeater 1.5 um from it toward the driver, which then drives that
+# load and any other late load within repeater_reach of it, so that the
 # long wire ends on the repeater's small input rather than on the load. The
 # changed nets are routed again, and the trunk nets among the new ones keep
-# the trunk layers. The clock transition check judges the routed result.
+# the trunk layers. The limit keeps 2 ps against the specification's 45 ps
+# clock limit, and the clock transition check judges the routed result.
 
 source [file join [file dirname [info script]] .. .. tools layout_commands.tcl]
 source [file join [file dirname [info script]] clock_nets.tcl]

@@ -433,27 +433,21 @@ if {[info exists ::env(CLOCK_BLOCK_INSERTION)] && $::env(CLOCK_BLOCK_INSERTION) 
 }
 
 # Clock buffers too small for their nets
-# Repair leaves clock nets alone, and the tree builder drives a memory's
-# clock buffer and two or three leaf buffers from one BUFx3 where they lie
-# close: the routed slice read 62 ps at the slow corner at the inputs of two
-# memory clock buffers (BUFx12f) on such a net, and the top 55 ps. The
-# specification's 45 ps clock limit holds at every corner. Each clock net
-# whose worst pin, driver or load, slews past 35 ps at the slow corner here
-# has its driving buffer take the next larger size. Routed wires read up to
-# 7 ps slower than this step's estimate (a BUFx4f net of two memory feed
-# buffers and five leaf buffers: 40 ps here, 47 ps routed), so 10 ps are
-# kept for routing and extraction.
+# The specification's 45 ps clock limit holds on every pin of every clock
+# net at every corner. Repair leaves clock nets alone, and the tree builder
+# may drive memory clock buffers (BUFx12f, 2.3 fF inputs) and leaf buffers
+# from one small buffer. Each clock net whose worst pin, driver or load,
+# slews past 35 ps at the slow corner here has its driving buffer take the
+# next larger size. Routed wires read up to 7 ps slower than this step's
+# estimate, so 10 ps are kept for routing and extraction.
 #
 # A net whose driver is already the largest buffer, or with a load more
 # than split_reach from its driver, spans too much wire, which a larger
-# driver does not mend: a gated net in the slice had one BUFx24 for eleven
-# leaf buffers over 66 um (43 ps here, 45.5 ps routed), and a BUFx16f drove
-# four buffers up to 48 um away (under 35 ps here, 47.7 ps routed at the far
-# one, and near that at every corner). Such a net is split across its longer
-# side, and a copy of its driver, on the same input net, drives the far half
-# from the middle of its loads. Up to six steps. This comes before the clock
-# cells are moved apart, so that the larger and the new buffers are spaced
-# from their neighbours too.
+# driver does not mend. Such a net is split across its longer side, and a
+# copy of its driver, on the same input net, drives the far half from the
+# middle of its loads. Up to six steps. This comes before the clock cells
+# are moved apart, so that the larger and the new buffers are spaced from
+# their neighbours too.
 set slew_limit 35.0
 set buffer_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
 set split_reach [expr {35 * [$block getDbUnitsPerMicron]}]

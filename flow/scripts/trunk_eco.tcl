@@ -210,10 +210,8 @@ for {set round 1} {$round <= 5} {incr round} {
     if {$round > 1} {
         dict for {net owners} $again {
             # A piece below the trunk far from every pin is a jog of the
-            # route itself, which no cell move mends: the top's net of one
-            # leaf buffer ran 0.17 um along M5 between two M6 tracks, 4.8 um
-            # from its pins, and stayed so while the buffer moved back and
-            # forth. The jog's place on that layer is blocked while the net
+            # route itself between two trunk tracks, which no cell move
+            # mends. The jog's place on that layer is blocked while the net
             # is routed again, and free once more after.
             if {[info exists ::trunk_jogs([$net getName])]} {
                 lassign $::trunk_jogs([$net getName]) layer box
