@@ -36,7 +36,7 @@ synchronously inside.
 
 The block has its own clock trees from its pins. The table gives the mean
 arrival of each clock at the block's registers, counted from the pin, at
-each corner of the release run (commit b4e72b3, release 1.4). The ports are
+each corner of the release run (commit 040ab92, release 1.4). The ports are
 timed against that mean (see Port timing), so the chip's tree must bring the
 clock edge to the registers that face our ports at the same time, within the
 uncertainty above: its insertion to those registers must exceed its
@@ -197,7 +197,7 @@ Outline and pins
 ----------------
 
 The figures in this section come from the routed top of the release run
-(commit b4e72b3, release 1.4). The die is 596.5 by 193.9 um, with its origin
+(commit 040ab92, release 1.4). The die is 596.5 by 193.9 um, with its origin
 at the lower left corner. The tables list the pins of each side in order
 along it, west to east or south to north, with the adjacent bits of a bus in
 one row. A position is the centre of the pin along its side.
@@ -228,7 +228,7 @@ bump pattern, or drop in the package, is not covered.
    :header-rows: 1
    :widths: 46 27 27
 
-   * - Figure, release run on commit b4e72b3 (release 1.4)
+   * - Figure, release run on commit 040ab92 (release 1.4)
      - Slice
      - Top
    * - Static IR drop, worst rail

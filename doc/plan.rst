@@ -865,8 +865,9 @@ limit. The layout holds it in two steps:
   routed wires, which read up to 7 ps slower than the estimate.
 - After global routing the clock nets are timed again on the routes. A net
   over 43 ps gets a larger driver, and each late load a repeater beside it,
-  since a route that detours round the gates (a 28 um net took 72 um)
-  slows the far load's edge more than any driver mends.
+  since a route that detours round crowded trunk layers, at two or three
+  times the pins' distance, slows the far load's edge more than any driver
+  mends.
 
 Sizes and margins
 -----------------
@@ -1237,7 +1238,7 @@ level.
 Measured
 --------
 
-These come from the release run of 1.4 on commit b4e72b3 (``make signoff``
+These come from the release run of 1.4 on commit 040ab92 (``make signoff``
 from a clean checkout with the sign-off command's release bars,
 runs/signoff_one_commit.rst and runs/signoff.csv), from our own scripts in
 that run and from the testbench. Both levels gave SIGNOFF PASS. Release
@@ -1313,8 +1314,7 @@ read times and the power are estimates.
      - none at either level
    * - Clock transition, every pin of every clock net, SS / TT / FF
      - 45 ps at most
-     - slice 41.0 / 34.8 / 33.4 ps, top 41.5 / 37.6 / 37.3 ps (slice
-       62.1 / 46.8 / 39.6 ps, top 55.3 / 37.2 / 33.1 ps)
+     - slice 41.0 / 34.8 / 33.4 ps, top 41.5 / 37.6 / 37.3 ps
    * - Idle latency
      - 16 cycles
      - 16 cycles

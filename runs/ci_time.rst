@@ -79,10 +79,16 @@ or shortened. The slice's first detailed routing took 56 s in this run and
 81 s in the release run, where release 1.2's took 270 s; we did not look
 further into the rest of the difference.
 
-On b4e72b3 (release 1.4), in a fresh clone with an empty HOME, alone on the
+On b4e72b3, in a fresh clone with an empty HOME, alone on the
 machine after the release run, CI passed in 8 minutes 20 seconds (``ci:
 every step passed``), against 6 min 37 s on 586bd51. The clock transition
 check, twelve timer sessions after the layout, joined CI in this release
 (``PASS check-clock-slew``), and the layout gained the step after global
 routing; we did not time the steps apart. No check was dropped or
 shortened.
+
+On 040ab92 (release 1.4), in a fresh clone with an empty HOME, alone on the
+machine after its release run, CI passed in 10 minutes 13 seconds (``ci:
+every step passed``), against 8 min 20 s on b4e72b3, whose scripts differ
+from it only in comments. We did not trace the difference. No check was
+dropped or shortened.

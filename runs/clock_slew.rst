@@ -146,10 +146,11 @@ Results
 -------
 
 Whole sign-off runs of both levels on run 7's layouts renewed the record
-(runs/signoff.csv), and the release run on b4e72b3 then gave SIGNOFF PASS
-at both levels with every own script passing, the clock transition check
-among them (runs/signoff_one_commit.rst, eleventh run). Its routed DEFs are
-those of run 7, byte for byte.
+(runs/signoff.csv), and the release runs on b4e72b3 and on 040ab92, whose
+scripts differ from it only in comments, then gave SIGNOFF PASS at both
+levels with every own script passing, the clock transition check among
+them (runs/signoff_one_commit.rst, eleventh and twelfth runs). Their routed
+DEFs are those of run 7, byte for byte.
 
 .. list-table::
    :header-rows: 1
@@ -157,7 +158,7 @@ those of run 7, byte for byte.
 
    * - Figure
      - Release 1.3 (586bd51)
-     - Release 1.4 (b4e72b3)
+     - Release 1.4 (040ab92)
    * - Clock transition, worst clock pin, slice SS / TT / FF
      - 62.1 / 46.8 / 39.6 ps (fail)
      - 41.0 / 34.8 / 33.4 ps

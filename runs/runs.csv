@@ -99,5 +99,7 @@ clock_slew,cre_slice,final,7.1,0.0,14.0,,0,,"run 7: trunk ECO blocks the jog's l
 clock_slew,cre_top,final,27.2,0.0,20.9,,0,,"run 7: clock transition 41.5 / 37.6 / 37.3 ps SS/TT/FF; trunk report passes"
 clock_slew,cre_slice,signoff,19.3,0.0,10.0,,0,7978,"whole sign-off run, --record: SIGNOFF PASS, 53.45 mW"
 clock_slew,cre_top,signoff,36.0,0.0,5.5,,0,4723,"whole sign-off run, --record: SIGNOFF PASS, 246.38 mW"
-signoff_one_commit,cre_slice,final,19.3,0.0,10.0,,0,7978,"release run on b4e72b3 (release 1.4), release bars, SIGNOFF PASS; power 53.45 mW against the 57.5 mW goal; clock transition 41.0 ps at SS"
-signoff_one_commit,cre_top,final,36.0,0.0,5.5,,0,4723,"release run on b4e72b3 (release 1.4), release bars, SIGNOFF PASS; power 246.38 mW against 266.0; own scripts pass, clock transition 41.5 ps at SS, flat +7.1 / +6.9 ps"
+signoff_one_commit,cre_slice,final,19.3,0.0,10.0,,0,7978,"release run on b4e72b3, release bars, SIGNOFF PASS; power 53.45 mW against the 57.5 mW goal; clock transition 41.0 ps at SS"
+signoff_one_commit,cre_top,final,36.0,0.0,5.5,,0,4723,"release run on b4e72b3, release bars, SIGNOFF PASS; power 246.38 mW against 266.0; own scripts pass, clock transition 41.5 ps at SS, flat +7.1 / +6.9 ps"
+signoff_one_commit,cre_slice,final,19.3,0.0,10.0,,0,7978,"release run on 040ab92 (release 1.4; comments only since b4e72b3), release bars, SIGNOFF PASS; DEF as on b4e72b3"
+signoff_one_commit,cre_top,final,36.0,0.0,5.5,,0,4723,"release run on 040ab92 (release 1.4; comments only since b4e72b3), release bars, SIGNOFF PASS; own scripts pass; DEF as on b4e72b3"

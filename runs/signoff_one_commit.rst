@@ -468,8 +468,8 @@ pictures in runs/ come from the working build, whose layouts the run
 reproduced.
 
 
-Eleventh run, commit b4e72b3: release 1.4
------------------------------------------
+Eleventh run, commit b4e72b3
+----------------------------
 
 ``make -j4 signoff SIGNOFF_ARGS="-j 10 --release"`` from a clean checkout of
 b4e72b3 with an empty build folder, with the release bars and nothing in
@@ -484,9 +484,11 @@ cre_top    SIGNOFF PASS: 30 passed; not applicable: frozen, antenna,    pass
            rebuilt, faults
 =========  ===========================================================  ===========
 
-Commit b4e72b3 is therefore release 1.4, with release 1.3's RTL and the
-layouts that hold the 45 ps clock transition on every clock pin at SS, TT
-and FF (runs/clock_slew.rst). The power goals stay met: 53.45 mW against
+Commit b4e72b3 holds release 1.3's RTL and the layouts that keep the
+45 ps clock transition on every clock pin at SS, TT and FF
+(runs/clock_slew.rst). Commit 040ab92, after the documents' commit,
+changed only comments in the clock transition steps' scripts, and the
+twelfth run signed it off as release 1.4. The power goals stay met: 53.45 mW against
 57.5 at the slice and 246.38 mW against 266.0 at the top. Both routed DEFs
 of the run are byte for byte those of the working build whose checks the
 run record gives. Figures lines, as reported::
@@ -516,3 +518,27 @@ Own scripts::
 The record check passed at both levels against runs/signoff.csv as renewed
 by whole runs of both levels on the same layouts. The pictures in runs/
 come from the working build, whose layouts the run reproduced.
+
+
+Twelfth run, commit 040ab92: release 1.4
+----------------------------------------
+
+The comments of the three clock transition scripts were rewritten to state
+the rule that each step keeps; no command changed. Since a stage's hash
+takes its scripts' text, the run rebuilt the layout from the clock tree on.
+``make -j4 signoff SIGNOFF_ARGS="-j 10 --release"`` from a clean checkout of
+040ab92 with an empty build folder, with the release bars and nothing in
+signoff/pending, took 40 minutes 1 second and make ended with exit 0.
+
+=========  ===========================================================  ===========
+Level      Sign-off command                                             Own scripts
+=========  ===========================================================  ===========
+cre_slice  SIGNOFF PASS: 29 passed; not applicable: frozen, antenna,    pass
+           rebuilt, levels, faults
+cre_top    SIGNOFF PASS: 30 passed; not applicable: frozen, antenna,    pass
+           rebuilt, faults
+=========  ===========================================================  ===========
+
+Commit 040ab92 is therefore release 1.4. Both routed DEFs are byte for byte
+those of the eleventh run, and the figures lines, the own scripts' lines
+and the record check read as in the eleventh run.
