@@ -25,20 +25,21 @@ for the last 11 minutes. The reset check reads only the synthesized
 netlists, so it now runs beside the layout, and the scan flush runs beside
 the equivalence proofs.
 
-=======  ==================================================  ===========
-Commit   Change                                              CI time
-=======  ==================================================  ===========
-1cc06a1  three jobs for each level's mutants                 about 33 min
-1ce71cf  five jobs for the top's mutants, two for the        32 min 17 s
-         slice's
-adf6511  the reset check beside the layout, the scan flush  33 min 8 s
-         beside the equivalence proofs
-0120f7c  the directed cases on their own model at -O0        12 min 29 s
-ce6eca9  release 1.1: clock gating, four more directed       11 min 56 s
+=======  ============================================================  ============
+Commit   Change                                                        CI time
+=======  ============================================================  ============
+1cc06a1  three jobs for each level's mutants                           about 33 min
+1ce71cf  five jobs for the top's mutants, two for the slice's          32 min 17 s
+adf6511  the reset check beside the layout, the scan flush beside the  33 min 8 s
+         equivalence proofs
+0120f7c  the directed cases on their own model at -O0                  12 min 29 s
+ce6eca9  release 1.1: clock gating, four more directed cases           11 min 56 s
+8a41e92  release 1.2: the whole trunk on the trunk layers, two sweep   16 min 39 s
          cases
-8a41e92  release 1.2: the whole trunk on the trunk layers,   16 min 39 s
-         two sweep cases
-=======  ==================================================  ===========
+586bd51  release 1.3: reset and ageing cases                           6 min 37 s
+b4e72b3  the clock transition check and the clock steps of the layout  8 min 20 s
+040ab92  release 1.4: comments only since b4e72b3                      10 min 13 s
+=======  ============================================================  ============
 
 On adf6511 the mutants ended at 899 s (slice) and 1,197 s (top), the
 equivalence proofs about 17 minutes in and the scan flush beside them, and
